@@ -98,7 +98,9 @@ channel's SPAN register as captured for the group (`Groups`_).
 * A ``bin_last`` at a position other than COUNT - 1, and a ``bin_first`` inside a symbol,
   are framing errors. They are counted in ERRORS, and the estimates of that group are then
   undefined. The symbol still ends at ``bin_last``.
-* Bins between a ``bin_last`` and the next ``bin_first`` are accepted and dropped.
+* Bins between a ``bin_last`` and the next ``bin_first`` are accepted and dropped. A
+  ``bin_last`` among them is no framing error. After a core reset, the rest of an interrupted
+  symbol is such a run of bins.
 
 ``bin_ready`` is low during reset, until the partition is out of reset, and while a bin
 with ``bin_first`` set waits for a free estimate set (`Groups`_). At every other time the
@@ -146,8 +148,8 @@ and rises by one for each ``desc_free`` pulse of that channel. ``desc_space[i]``
 when the count is not zero, and already counts a header accepted at the previous edge.
 
 The scheduler must offer a header for channel *i* only while ``desc_space[i]`` is high.
-``desc_ready`` then falls only for a few cycles at a time, and one channel's queue never
-holds up the descriptors of another. A scheduler that breaks this rule stalls the link until
+``desc_ready`` then stays low for at most 16 consecutive cycles while a beat is offered, and
+one channel's queue never holds up the descriptors of another. A scheduler that breaks this rule stalls the link until
 that channel releases an entry.
 
 A partition releases an entry, with one ``desc_free`` pulse each, when
@@ -156,8 +158,9 @@ A partition releases an entry, with one ``desc_free`` pulse each, when
 * the last bin of a rejected group's R-th symbol is accepted,
 * an incomplete descriptor is discarded by a new header.
 
-The scheduler must send each group's descriptor before the group's first bin reaches the
-block. After a core reset, it sends none until the symbols of every group that it had sent
+The scheduler must complete each group's descriptor at least 16 cycles before the group's
+first bin is offered at the block's bin port (8 cycles at the partition's ports), counted from
+the transfer of the descriptor's last beat. After a core reset, it sends none until the symbols of every group that it had sent
 before the reset have ended, so that no group starts in the middle of another's symbols.
 
 Groups
@@ -278,11 +281,14 @@ Address                   Domain  Contents
 ``0x000`` ID              reg     ``0x50524201``, read only
 ``0x001`` STATUS          reg     bit 0 RESET_ACCESS, bit 1 CORE_RESET
 ``0x002`` SCRATCH         core    32 bits, read and write
-``0x003`` DROPPED         core    bits 15:0, descriptor beats dropped by the router
+``0x003`` DROPPED         core    bits 15:0, descriptor beats dropped by the router, read only
 ``0x100`` to ``0x8FF``    core    channel *c* at ``0x100`` × (*c* + 1) + the channel register address
 ========================  ======  ================================================
 
-Other addresses read as zero and ignore writes. RESET_ACCESS is set when an access to a
+Other addresses (``0x004`` to ``0x0FF`` and ``0x900`` to ``0xFFF``) are answered by the
+register port itself: they read as zero, ignore writes and never set RESET_ACCESS. Register
+bits that the tables do not list read as zero, and writing 0 to
+a bit that is set by writing 1 has no effect. RESET_ACCESS is set when an access to a
 core-domain address is answered while the core is in reset, and is cleared by writing 1 to
 it. CORE_RESET reads 1 while the core is in reset. Counters wrap and are cleared only by a
 core reset.
@@ -331,13 +337,16 @@ the queue-space counts and SCRATCH. The register port is not reset. While the co
 reset, an access to a core-domain address is answered by the register port itself: a write
 is dropped, a read returns zero, and RESET_ACCESS is set. An access that is in progress when
 ``rst_n`` falls completes: a write may or may not take effect, and a read returns the
-register's value or zero. ``bin_ready``, ``desc_ready`` and ``desc_space`` are low while
-the core is in reset and until every partition is out of reset, so no bin or descriptor is
-accepted into logic that is still in reset. A bin or descriptor offered in the first cycle
-after ``rst_n`` rises waits for its ready.
+register's value or zero. ``bin_ready``, ``desc_ready``, ``desc_space`` and ``res_valid``
+fall within four cycles after ``rst_n`` falls, before any logic behind them enters reset, and
+stay low until every partition is out of reset, so no bin or descriptor is accepted into logic
+that is still in reset. A bin or descriptor offered in the first cycle after ``rst_n`` rises
+waits for its ready. A register access raised in that cycle is either answered by the register
+port as during the reset or carried out, and the order is free.
 
 ``reg_rst_n`` alone resets the register port and STATUS. An access in progress is
-abandoned, and the host starts again with ``reg_req`` low. The core, the channel registers
+abandoned, and the host starts again with ``reg_req`` low. An abandoned write may or may not
+take effect. The core, the channel registers
 and the streams are not affected. A request raised in the first cycle after ``reg_rst_n``
 rises is answered once the port has left reset.
 

@@ -1,0 +1,84 @@
+module prb_reset (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       reg_clk,
+  input  logic       reg_rst_n,
+
+  output logic       desc_port_rst_n,
+  output logic       bin_port_rst_n,
+  output logic       core_rst_n,
+  output logic [7:0] channel_rst_n,
+
+  output logic       reg_rst_sync_n,
+  output logic       reg_rst_core_n,
+  output logic       core_rst_reg_n
+);
+
+  logic       root_rst_n;
+  logic [2:0] branch_rst_n;
+
+  // synchronizers
+  // The bin ports on the west edge have a synchronizer of their own, because
+  // bin_ready is masked by it and the north edge is too far for its budget.
+  prb_sync u_core_sync (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .d       (1'b1),
+    .q       (desc_port_rst_n)
+  );
+
+  prb_sync u_bin_sync (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .d       (1'b1),
+    .q       (bin_port_rst_n)
+  );
+
+  prb_sync u_reg_sync (
+    .clk     (reg_clk),
+    .clear_n (reg_rst_n),
+    .d       (1'b1),
+    .q       (reg_rst_sync_n)
+  );
+
+  prb_sync u_reg_core_sync (
+    .clk     (clk),
+    .clear_n (reg_rst_n),
+    .d       (1'b1),
+    .q       (reg_rst_core_n)
+  );
+
+  prb_sync u_core_reg_sync (
+    .clk     (reg_clk),
+    .clear_n (rst_n),
+    .d       (1'b1),
+    .q       (core_rst_reg_n)
+  );
+
+  // core reset tree
+  // Synthesis would merge the branch and leaf flops, which have equal inputs.
+  // Keep holds them apart, so that each is placed next to the logic it releases.
+  always_ff @(posedge clk) begin
+    root_rst_n <= desc_port_rst_n;
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_branch
+    (* keep *) always_ff @(posedge clk) begin
+      branch_rst_n[b] <= root_rst_n;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_channel
+    (* keep *) always_ff @(posedge clk) begin
+      channel_rst_n[i] <= branch_rst_n[i / 4];
+    end
+  end
+
+  // The top's own logic enters reset one edge after the synchronizer and leaves
+  // it at the same edge as the partitions. Its reset then covers every cycle in
+  // which a partition is in reset, even for a short pulse on rst_n.
+  always_ff @(posedge clk) begin
+    core_rst_n <= desc_port_rst_n && root_rst_n && branch_rst_n[2];
+  end
+
+endmodule
