@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was checked before design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the level boundary and the corners, the
+clock and power plans, and the design's own hazards. Each row gives the failing case, its
+severity, the fix now in the specification or the reason
+for none, and the test or run that covers it. Rows R1 to R10 come from the first reading and
+rows S1 to S5 from a second reading of the fixed plan. The case of S5 did not hold, and its row
+gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Bins 0 and 1 of one word arrive a cycle apart. Bin 1 is read before bin 0 is written,
+       and bin 0 has left the write stage by bin 1's add, so bin 0's value is lost. With a
+       gap of two cycles, bin 1 reads the bank in the cycle of bin 0's write.
+     - high
+     - Forwarding from the write stage, a two-entry history of older writes and the bank
+       write buffers, compared at read issue and registered. A same-word match skips the
+       read.
+     - ``prb_channel_tb`` run ``forwarding`` (every first mod 8, counts 1 to 8, gaps of 0 to
+       4 cycles). The assertion in ``prb_accumulate`` that no bank is read and written in one
+       cycle.
+   * - R2
+     - Span first 64, count 1,915, R = 2. The writes of bins 1,976 and 1,977 (bank 0,
+       word 247) fall in the cycles in which bins 64 and 65 (bank 0, word 8) are read. Any
+       count that is not a multiple of 8 collides for some first subcarrier.
+     - high
+     - A one-word write buffer for each bank, inside the forwarding compare. The bin stream
+       never stalls.
+     - ``prb_channel_tb`` run ``banks`` (all 64 combinations of first mod 8 and count mod 8
+       at R = 2, and the case above).
+   * - R3
+     - Eight modems, R = 1, symbols back to back. The second group's first point waits for
+       the first group's 15,360 points, about 13,000 cycles, and the third group finds no
+       free set.
+     - high
+     - The throughput and latency figures are stated for a group whose predecessor's points
+       have left, as in the field, where a symbol lasts over 20,480 cycles. Back to back,
+       only data and back-pressure are specified.
+     - The ``workload`` runs of both benches against the goals ``bench_group_cycles``,
+       ``bench_latency_cycles`` and ``bench_symbol_cycles``, and ``prb_top_tb`` run
+       ``stress``.
+   * - R4
+     - A read of a channel register has its acknowledge in the ``reg_clk`` synchronizer
+       when ``rst_n`` clears the held read data, so the port acknowledges with zero. An
+       access made while ``rst_n`` is low never completes.
+     - high
+     - The core side of the handshake is reset only by ``reg_rst_n``. While the core is in
+       reset, the register port answers core-domain accesses itself and sets RESET_ACCESS.
+     - ``prb_top_tb`` runs ``core_reset`` (``rst_n`` at each phase of an access, accesses
+       during core reset and right after it) and ``reg_reset`` (``reg_rst_n`` at each phase,
+       an access in its first cycle).
+   * - R5
+     - A header for eight modems, three modem beats, then a core reset. The fourth modem
+       beat is taken for a header and the link never realigns. A modem offset beyond the
+       span has no comb points, and repeated offsets give one modem another's bins.
+     - high
+     - A kind field on every beat, and the router drops modem beats until a header after a
+       core reset. The partition rejects a descriptor unless M is at most S and the offsets
+       are distinct and below S and COUNT, and counts the rejected group.
+     - ``prb_channel_tb`` runs ``descriptors`` (stray and incomplete descriptors, every
+       rejected field combination) and ``reset``, ``prb_top_tb`` runs ``descriptors`` and
+       ``traffic_reset``.
+   * - R6
+     - R = 1 at full rate. A coefficient update of about 16 register writes straddles a
+       group start, and a SPAN write changes a group in flight.
+     - medium
+     - SPAN and SEED are captured into the group's queue entry at its first bin. The shadow
+       table is copied at interpolation start only with APPLY set, which then clears.
+     - ``prb_channel_tb`` runs ``registers`` (SPAN, SEED and coefficients rewritten during a
+       group) and ``random``.
+   * - R7
+     - Registering every partition port on the top's side takes about 207 flops a
+       partition, 1,656 in all, and the block's port registers 505 more. Three ``clk``
+       chains of 500 cannot hold them, because the ``reg_clk`` flops need a chain of their
+       own.
+     - medium
+     - Eight top chains (seven on ``clk``, one on ``reg_clk``), 104 scan ports, chains kept
+       near 450 flops, counts confirmed at the first synthesis.
+     - The chain check of scripts/check_floorplan.py and the scan shift simulation through
+       every chain.
+   * - R8
+     - The kit's ``fakeram_256x64`` model ORs write data into the old word, starts unknown
+       and drives its output unknown after a cycle without ``ce_in``. A first-repetition
+       write leaves unknown bits, and a read-data register that loads every cycle loses its
+       word in a stall.
+     - medium
+     - The project's simulations use a model of the macro with plain overwrite and the same
+       pins. The read-data registers load only in the cycle after a read.
+     - The four-state reset simulation and the scan shift simulation with that model
+       (tb/models/fakeram_256x64.sv), and ``prb_channel_tb`` run ``stalls``.
+   * - R9
+     - 250 ps of top trunk and 300 ps in a partition are 599 ps with the aged late clock
+       derate of 1.09, and an 85 ps skew split becomes 93 ps.
+     - medium
+     - Insertion and skew are read at SS with the aged clock derate on every arrival. The
+       budgets are 230 ps at the top and 270 ps in a partition (545 ps aged against 600),
+       and 55 ps of skew in a partition and 25 ps between partition pins (87 ps aged
+       against 100).
+     - The project's insertion and skew script on the routed design, at both levels and
+       flat.
+   * - R10
+     - The reset tree releases the top's bin slices a cycle or more before the partitions,
+       so ``bin_ready`` rises while the logic behind it is still in reset.
+     - medium
+     - Each bin port slice is held in reset until its partition has raised ``bin_ready``,
+       and the descriptor port until every partition has raised ``desc_ready``. The ready
+       outputs are masked by their reset synchronizers from the moment ``rst_n`` falls.
+     - ``prb_top_tb`` runs ``core_reset`` and ``traffic_reset``. Every run of that bench
+       checks that ``bin_ready``, ``desc_ready`` and ``desc_space`` are low while ``rst_n``
+       is low.
+   * - S1
+     - A write waits in a bank's buffer, and a later bin of the same word, forwarded from
+       the buffer, writes the word directly. The buffer then retires its older copy over
+       the newer word.
+     - high
+     - A direct write of the buffered word cancels the buffered copy, and a waiting write of
+       the same word replaces it, so a buffer never retires stale data.
+     - ``prb_channel_tb`` run ``banks`` (spans of 3, 11, 35 and 203 bins at R of 2 to 8, and
+       the bank collisions of R1 and R2), and the accumulator schedule proof
+       (model/accumulate_schedule.py).
+   * - S2
+     - Bins arrive with no descriptor queued, so it was not said what becomes of them. After
+       a core reset, a new descriptor could start its group in the middle of the symbols of
+       a group sent before the reset.
+     - high
+     - Bins with no group waiting are accepted and dropped, groups start only at
+       ``bin_first``, the scheduler sends each descriptor before its group's first bin, and
+       after a core reset it sends none until earlier groups' symbols have ended.
+     - ``prb_channel_tb`` runs ``framing`` (bins without a descriptor and between symbols)
+       and ``reset``.
+   * - S3
+     - A register-port reset made the router drop modem beats until a header, which left a
+       partition with half a descriptor while the scheduler carried on.
+     - high
+     - Only the core reset makes the router drop beats. In the partition, a header before
+       all M modem beats discards the incomplete descriptor, counts it and releases its
+       queue entry.
+     - ``prb_channel_tb`` run ``descriptors``, ``prb_top_tb`` runs ``descriptors`` and
+       ``reg_reset``.
+   * - S4
+     - A header for a channel whose queue is full holds ``desc_ready`` low for up to a
+       group's time, so the descriptors of the other channels wait and their bins are
+       dropped.
+     - medium
+     - Each channel's queue space is shown on ``desc_space``, and the scheduler offers a
+       header for a channel only while its bit is high.
+     - ``prb_top_tb`` run ``descriptors`` (channel 5 full while the others go on), and the
+       check in every run of that bench that ``desc_space`` follows the free entries.
+   * - S5
+     - The clock insertion delay (545 ps aged) taken from the result stream's output budget
+       leaves 976.6 - 440 - 30 - 545 = -38 ps.
+     - none, did not hold
+     - No fix. The case does not hold, because the port budgets count from the mean clock
+       arrival at the block's registers, so insertion delay is not charged to them. The
+       chip balances its neighbours' clocks to that arrival.
+     - The sign-off timing check of the port budgets, and the project's insertion and skew
+       script.

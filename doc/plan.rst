@@ -1,0 +1,853 @@
+Guastalla-PRB specification
+===========================
+
+Guastalla-PRB separates the OFDMA probe symbols of up to eight cable modems on an upstream
+channel and estimates each modem's channel on every active subcarrier of that channel. The
+modems of a probe group transmit together, each on its own staggered subcarrier comb and at
+its own power. The block removes the probe's BPSK pattern, assigns every FFT bin to its modem,
+scales it by the modem's power setting, accumulates the repetitions of the group, and
+interpolates each modem's comb to the full span with a short real kernel. The estimates leave
+as tagged 12+12-bit points for the pre-equalization engine.
+
+The block serves eight channels at a core clock of 1.024 GHz (976.5625 ps), ten times the
+102.4 MHz sample rate, in the ASAP7 PDK, and closes with aged timing for a fifteen-year
+service life. It has two levels:
+
+* ``prb_channel`` serves one channel. It is hardened once and placed eight times, and it
+  contains eight ``fakeram_256x64`` SRAMs, which hold the two estimate sets.
+* ``prb_top`` holds the register port, the descriptor router with its queue-space counts, the
+  result packer, the spine pipelines between the partitions and the block's edges, and the
+  reset tree.
+
+The ports, formats, arithmetic, registers and resets are specified in the interface
+specification, and this document does not repeat them. It gives the
+structure behind them, the timing and the physical plan.
+
+Partition prb_channel
+---------------------
+
+Units
+~~~~~
+
+Bins flow from the bin port through the input unit and the accumulator into the store, and
+from the store through the interpolator and the result unit to the point port. The descriptor
+queue and the channel registers feed the units.
+
+====================  ======================================================================
+Module                Function
+====================  ======================================================================
+``prb_input``         Framing, position count, pattern LFSR, modem assignment by position
+                      mod S, and scaling by the modem's power setting in two product stages.
+``prb_accumulate``    Read-modify-write of the store at one bin per cycle with forwarding
+                      and a one-word write buffer for each bank. It never stalls.
+``prb_store``         The eight SRAMs as set A and set B of four banks each, their input
+                      registers, the read-data selects and the interpolator's read port with
+                      its interlock.
+``prb_interpolate``   Read sequencer, comb point queue, tap window and the multiply-add
+                      pipeline. One point per cycle for each modem of the group in slot order.
+``prb_result``        Shift, saturation and tag, and the two-entry output buffer of the point
+                      port.
+``prb_descq``         Beat framing, descriptor checks, the queue of three descriptors, the
+                      state of the two estimate sets and the ``desc_free`` pulses.
+``prb_cfg``           Channel registers, shadow and active coefficient tables, counters.
+``prb_sram``          Wrapper of ``fakeram_256x64``.
+``prb_clock_gate``    Wrapper of the kit's ICG cell ``ICGx1_ASAP7_75t_L``.
+====================  ======================================================================
+
+``TAPS`` is a parameter of ``prb_channel`` (4 by default, 3 to 5 accepted) and is passed to
+``prb_interpolate`` and ``prb_cfg``. Every partition output comes straight from a flop, and
+every input is captured in a flop before any logic, except ``point_ready``, which drives the
+load enable of the output buffer, and ``rst_n``, which the top registers. The partition's reset is synchronous, and no flop in the
+partition has an asynchronous reset, because the kit's scan flops have none.
+
+Pipeline
+~~~~~~~~
+
+The table gives the registers that a bin passes, counted in clock edges from its transfer at
+the bin port (edge 0), with the work done in the cycle before each edge.
+
+=====  ===========================  ===========================================================
+Edge   Register                     Work in the cycle before
+=====  ===========================  ===========================================================
+0      bin port registers           transfer at the pins
+1      input stage 1                bin taken from the port register or the two-entry skid
+                                    buffer, group start and end, position, subcarrier index,
+                                    comb residue and pattern state
+2      input stage 2                modem match of the residue against the descriptor's
+                                    offsets, power setting selected, pattern sign applied
+3      input stage 3                three partial products of the 15-bit value by 4-bit slices
+                                    of the power setting
+4      accumulator port (``acc_``)  partial products summed and shifted right by 10
+5      accumulator read stage,      read issue: compare with the three bins ahead, bank
+       SRAM input registers         command
+6      accumulator data stage       the SRAM samples the read
+7      read-data register           SRAM output selected by bank
+8      write-data register, SRAM    source selected, half replaced or added with saturation,
+       write-data register          other half carried
+9      (SRAM)                       the SRAM samples the write
+=====  ===========================  ===========================================================
+
+A bin's read is sampled at edge 6 and its write at edge 9, three edges apart, because every
+SRAM input comes from a register and every SRAM output is registered before use. The read-data
+register loads only in the cycle after a read, since the macro's output is undefined after a
+cycle without ``ce_in``.
+
+Store
+~~~~~
+
+A store point is 16+16 bits, I in the upper half, and one 64-bit word holds two points.
+Subcarrier *k* (11 bits) is held in bank *k*\ [2:1] (``u_sram_a0`` to ``u_sram_a3`` for set A,
+``u_sram_b0`` to ``u_sram_b3`` for set B), at word *k*\ [10:3], in half *k*\ [0] (bits 31:0 for
+half 0, bits 63:32 for half 1). One set therefore holds a whole 2K FFT, and two consecutive
+subcarriers share a word. The macro has no write mask, so every write carries the current
+value of the word's other half.
+
+Forwarding
+~~~~~~~~~~
+
+Between a bin's read at edge 6 and its add, the bins in the three stages ahead of it write
+their words at edges 6, 7 and 8, which its read cannot see. At read issue the bin's set and
+word are compared with the read, data and add stages, and the match is registered, so the add
+cycle only selects. The sources, youngest first, are:
+
+1. the write-data register, which holds the new word of the bin one stage ahead,
+2. the first history register, the word of the bin two stages ahead,
+3. the second history register, the word of the bin three stages ahead,
+4. otherwise the read-data register.
+
+The path from the read-data register through the select and the 16-bit add to the write-data
+register is one cycle. A bin that matches a forwarding source issues no SRAM read, which also
+keeps it from reading a bank in the cycle in which an older bin writes the same word.
+
+Bank write buffers
+~~~~~~~~~~~~~~~~~~
+
+A bank is single-ported and the accumulator's read has priority. A write meets a read of
+another word of the same bank at the wrap from the end of the span to its start when R is 2
+or more (span first 64, count 1,915, R = 2 is one case), and after gaps in the bin stream. The
+write then waits in the bank's one-word buffer. Its data stays in the bank's SRAM write-data
+register, which the read does not use, while ``buf_valid`` and ``buf_word`` record the word. The
+buffered write retires in the bank's next cycle with neither a read nor a write. The bin stream
+is never stalled.
+
+These rules keep a buffer from ever retiring stale data:
+
+* A direct write of the buffered word cancels the buffered copy. The direct write took its
+  data from the forwarding path, so it already contains the buffered update, and a later
+  retirement would overwrite the newer word with the older one.
+* A write of the same word that must also wait replaces the buffered copy, for the same reason.
+* While a write waits, no bin reads its word, and no other word of that bank is written,
+  directly or through the buffer.
+
+The third rule is a property of the order in which bins visit the banks. Assertions in
+``prb_accumulate`` flag any breach of it, and the accumulator schedule proof explores the
+schedule exhaustively (`Verification`_).
+
+Interpolator read port and interlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator reads one comb point per request on the store's read port. A request comes
+from a register and is held until it is granted. The accumulator marks a bank busy
+(``store_busy``) while the bank's buffer holds a write, while the add stage writes it, and
+while the bin at the accumulator port maps to it, whether or not that bin will read. The busy
+bits come from registers alone, so the grant does not wait for the issue compare. A request is
+granted when its bank is not busy and no bin in the read or data stage writes the same word
+(``pend_``). The bins in the issue and add stages and the buffered writes need no word
+compare, because each keeps its bank busy. The interpolator itself holds its request while the
+word matches a bin in input stages 1 to 3. Data returns in order on ``rd_point``, with
+``rd_valid`` exactly three cycles after the grant. The interlock lets the interpolator start on
+a finished set while the set's last writes are still in flight.
+
+Interpolator
+~~~~~~~~~~~~
+
+The read sequencer takes the group's modems in ascending slot order. For each modem it places
+the first comb point at FIRST plus the offset and then steps by S, one read per cycle,
+until the last comb point. It runs up to five comb points ahead of the output, which is the
+depth of the comb point queue, and issues a read only when a place in the queue is reserved
+for its data. Read data that returns while the output holds the interpolator waits in the
+queue. The sequencer starts on a set while the set is still filling, so its first request is
+ready in the cycle after the set's last bin is taken.
+
+The output sequencer holds the tap window, a shift register of TAPS comb points. At the
+start of each modem it fills the window with the first comb point. It then primes the window,
+shifting in TAPS - 2 - floor((TAPS - 1) / 2) further comb points (one for TAPS of 4 or 5, none
+for 3). The last priming step also emits position 0 unless position 0 is a comb position (an
+offset of 0), which needs a shift of its own. From then on the sequencer emits one point per
+cycle and shifts in the next comb point whenever the phase returns to 0. Past the last comb
+point the window repeats it, and before the first comb point it holds copies of the first, which
+gives the clamp of the interface specification (section Estimate arithmetic).
+
+The multiply-add pipeline has four stages: the coefficient row selected by phase, the partial
+products of each 16-bit comb value by the 4-bit slices of its 12-bit coefficient, the 2 x TAPS
+products, and the sum over the taps with the rounding half (2\ :sup:`13`) added. A point
+emitted in one cycle reaches the sum register four edges later.
+
+Result unit
+~~~~~~~~~~~
+
+The result unit shifts the sum right by 14, saturates each component to 12 bits, builds the
+point format of the interface specification and loads the point into the point port register.
+Its two-entry output buffer absorbs the cycle in which a fall of ``point_ready`` reaches the
+interpolator through the registered ``advance`` signal, which holds every stage of the
+interpolator. The result unit also signals the transfer of a group's last point to the
+descriptor queue and the counters.
+
+Group sequencing
+----------------
+
+The rules seen at the ports are given in the interface specification (sections Descriptors,
+Descriptor queue space and Groups). This section gives their reasons and the structure that
+implements them.
+
+Descriptors
+~~~~~~~~~~~
+
+``prb_descq`` takes descriptor beats through a two-entry skid buffer and builds each
+descriptor in one of three entries. A header opens a descriptor, and the field checks are made
+beat by beat as the modem beats arrive. A header that arrives before all M modem beats
+discards the incomplete descriptor, counts it in ERRORS, releases its entry with a
+``desc_free`` pulse and opens the new descriptor in the same entry. A modem beat with no open
+descriptor is dropped and counted. The partition therefore realigns on the next header, whatever
+happened upstream. A complete descriptor joins the queue in order. The check of the offsets
+against COUNT is made when the group starts, because COUNT is captured then.
+
+The queue holds three groups: the one being interpolated, the one accumulating and the next.
+The top counts each channel's free entries and shows them on ``desc_space``, so the partition
+has room for every descriptor that the scheduler may send. An entry is released, with one
+``desc_free`` pulse, when its group's last point is transferred, when a rejected group's last
+bin is taken, or when an incomplete descriptor is discarded. Pulses that fall in one cycle
+are sent on in following cycles.
+
+Group start
+~~~~~~~~~~~
+
+The group at the head of the queue starts at the first ``bin_first`` taken after its
+descriptor is complete and the previous group has finished accumulating. Groups start only at
+``bin_first``, so a group never begins in the middle of a symbol. Bins that arrive while no
+group is waiting are accepted and dropped, so a late descriptor costs its group and never
+stalls the demodulator. The scheduler must therefore complete each descriptor before its
+group's first bin, with the margin that the interface specification sets (16 cycles at the
+block's ports, 8 at the partition's). The margin covers the register stages and skid buffers
+that the descriptor's beats pass on their way to the queue, which are more than the bins pass.
+After a core reset the scheduler sends no descriptor until the symbols of every group sent
+before the reset have ended, or a new descriptor would start its group on the remaining symbols
+of a group whose descriptor the reset discarded.
+
+At the start the partition captures SPAN and SEED for the group and checks the descriptor. A
+rejected group takes no set, its R symbols are accepted and dropped, and it is counted.
+
+Estimate sets
+~~~~~~~~~~~~~
+
+Each set is in one of four states:
+
+==========  ==============================================================================
+State       Entered when
+==========  ==============================================================================
+free        after reset, or when the interpolator has received the last read of its group
+filling     an accepted group's first bin is taken
+ready       the group's last bin (of its R-th symbol) is taken
+reading     the interpolator issues the group's first read
+==========  ==============================================================================
+
+Accepted groups take set A and set B in turn. While the group at the head of the queue is
+accepted and its set is still busy, ``bin_ready`` is held low between groups, and a first bin
+that has already entered waits in the input unit's skid buffer, with at most one more bin
+behind it. The set is free again well before its group's last point leaves, because the comb
+points are read ahead of the output.
+
+Coefficients
+~~~~~~~~~~~~
+
+The shadow table is copied to the active table when the output sequencer fills the window for
+a group's first modem with APPLY set, so a coefficient update never changes a group part way
+through.
+
+Top prb_top
+-----------
+
+Units
+~~~~~
+
+====================  ======================================================================
+Module                Function
+====================  ======================================================================
+``prb_regs``          The register port on ``reg_clk``, its crossing into ``clk``, the global
+                      registers and the ``cfg_`` bus to the partitions.
+``prb_desc_route``    Routes each descriptor to the partition that its header names, and
+                      keeps the queue-space count of each channel.
+``prb_pipe``          Full-throughput valid/ready register slice, with a skid register so that
+                      its ``ready`` comes from a flop, or plain where the next ``ready`` is
+                      already a register.
+``prb_pack``          Merges the eight point streams into the 256-bit result word.
+``prb_reset``         Reset synchronizers and the registered reset tree.
+``prb_sync``          Wrapper of the two-flop synchronizer.
+====================  ======================================================================
+
+Register port and its crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host side of ``prb_regs`` runs on ``reg_clk``. It answers ID and STATUS itself. For a
+core-domain address it holds the access in ``reg_clk`` registers and raises a request, which
+a two-flop synchronizer brings into ``clk``. The core side samples the held access two edges
+later, makes it in six steps and raises an acknowledge, which a second synchronizer brings back
+to raise ``reg_ack`` with the held read data. The held access and the held read data are stable
+while the handshake is in flight and are qualified by it, so they cross without synchronizers.
+They, the request and acknowledge, and the two resets are the only crossings in the block, and
+each is bounded to one ``clk`` period in the top's constraints.
+
+=====  =========================================================================
+Step   Core side of an access
+=====  =========================================================================
+0      held access sampled
+1      first register stage of the ``cfg_`` bus
+2      second register stage, the access is presented at the partitions
+4      ``cfg_rdata`` returns from the addressed partition
+5      read data registered and held, acknowledge raised
+=====  =========================================================================
+
+The ``cfg_`` bus has two register stages because a partition can be 400 um from the register
+port. The eight ``cfg_rdata`` buses are zero outside the read cycle and are ORed into one
+register. SCRATCH and DROPPED are held on the core side.
+
+The core side of the handshake is reset only by ``reg_rst_n``, synchronized into ``clk``, so a
+core reset never clears read data in the middle of an access. ``rst_n`` is synchronized into
+``reg_clk``, and while the core is in reset the host side answers core-domain accesses itself,
+as the interface specification states (section Resets). The port therefore never hangs.
+
+Descriptor router and queue space
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router takes beats through the descriptor port's slice and sends each header, and the
+modem beats after it, to the partition named in the header, in order. A distribution register
+with one valid bit for each partition and shared data drives the partitions' ``desc_`` inputs.
+Only a core reset makes the router drop modem beats until the next header. A register-port
+reset does not touch the router, because dropping beats then would leave a partition with half
+a descriptor while the scheduler carries on. Beats of kind 00 or 11 are dropped and counted in
+DROPPED.
+
+Each channel has a count of free queue entries. It is 3 after a core reset, falls by one for
+each header for that channel accepted at the descriptor port, and rises by one for each
+``desc_free`` pulse, which is registered twice on its way from the partition. ``desc_space[i]``
+is registered and high while the count, including a header accepted at the previous edge, is
+above zero. The scheduler offers a header for channel *i* only while ``desc_space[i]`` is high.
+Without that rule, one header for a full channel would hold the shared link until that
+channel's current group had left, up to 16,000 cycles, and the groups of the other seven
+channels would lose their bins meanwhile. A header offered against the rule takes the count
+below zero, and the space returns only after the extra entry has been released as well.
+
+Spine pipelines
+~~~~~~~~~~~~~~~
+
+Each channel's bins enter through a skid slice at the west edge, which is the block's bin port
+register, and reach the partition through a plain slice beside its pins. Its points leave
+through a skid slice beside the partition's pins and enter the packer at the east head. The
+columns farther from an edge get one more slice on that side of the spine:
+
+==========  ==================  ===================  ====================
+Column      Channels            Bin slices           Point slices
+==========  ==================  ===================  ====================
+0 and 1     0, 1, 4, 5          2                    2 and the packer
+2 and 3     2, 3, 6, 7          3                    1 and the packer
+==========  ==================  ===================  ====================
+
+Every channel thus has the same latency at the top. Every ``ready`` that the top drives toward
+a partition or the block's ports comes from a flop, the block's ``bin_ready`` through the
+reset mask of `Reset tree`_.
+
+Packer
+~~~~~~
+
+``prb_pack`` places each lane's point, or zero, in its 32 bits of the result word, and loads
+the word into the result port's skid slice whenever any lane holds a point and the slice has
+room. Every lane's ``ready`` is the slice's registered ``ready``, so each lane moves on its own
+and sustains one point per cycle while ``res_ready`` is high. ``res_ready`` reaches only that
+slice.
+
+Reset tree
+~~~~~~~~~~
+
+``prb_reset`` holds five two-flop synchronizers, each cleared asynchronously by its reset
+port: ``rst_n`` into ``clk`` twice (one for the north strip and the tree, one for the west
+edge) and into ``reg_clk``, and ``reg_rst_n`` into ``reg_clk`` and into ``clk``. The core reset
+then passes a root flop, three branch flops (north row, south row and the top's own logic) and
+one leaf flop for each partition, each placed next to the logic that it releases. The top's own
+logic enters reset one edge after ``rst_n`` falls and the partitions three edges after it. Both
+leave reset at the same edge, five ``clk`` edges after ``rst_n`` rises, so the top's reset
+covers every cycle in which a partition is in reset, even for a short pulse.
+
+``bin_ready`` is masked by the west edge's synchronizer, and ``desc_ready`` and ``desc_space``
+by the north strip's, so all three fall as soon as ``rst_n`` falls, ahead of the tree.
+``res_valid`` falls two edges later. Each bin port slice is then held in reset until its
+partition has raised ``bin_ready``, and the descriptor port slice and ``desc_space`` until every
+partition has raised ``desc_ready``. No bin or descriptor is therefore accepted while the logic
+behind it is in reset.
+
+Throughput and latency
+----------------------
+
+These figures hold for a group whose predecessor's last point has left before the group's last
+bin, with ``res_ready`` or ``point_ready`` held high. They are derived from the RTL.
+
+Throughput. The input unit and the accumulator take one bin per cycle with no stall, so a
+1,920-bin symbol is accepted in 1,920 cycles. The interpolator emits one point per cycle. A
+group of eight modems over 1,920 subcarriers is 8 x 1,920 = 15,360 points. Each modem after
+the first costs one cycle without a point (the fill), and the modem whose offset is 0 one more
+(its priming step emits nothing), because the read sequencer has its first comb points queued
+already. With TAPS = 4 and one modem at offset 0 the group's last point therefore leaves
+17 + 15,360 - 1 + 7 + 1 = 15,384 cycles after its last bin at the block's ports, whichever modem
+has offset 0, and a busy bank at the start adds its cycles (below). That leaves over 600 cycles
+of the 16,000.
+
+Latency. With TAPS = 4 the group's first point leaves 12 cycles after its last bin at the
+partition's ports and 17 at the block's, against 15 and 22, when the first reads find their
+banks free and the first modem's offset is not 0:
+
+=====  ========================================================================
+Edge   Step, from the last bin's transfer at the partition's bin port
+=====  ========================================================================
+0      bin port register
+1      the last bin is taken, the set becomes ready
+2      first read loaded into the request register
+3      read granted, SRAM input registers loaded
+4      the SRAM samples the read
+5      first comb point returns
+6      window filled
+7      window primed with the second comb point, position 0 emitted
+8      partial products
+9      products
+10     sum
+11     point port register
+12     the point is transferred at the point port
+=====  ========================================================================
+
+With a first offset of 0, position 0 needs the third comb point and leaves one cycle later.
+
+The top adds two edges on the bin path of columns 0 and 1 and three on the point path (the
+partition-side slice, one spine slice and the result port slice), and three and two for
+columns 2 and 3, so five in every column. The first point thus leaves 12 + 5 = 17 cycles after
+the last bin, within the 15 and 7 cycles that the specification allots to the two levels.
+
+The interpolator can reach its first point so soon only because it starts on the finished set
+while the set's last writes are in flight, behind the interlock. The first comb points lie at
+the start of the span, written long before the last bin, so the interlock's word compare holds
+them only for spans of a few subcarriers. Its busy banks cost more. A first read whose bank is
+busy with the set's last six bins waits a cycle. Over every FIRST,
+count, spacing and first offset of a span of 40 bins or more, the first point then leaves 12 to
+17 cycles after the last bin at the partition's ports, and 16 or 17 cycles in 8% of the cases
+(FIRST 0, count 1,920, S = 7 and a first offset of 0 gives 17). The block's 22 cycles hold in
+every case, with none to spare in the worst, but the partition's own 15 is missed by up to two
+cycles. In the workload (FIRST 64, count 1,920, S = 8) the figure is 12 to 15 cycles, by the
+first modem's offset. These figures come from a cycle model of the first three reads against
+the busy banks (derived).
+
+The condition on the previous group holds in the field. A probe symbol of a 2K FFT lasts over
+2,048 samples, that is over 20,480 cycles, so the last bin of a group comes at least 20,480
+cycles after the previous group's last bin, while that group leaves within 16,000. With groups
+back to back the figures do not hold. Sustained, a partition then takes R/M bins per cycle when
+M exceeds R, and ``bin_ready`` holds off a faster source.
+
+Clocks and modes
+----------------
+
+``clk`` is the only clock inside a partition. ``reg_clk`` (10 ns, asynchronous to ``clk``)
+ends in ``prb_regs`` and ``prb_reset``.
+
+==============  ============  ===========  ===========  ===============
+Mode            ``clk``       ``reg_clk``  ``scan_en``  Derates
+==============  ============  ===========  ===========  ===============
+``func``        976.5625 ps   10 ns        0            OCV
+``func_aged``   976.5625 ps   10 ns        0            OCV and aging
+``shift``       10 ns         10 ns        1            OCV
+``shift_aged``  10 ns         10 ns        1            OCV and aging
+==============  ============  ===========  ===========  ===============
+
+``scan_en`` is held by case analysis in each mode, and the flow leaves it free so that hold
+repair sees the shift paths too. The aged modes are the functional and shift modes timed with
+the aging derates added. They are timing views for the fifteen-year service life, not operating
+modes of the chip.
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. The aging derates are added
+to the OCV derate, not multiplied with it:
+
+===========================  =========  =========
+Derate                       Fresh      Aged
+===========================  =========  =========
+cells and nets, early        0.95       0.95
+cells and nets, late         1.05       1.05
+data-path cells, late        1.05       1.11
+clock-path cells, late       1.05       1.09
+SRAM, early                  0.90       0.90
+SRAM data path, late         1.10       1.16
+SRAM clock path, late        1.10       1.14
+===========================  =========  =========
+
+Setup at SS (0.63 V, 100 C) therefore carries OCV and aging, and hold at FF carries the
+late clock derate alone, which acts on the capture side. The SRAM has only a typical view, so
+it takes 10% in place of the 5% OCV. The script scripts/aging_derates.py reads the installed
+kit's Liberty files and writes these derates and the transition limits (75 ps on data nets,
+45 ps on clock nets) into constraints/prb_aging.sdc, which both levels' SDC source. It refuses
+any value that would loosen a limit or a derate that the kit states, so it can only tighten,
+and its comparison mode checks the committed file and tries the refused cases in tests/cases.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the top's north edge. The top's trunk runs south down the
+central channel on M7 and along the spine on M6 to each partition's ``clk`` pin, which sits at
+the middle of the partition's port edge. Inside the partition the trunk runs on M5 and M6 from
+that pin to the leaf trees. The top's own registers are balanced to the partitions' insertion
+delay, so the registers on both sides of a partition port are clocked together.
+
+Insertion delay and skew are read at SS from propagated arrivals with the aged late clock
+derate (1.09) on every arrival. The budgets without the derate, and with it, are:
+
+==============================  =========  =========  ===========
+Item                            Budget     Aged       Limit
+==============================  =========  =========  ===========
+insertion, top's trunk          230 ps     251 ps
+insertion, inside a partition   270 ps     294 ps
+insertion, clock port to flop   500 ps     545 ps     600 ps
+skew inside a partition         55 ps      60 ps
+skew between partition pins     25 ps      27 ps
+skew between any two flops      80 ps      87 ps      100 ps
+==============================  =========  =========  ===========
+
+The aged figures leave 55 ps of insertion and 13 ps of skew against the specification's
+limits (derived). Clock nets keep the 45 ps transition limit.
+
+Clock gates
+~~~~~~~~~~~
+
+``prb_clock_gate`` drives the wide registers that load rarely: in ``prb_descq`` each entry's
+header fields, its captured span and its eight modem records, and in ``prb_cfg`` each shadow
+coefficient word and the active table. That is 30 gates in the queue and, with TAPS = 4, 17 in
+the registers. Every gate takes ``scan_en`` on its test enable, and a gated register that needs
+a reset is also enabled by the reset.
+
+Each gate is placed next to the registers that it drives, so that the branch that it holds
+static is short. A clock branch held at one level leaves its transistors under constant bias,
+with no recovery phase, so it ages faster than a toggling branch and its delay drifts from the
+rest of the tree. The active coefficient table, which loads once a group at most, is the extreme
+case. The mechanisms are described in *Aging-Resilient Design of Pipelined Architectures using
+Novel Detection and Correction Circuits*, section II, and in *Long-Term and Short-Term
+Transistor Aging in Deep Neural Networks: Impact and Mitigation*, section 3.1. How two halves
+of a circuit drift apart when one is held under bias and the other is not is discussed in
+*Predictive Aging of Reliability of Two Delay PUFs*, sections 1 and 2.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is used for flops, the clock tree and most logic, SLVT only where a path needs it (at most
+28% of cells), and RVT for hold buffers.
+
+Port budgets
+------------
+
+A port budget is the part of the period that the logic outside the block may use. The budgets
+count from the mean clock arrival at the block's registers, as the sign-off timing reads them
+(the SDC sets them against ``at_mean_arrival``). The clock tree's insertion delay is therefore
+not charged to the port paths, and what is left inside the block is the period less the budget
+and the setup uncertainty. The chip's clock distribution must deliver its neighbours' clocks
+balanced to that mean arrival (Integration notes, Clocks).
+
+==================================  ======  ========  ====================================
+Ports                               Edge    Budget    Left inside the block
+==================================  ======  ========  ====================================
+``bin_`` (in and out)               west    390 ps    976.6 - 390 - 30 = 556.6 ps
+``res_`` (in and out)               east    440 ps    976.6 - 440 - 30 = 506.6 ps
+``desc_`` (in and out)              north   490 ps    976.6 - 490 - 30 = 456.6 ps
+``reg_`` (in and out, ``reg_clk``)  north   5 ns      10,000 - 5,000 - 30 = 4,970 ps
+``scan_`` in the functional modes   south   190 ps    976.6 - 190 - 30 = 756.6 ps
+every port in the shift modes               5 ns      10,000 - 5,000 - 30 = 4,970 ps
+==================================  ======  ========  ====================================
+
+An output path holds the port register's clock-to-output, the wire to the pin and the output
+buffer, and an input path the input buffer, the wire and the first register's setup. Every port
+is registered next to its pin (west strip, east head, north strip), so each path is a few cells
+long. Had the budgets counted from the clock port, the aged insertion of 545 ps would have left
+the result stream 976.6 - 440 - 30 - 545 = -38 ps. The minimum outside delay is zero at every
+port, so an input path must be longer than its register's hold time and the 8 ps uncertainty.
+
+Partition ports. Every partition port is registered on both sides of the partition edge, and
+the top's registers for the bin and point streams sit in the spine across from the pins. The
+partition's constraints give every port 390 ps outside in the functional modes and 5 ns in
+shift, so a path inside the partition has 976.6 - 390 - 30 = 556.6 ps. The two sides add up to
+the period only because the top's registers are balanced to the partitions' insertion delay.
+The descriptor and register buses are driven from shared registers in ``prb_desc_route`` and
+``prb_regs``, and ``cfg_rdata`` returns through the OR into one register. For those the top's
+390 ps must cover the wire from the shared register to the farthest partition, about 200 um
+along the spine even from its centre.
+
+Scan ports. The scan ports carry nothing in the functional modes but are still timed. A chain's
+end at a partition's pin on the spine lies about 200 um of buffered wire (about 200 ps aged)
+from the block's south edge, which leaves 390 - 200 = 190 ps of the partition's outside budget
+to the chip. In the shift modes every port has half the 10 ns period. Chain 103 runs on
+``reg_clk``, so its two ports are timed against ``reg_clk``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's core is 1.6 times as high as it is wide, with the port edge short. The
+utilization is 52%, counting standard cells, taps and macros over the core. The floorplan
+script computes the core from the synthesized netlist, with every flop counted at the size of
+its scan twin and the taps added, and rounds the width to 0.432 um (eight sites) and the
+height to 0.54 um (two rows), so that the outline stays on the grid when the top mirrors it.
+The plan's core of about 110 x 176 um leaves this much for the standard cells (derived):
+
+==================================  =============================================
+Item                                Value
+==================================  =============================================
+core                                110 x 176 = 19,360 um\ :sup:`2`
+cells, taps and macros at 52%       0.52 x 19,360 = 10,067 um\ :sup:`2`
+macros                              8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`
+standard cells and taps             10,067 - 5,618 = 4,449 um\ :sup:`2`
+per cell at the estimate            4,449 / 24,000 = 0.185 um\ :sup:`2`
+==================================  =============================================
+
+The core therefore follows the synthesized area at a fixed aspect, with a width of
+((cells + taps + macros) / 0.52 / 1.6)\ :sup:`1/2`, and the die adds a margin of 0.864 um
+in x and 1.08 um in y. The top's floorplan is built from the partition's abstract, so it
+follows.
+
+In the R0 orientation the ports are on the south edge, on M5 at every eighth track
+(0.384 um). ``clk`` is at the middle of the edge, the bin, descriptor and reset pins west of
+it, and the scan, register and point pins east of it, toward the packer. The 234 pins take
+about 90 um of the 110 um edge.
+
+The SRAMs fill the north half as four columns of two macros, 84 um high. The macro's pins are
+all on one long edge (M4), and each column is oriented so that its pins face a logic channel:
+
+========  ====================================  ===========  ======  ================
+Column    Position                              Orientation  SRAMs   Pins face
+========  ====================================  ===========  ======  ================
+0         west edge of the core                 MY           a0, a1  channel L1
+1         ends at the core's centre line        R0           a2, a3  channel L1
+2         starts at the core's centre line      MY           b0, b1  channel L2
+3         east edge, 12 um below the top        R0           b2, b3  channel L2
+========  ====================================  ===========  ======  ================
+
+Columns 1 and 2 stand back to back, so each channel is half the width less two macros, about
+55 - 2 x 16.72 = 21.6 um at a 110 um core. The macros keep a halo of 1.08 um in x, and
+the hold buffers on the SRAM inputs (about five on each) sit just beyond it, at the channel's
+edge. The 12 x 12 um keep-out for the chip's process and aging monitor is the north-east corner
+of the partition's die, above column 3. It has a placement blockage and an obstruction to
+signal wires on M1 to M6, power straps may cross it, and the rows beneath it are cut. The south
+half holds the input, result, descriptor and register logic and the interpolator's
+multipliers, close to the ports. Taps stand every 25 um, inside the kit's 30 um rule.
+
+Top
+~~~
+
+The partitions stand in two rows of four about a horizontal spine of about 30 um. The north
+row (channels 0 to 3, west to east) is placed R0 and the south row (channels 4 to 7) MX, so
+every partition's ports face the spine and every keep-out lies at the die's north or south
+edge. The top adds an obstruction to signal wires on M7 over each keep-out, so the area is
+free of signal wires on M1 to M7. The channels between partitions are 12 um wide and carry no
+logic beyond repeaters.
+
+The floorplan script takes the partition's outline from its abstract and builds the die around
+it, rounded to 0.432 um in x and 0.54 um in y. With the estimated partition of 110 x 176 um of
+core, which is about 111.9 x 178.2 um with its rounding and margins, the die is (derived):
+
+==================================  ===========================================
+Item                                Width or height
+==================================  ===========================================
+west strip (bin port slices)        16 um
+four partitions and three channels  4 x 111.9 + 3 x 12 = 483.6 um
+east head (packer, result port)     40 um
+core margins                        2 x 1.08 um
+die width                           about 542 um
+south strip (scan port buffers)     6 um
+two rows and the spine              2 x 178.2 + 30 = 386.4 um
+north strip (descriptor and         16 um
+register ports)
+core margins                        2 x 1.08 um
+die height                          about 411 um
+==================================  ===========================================
+
+The north strip groups the descriptor and register ports over the central channel, between
+columns 1 and 2, which carries them south to the spine together with the clock trunk. The pins
+are placed at 0.384 um. The bin pins (M4) are centred on the spine, the north row's channels
+above its centre line and the south row's below, and so are the result pins on the east edge.
+On the north edge (M5) ``clk`` is at the middle, the descriptor pins and ``rst_n`` west of it
+and the register pins east of it. On the south edge (M5) each column's 48 partition scan pins
+lie below that column, and ``scan_en`` with the top's own 16 scan pins below the central
+channel.
+
+=====  ==========================================================  =======
+Edge   Ports                                                       Pins
+=====  ==========================================================  =======
+north  ``clk``, ``rst_n``, ``desc_``, ``reg_clk``, ``reg_rst_n``,  157
+       ``reg_``
+west   ``bin_``                                                    256
+east   ``res_``                                                    258
+south  ``scan_en``, ``scan_in``, ``scan_out``                      209
+=====  ==========================================================  =======
+
+Power
+-----
+
+A partition routes on M1 to M6. Its grid has M1 and M2 followpins, M5 straps 0.12 um wide and
+M6 straps 0.288 um wide, both every 5.4 um, and M5 straps every 2.16 um over each SRAM, which
+cross the macro's horizontal M4 supply pins. The M6 straps are the partition's supply pins.
+
+The top routes signals on M1 to M7. Its own cells have the same rails and M5 and M6 straps as a
+partition. M7 straps 0.544 um wide every 10.8 um join the partitions' M6 pins to the mesh, which
+has straps 1.6 um wide every 21.6 um for each rail on M8 (horizontal) and M9 (vertical). The
+top's supply pins are its M9 straps. The vias above M6 are given an explicit cut pitch, because
+the default arrays break the kit's via spacing rules.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
+A partition takes 1% and the top 2%, with 3 mW taken for each SRAM (an estimate, since the
+macro's model has no power data). The SRAMs alone draw 64 x 3 mW = 192 mW, about 0.9 W/mm2
+over the die.
+
+The top's sources are points on its M9 straps at the chip's bump pitch. M9 is thin in this kit
+(0.36 ohm per square by its extraction rules, M8 0.34). A rail's straps of 1.6 um every 21.6 um
+therefore have 0.36 x 21.6 / 1.6 = 4.9 ohm per square along M9 and 4.5 along M8, about 4.7 as a
+mesh. For a mesh of sheet resistance R fed at points on a square grid of pitch *p*, with a
+current density J drawn evenly, the drop at the farthest point is about
+R J *p*\ :sup:`2` (ln(*p* / (pi\ :sup:`1/2` *r*)) - 1/2) / (2 pi), where *r* is the radius over
+which a bump feeds the mesh. The drop grows with the square of the pitch,
+and a single via array (*r* of about 0.4 um) costs more than twice the drop of a feed spread
+along the strap. The bumps therefore stand on a 40 um grid for each rail, the VSS grid offset by
+20 um in x and y, and each bump is taken as a 16 um pad over an M9 strap of its rail, fed as
+three points 6 um apart along it (*r* of about 3 um). The top's 14 mV (2% of 0.7 V) then holds
+up to a current density of 7.7 A/mm2, about 5.4 W/mm2 (derived). At a 50 um pitch with one
+point a bump the limit would be about 1.4 W/mm2, too close to what the SRAMs alone draw. The
+sign-off drop check measures the design's own figure.
+
+Scan
+----
+
+Full scan uses the kit's SDFH cells. After the power grid the flow swaps every flop for the
+scan flop of the same drive and threshold voltage, and after global placement it stitches the
+chains. Flops are grouped by the clock port that they trace back to, each clock gets chains in
+proportion to its flops, and each chain is a vertical strip of the placement that climbs its
+west half and returns down its east half, so both ends lie near the port edge. A chain never
+ends on a synchronizer's first stage. The RTL declares the scan ports and ties the outputs to
+zero, and ``scan_en`` reaches only the clock gates' test enable in the RTL. The flops of the
+reset synchronizers, which have an asynchronous clear, are not scanned.
+
+==================  ======  =====================================================
+Level               Chains  Clock
+==================  ======  =====================================================
+``prb_channel``     12      ``clk``
+``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)
+``prb_top`` ports   104     8 x 12 partition chains and the top's 8
+==================  ======  =====================================================
+
+Every chain runs on one clock and holds at most 500 flops, and is kept near 450 to leave room
+for ECO flops. The top needs eight chains because it registers every partition port on its own
+side too, about 207 flops a partition and 505 more for the block's port registers, before its
+pipelines.
+
+Size
+----
+
+A partition is estimated at about 24,000 cells with TAPS = 4, and the top's own logic at about
+14,000. The interpolator's taps move the size most. The first synthesis of the full RTL counts
+the cells, and TAPS is then set within 3 to 5 to come nearest to the estimate.
+
+The cell counts below are entered from the synthesis reports of the runs named.
+
+====  ===================  ===================  ==================================
+TAPS  Cells per partition  SLVT share           Run
+====  ===================  ===================  ==================================
+3
+4
+5
+====  ===================  ===================  ==================================
+
+Verification
+------------
+
+The reference model (model/prb_model_pkg.sv) implements the interface specification
+bit-exactly. The kit's SRAM model ORs a write into the old word and starts unknown, so the
+project's simulations use a model of the macro with plain overwrite and the same pins
+(tb/models/fakeram_256x64.sv).
+
+Two self-checking testbenches compare every point with the model. Their runs are selected by
+``+test=``:
+
+==================  ===================================================================
+Run                 Covers
+==================  ===================================================================
+``prb_channel_tb``
+``workload``        eight modems over 1,920 subcarriers, R of 1, 2 and 4, symbols as
+                    full-rate bursts, the three figures below
+``backpressure``    random groups with ``point_ready`` random and in bursts
+``random``          random spans, seeds, groups and coefficient tables
+``forwarding``      every first mod 8 and count from 1 to 8, gaps of 0 to 4 cycles
+``banks``           all 64 combinations of first mod 8 and count mod 8 at R = 2, first 64
+                    with count 1,915, and spans of 8\ *n* + 3 bins at R of 2 to 8
+``descriptors``     stray and incomplete descriptors, and every rejected field combination
+``registers``       reset values, unused bits, SPAN, SEED and coefficients rewritten
+                    during a group
+``stalls``          ``point_ready`` held low and in long bursts with the next group behind
+``reset``           core reset in mid-symbol and mid-interpolation, with an access and a
+                    header in the first cycle after it
+``edges``           spans that wrap past subcarrier 2047, spans of 1 and 1,920,
+                    saturation, power settings of 0 and 4,095
+``framing``         framing errors, bins without a descriptor and between symbols
+``prb_top_tb``
+``workload``        all eight channels at full rate, the three figures below
+``stress``          groups back to back under back-pressure, data only
+``registers``       global and channel registers of every channel
+``core_reset``      ``rst_n`` at each phase of a register access, accesses during core reset
+``reg_reset``       ``reg_rst_n`` at each phase of an access, traffic across it, an access
+                    in its first cycle
+``descriptors``     router drops, stray and incomplete descriptors, one channel's queue
+                    full while the others go on
+``traffic_reset``   core reset during traffic on every channel
+==================  ===================================================================
+
+Every run of the block testbench also checks that ``bin_ready``, ``desc_ready`` and
+``desc_space`` are low while ``rst_n`` is low, and holds ``desc_space`` to its own count of
+free entries. The workload runs print the figures that the goals hold:
+
+========================  =================================================  ======
+Figure                    Measured                                           Goal
+========================  =================================================  ======
+``bench_group_cycles``    last bin accepted to the group's last point        16,000
+``bench_latency_cycles``  last bin to first point, ready held high           22
+``bench_symbol_cycles``   cycles to accept one 1,920-bin symbol              1,920
+========================  =================================================  ======
+
+The accumulator schedule proof (model/accumulate_schedule.py) explores every reachable state
+of the accumulator's cycle-level schedule, breadth first, for span starts 0 to 7 and counts of
+1 to 40, and for the alignment of first 64 and count 1,915. Bins, gaps, dropped positions and
+the switch to the next group come in every order, and the repetition count is free, because
+the state is mirrored onto the other set at each group switch. Word contents are tracked as the
+number of the word's updates that a stored value lacks. The proof fails on a lost update, on an
+add onto a stale value, on an older word written over a newer one, on a read of a word whose
+write is buffered, on a write of another word while a bank buffers one, on a bank enabled but
+not marked busy, on an interpolator read that the interlock would grant before the word's last
+write, and on a gap of 16 cycles that does not drain the pipeline. With ``--framing`` it adds
+the position restarts of framing errors. Longer spans are left out. The pipeline holds only
+the last few bins, so the ends of a longer span meet it as the ends of a span of 33 to 40 bins
+with the same first and count mod 8 do.
+
+The project's own scripts cover what the sign-off command does not:
+
+=================================  ==========================================================
+Script                             Checks
+=================================  ==========================================================
+tests/scan_shift/run.py            shifts a pattern through every chain of the netlist with
+                                   the chain list that the flow wrote, and the chain lengths
+tests/reset_x/run.py               a short four-state simulation in Icarus, in which no
+                                   control output is unknown after reset
+scripts/check_floorplan.py         utilization, aspect, keep-out, pin edges, macro columns and
+                                   orientations, chains and routing layers of a placed level
+scripts/aging_derates.py           the committed derates against the kit (``--compare``)
+model/accumulate_schedule.py       the accumulator's bank schedule
+=================================  ==========================================================
+
+Flat timing across the hierarchy, skew and insertion delay at SS with the aged clock derate,
+and the SLVT share are read from the routed databases. The sign-off is ``signoff``, run on
+signoff/prb_channel.toml and then on signoff/prb_top.toml.
