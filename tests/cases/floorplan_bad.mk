@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M6
+export SCAN_CHAINS = 12
+export SCAN_CHAIN_LIMIT = 500
