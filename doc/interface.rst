@@ -246,8 +246,9 @@ Result stream
 ~~~~~~~~~~~~~
 
 The top places each channel's points in that channel's lane of the result word, in order.
-A lane without a point is zero. ``res_valid`` is high when at least one lane holds a point,
-and all lanes are taken together when ``res_ready`` is high. The interleaving of different
+While ``res_valid`` is high, a lane without a point is zero. ``res_valid`` is high when at
+least one lane holds a point, and all lanes are taken together when ``res_ready`` is high.
+While ``res_valid`` is low, ``res_data`` has no meaning. The interleaving of different
 channels' points across words is free; a testbench compares each lane's sequence alone.
 
 Throughput and latency
@@ -261,7 +262,7 @@ the group's last bin, with ``res_ready`` (or ``point_ready``) held high:
 * a group of eight modems over 1,920 subcarriers leaves within 16,000 cycles of its last
   bin,
 * the group's first point is transferred at most 22 cycles after its last bin at the
-  block's ports, and at most 15 cycles after it at the partition's ports.
+  block's ports, and at most 17 cycles after it at the partition's ports.
 
 Registers
 ---------
