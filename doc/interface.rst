@@ -102,9 +102,9 @@ channel's SPAN register as captured for the group (`Groups`_).
   ``bin_last`` among them is no framing error. After a core reset, the rest of an interrupted
   symbol is such a run of bins.
 
-``bin_ready`` is low during reset, until the partition is out of reset, and while a bin
-with ``bin_first`` set waits for a free estimate set (`Groups`_). At every other time the
-partition accepts one bin per cycle.
+``bin_ready`` is low during reset, until the partition is out of reset, and while the next
+accepted group waits for a free estimate set (`Groups`_). At every other time the partition
+accepts one bin per cycle.
 
 Descriptors
 -----------
@@ -180,8 +180,10 @@ checks the descriptor. It rejects the group unless all of these hold:
 A rejected group takes no estimate set. Its R symbols are accepted and dropped, it is
 counted in GROUPS, and it gives no points.
 
-An accepted group needs one of the two estimate sets. If neither is free, ``bin_ready``
-falls with its first bin waiting, and rises once a set is free. The bins of R symbols
+An accepted group needs one of the two estimate sets. If neither is free when the previous
+group has finished accumulating, ``bin_ready`` falls, at most one bin after that group's last
+bin, and rises once a set is free. Bins that wait so are then taken as usual: the group starts
+at the first of them with ``bin_first`` set. The bins of R symbols
 accumulate into the set. After the last bin of the R-th symbol the group is interpolated
 from the set, and the next group may start accumulating into the other set. A set is free
 again once its group's points have been read from it.
