@@ -220,7 +220,7 @@ accumulated point at comb position *j*. For each output position *n* from 0 to C
 * I and Q of the point are (*y* + 2\ :sup:`13`) >> 14, saturated to 12-bit signed, each
   computed from its own component of *x*.
 
-C[phase][*t*] is the active coefficient table, 12-bit signed. TAPS is 4.
+C[phase][*t*] is the active coefficient table, 12-bit signed. TAPS is 3.
 
 Points
 ------
