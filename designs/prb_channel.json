@@ -13,21 +13,60 @@
     "rtl/prb_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.9765625, "target_ns": 0.9765625}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "prb_channel_tb",
-    "files": ["model/prb_model_pkg.sv", "tb/prb_channel_tb.sv"],
+    "files": [
+      "model/prb_model_pkg.sv",
+      "tb/prb_channel_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=forwarding",
+      "+test=banks",
+      "+test=descriptors",
+      "+test=registers",
+      "+test=stalls",
+      "+test=reset",
+      "+test=edges",
+      "+test=framing"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/prb_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/prb_channel/config.mk", "sdc": ["constraints/prb_channel.sdc"]},
-  "goal": {"figure": "bench_group_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/prb_channel/config.mk",
+    "sdc": [
+      "constraints/prb_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
