@@ -1,53 +1,55 @@
 module prb_desc_route (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
 
-  input  logic        desc_valid,
-  input  logic [63:0] desc_data,
-  output logic        desc_ready,
-  output logic [7:0]  desc_space,
+  input  logic         desc_valid,
+  input  logic [63:0]  desc_data,
+  output logic         desc_ready,
+  output logic [7:0]   desc_space,
 
-  output logic [7:0]  channel_desc_valid,
-  output logic [63:0] channel_desc_data,
-  input  logic [7:0]  channel_desc_ready,
-  input  logic [7:0]  channel_desc_free,
+  output logic [7:0]   channel_desc_valid,
+  output logic [511:0] channel_desc_data,
+  input  logic [7:0]   channel_desc_ready,
+  input  logic [7:0]   channel_desc_free,
 
-  output logic [15:0] dropped
+  output logic [15:0]  dropped
 );
 
   localparam logic [1:0] KIND_HEADER = 2'b01;
   localparam logic [1:0] KIND_MODEM = 2'b10;
 
-  logic [7:0]  channel_up;
-  logic        link_up;
-  logic        port_ready;
-  logic [7:0]  space;
+  // Bits 40:0 are reserved in both kinds of beat, so the spine carries only
+  // bits 63:41 and the partitions see zero below them.
+  localparam int FIELD_LOW = 41;
+  localparam int FIELD_WIDTH = 64 - FIELD_LOW;
 
-  logic        beat_valid;
-  logic [63:0] beat_data;
-  logic        beat_ready;
-  logic        beat_header;
-  logic        beat_modem;
-  logic        beat_routed;
-  logic [2:0]  beat_channel;
-  logic        beat_transfer;
+  logic [7:0]             channel_up;
+  logic                   link_up;
+  logic                   port_ready;
+  logic [7:0]             space;
 
-  logic        open;
-  logic [2:0]  current;
+  logic                   beat_valid;
+  logic [63:FIELD_LOW]    beat_data;
+  logic                   beat_ready;
+  logic                   beat_header;
+  logic                   beat_modem;
+  logic                   beat_routed;
+  logic [2:0]             beat_channel;
+  logic                   beat_transfer;
 
-  logic [7:0]  route_select;
-  logic        route_ready;
-  logic        route_transfer;
-  logic [7:0]  skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_full;
-  logic        out_busy;
-  logic        out_load;
+  logic                   open;
+  logic [2:0]             current;
 
-  logic [7:0]  free_near;
-  logic [7:0]  free_far;
-  logic signed [2:0] space_count [8];
+  logic [7:0]             route_select;
+  logic                   route_ready;
+  logic [7:0]             route_valid;
+  logic [63:FIELD_LOW]    route_data;
+  logic [7:0]             channel_ready;
+
+  logic [7:0]             free_near;
+  logic [7:0]             free_far;
+  logic signed [2:0]      space_count [8];
 
   // partitions out of reset
   always_ff @(posedge clk) begin
@@ -64,12 +66,12 @@ module prb_desc_route (
   // The port reset comes straight from its synchronizer and also masks the
   // readies, so that they fall as soon as rst_n does.
   prb_pipe #(
-    .WIDTH (64)
+    .WIDTH (FIELD_WIDTH)
   ) u_port (
     .clk       (clk),
     .rst_n     (port_rst_n && link_up),
     .in_valid  (desc_valid),
-    .in_data   (desc_data),
+    .in_data   (desc_data[63:FIELD_LOW]),
     .in_ready  (port_ready),
     .out_valid (beat_valid),
     .out_data  (beat_data),
@@ -106,48 +108,51 @@ module prb_desc_route (
   end
 
   // distribution register
-  // A skid register with one valid bit per partition, so that every desc_valid
-  // comes from its own flop and desc_data is shared by the eight partitions.
+  // One valid bit for each partition and shared data, in the middle of the
+  // spine. It is plain, because the ready of every partition's slice is a flop.
   for (genvar i = 0; i < 8; i++) begin : g_select
     assign route_select[i] = beat_valid && beat_routed && beat_channel == i;
   end
 
-  assign route_transfer = route_ready && |route_select;
-  assign skid_full = |skid_valid;
-  assign out_busy = |channel_desc_valid;
-  assign out_load = !out_busy || |(channel_desc_valid & channel_desc_ready);
+  assign route_ready = !(|route_valid) || |(route_valid & channel_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      channel_desc_valid <= '0;
-      skid_valid <= '0;
-      route_ready <= 1'b0;
-    end else if (out_load) begin
-      channel_desc_valid <= skid_full ? skid_valid : route_select & {8{route_ready}};
-      skid_valid <= '0;
-      route_ready <= 1'b1;
-    end else if (route_transfer) begin
-      skid_valid <= route_select;
-      route_ready <= 1'b0;
+      route_valid <= '0;
+    end else if (route_ready) begin
+      route_valid <= route_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load && skid_full) begin
-      channel_desc_data <= skid_data;
-    end else if (out_load && route_transfer) begin
-      channel_desc_data <= beat_data;
+    if (route_ready && |route_select) begin
+      route_data <= beat_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (route_transfer) begin
-      skid_data <= beat_data;
-    end
+  // partition slices, each beside its partition's pins
+  for (genvar i = 0; i < 8; i++) begin : g_channel
+    logic [63:FIELD_LOW] channel_data;
+
+    prb_pipe #(
+      .WIDTH (FIELD_WIDTH)
+    ) u_channel (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (route_valid[i]),
+      .in_data   (route_data),
+      .in_ready  (channel_ready[i]),
+      .out_valid (channel_desc_valid[i]),
+      .out_data  (channel_data),
+      .out_ready (channel_desc_ready[i])
+    );
+
+    assign channel_desc_data[64*i +: 64] = {channel_data, {FIELD_LOW{1'b0}}};
   end
 
   // queue space
-  // desc_free is registered twice on its way from the spine to the north edge.
+  // desc_free is taken beside the partition and registered once more on its
+  // way along the spine to the north edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_near <= '0;

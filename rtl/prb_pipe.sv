@@ -63,7 +63,7 @@ module prb_pipe #(
       end
     end
   end else begin : g_plain
-    // ready passes straight through, so use this only where the ready path is short
+    // ready passes straight through, so use this only where out_ready comes from a flop
     assign in_ready = out_load;
     assign in_transfer = in_valid && out_load;
 

@@ -17,9 +17,9 @@ module prb_regs (
   input  logic [15:0]  dropped,
 
   output logic [7:0]   cfg_sel,
-  output logic         cfg_wr,
-  output logic [7:0]   cfg_addr,
-  output logic [31:0]  cfg_wdata,
+  output logic [7:0]   cfg_wr,
+  output logic [63:0]  cfg_addr,
+  output logic [255:0] cfg_wdata,
   input  logic [255:0] cfg_rdata
 );
 
@@ -63,8 +63,8 @@ module prb_regs (
   logic         request_wr;
   logic [7:0]   request_addr;
   logic [31:0]  request_wdata;
+  logic [255:0] channel_data;
   logic [31:0]  channel_rdata;
-  logic [31:0]  channel_rdata_q;
   logic [31:0]  hold_rdata;
   logic [31:0]  scratch;
 
@@ -175,7 +175,8 @@ module prb_regs (
 
   // access_step[k] is high in the k-th cycle after the held request is sampled.
   // Step 2 presents the access at the partitions, their data returns in step 4,
-  // is registered in step 5 and acknowledged at the end of it.
+  // is registered beside each partition in step 5 and acknowledged at the end
+  // of it.
   always_ff @(posedge clk) begin
     if (!reg_rst_core_n) begin
       access_step <= '0;
@@ -205,14 +206,14 @@ module prb_regs (
     assign access_select[i] = access_channel && access_addr[11:8] == 4'(i + 1);
   end
 
-  // cfg bus, two register stages because a partition is up to 400 um away
+  // cfg bus
+  // A shared stage in the middle of the spine, then a register set of each
+  // partition's own beside its pins.
   always_ff @(posedge clk) begin
     if (!reg_rst_core_n) begin
       request_sel <= '0;
-      cfg_sel <= '0;
     end else begin
       request_sel <= access_step[0] ? access_select : 8'd0;
-      cfg_sel <= request_sel;
     end
   end
 
@@ -220,27 +221,54 @@ module prb_regs (
     if (access_step[0]) begin
       request_wr <= access_wr;
       request_addr <= access_addr[7:0];
-      request_wdata <= access_wdata;
     end
   end
 
+  // zero outside step 1, so that the partition registers can take read data
   always_ff @(posedge clk) begin
-    if (access_step[1]) begin
-      cfg_wr <= request_wr;
-      cfg_addr <= request_addr;
-      cfg_wdata <= request_wdata;
-    end
+    request_wdata <= access_step[0] ? access_wdata : 32'd0;
   end
+
+  // The register that drives a partition's cfg_wdata also takes its cfg_rdata.
+  // It holds the write data in step 2 and the read data in step 5, because
+  // each bus is zero outside its own cycle of the access.
+  for (genvar i = 0; i < 8; i++) begin : g_channel
+    logic        sel;
+    logic        wr;
+    logic [7:0]  addr;
+    logic [31:0] data;
+
+    always_ff @(posedge clk) begin
+      if (!reg_rst_core_n) begin
+        sel <= 1'b0;
+      end else begin
+        sel <= request_sel[i];
+      end
+    end
+
+    // keep stops synthesis from merging the eight copies into one
+    (* keep *) always_ff @(posedge clk) begin
+      wr <= request_wr;
+      addr <= request_addr;
+    end
+
+    always_ff @(posedge clk) begin
+      data <= request_wdata | cfg_rdata[32*i +: 32];
+    end
+
+    assign cfg_sel[i] = sel;
+    assign cfg_wr[i] = wr;
+    assign cfg_addr[8*i +: 8] = addr;
+    assign channel_data[32*i +: 32] = data;
+  end
+
+  assign cfg_wdata = channel_data;
 
   always_comb begin
     channel_rdata = 32'd0;
     for (int i = 0; i < 8; i++) begin
-      channel_rdata = channel_rdata | cfg_rdata[32*i +: 32];
+      channel_rdata = channel_rdata | channel_data[32*i +: 32];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    channel_rdata_q <= channel_rdata;
   end
 
   // global registers
@@ -253,7 +281,7 @@ module prb_regs (
   end
 
   always_comb begin
-    access_rdata = channel_rdata_q;
+    access_rdata = channel_rdata;
     if (access_addr == ADDR_SCRATCH) begin
       access_rdata = scratch;
     end

@@ -52,7 +52,6 @@ module prb_top (
   logic [7:0]   channel_bin_last;
   logic [223:0] channel_bin_data;
   logic [7:0]   channel_bin_ready;
-  logic [7:0]   bin_up;
   logic [7:0]   bin_port_ready;
 
   logic [7:0]   channel_point_valid;
@@ -63,15 +62,15 @@ module prb_top (
   logic [7:0]   lane_ready;
 
   logic [7:0]   channel_desc_valid;
-  logic [63:0]  channel_desc_data;
+  logic [511:0] channel_desc_data;
   logic [7:0]   channel_desc_ready;
   logic [7:0]   channel_desc_free;
   logic [15:0]  dropped;
 
   logic [7:0]   cfg_sel;
-  logic         cfg_wr;
-  logic [7:0]   cfg_addr;
-  logic [31:0]  cfg_wdata;
+  logic [7:0]   cfg_wr;
+  logic [63:0]  cfg_addr;
+  logic [255:0] cfg_wdata;
   logic [255:0] cfg_rdata;
 
   // resets
@@ -139,18 +138,13 @@ module prb_top (
     .res_ready   (res_ready)
   );
 
-  // partitions out of reset
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      bin_up <= '0;
-    end else begin
-      bin_up <= bin_up | channel_bin_ready;
-    end
-  end
-
   // bin_ready falls as soon as rst_n does, ahead of the reset tree
   assign bin_ready = bin_port_ready & {8{bin_port_rst_n}};
 
+  // Each partition port has a skid slice beside it, so that the partition's
+  // ready reaches only that slice and the ready sent along the spine comes from
+  // a flop. The spine slices between are plain, as the readies on both of their
+  // sides are flops already.
   for (genvar i = 0; i < 8; i++) begin : g_stream
     localparam int BIN_STAGES = int'(BIN_SPINE_STAGES[2 * (i % 4) +: 2]);
     localparam int POINT_STAGES = int'(POINT_SPINE_STAGES[2 * (i % 4) +: 2]);
@@ -161,13 +155,28 @@ module prb_top (
     logic                   point_stage_valid [POINT_STAGES + 1];
     logic [POINT_WIDTH-1:0] point_stage_data [POINT_STAGES + 1];
     logic                   point_stage_ready [POINT_STAGES + 1];
+    logic [BIN_STAGES:0]    bin_up;
+
+    // partition out of reset
+    // Taken beside the partition and passed on by one more flop for each spine
+    // slice, as the bin port may be across the die.
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        bin_up <= '0;
+      end else begin
+        bin_up[0] <= bin_up[0] || channel_bin_ready[i];
+        for (int s = 1; s <= BIN_STAGES; s++) begin
+          bin_up[s] <= bin_up[s] || bin_up[s - 1];
+        end
+      end
+    end
 
     // bin port register, held in reset until the partition has raised bin_ready
     prb_pipe #(
       .WIDTH (BIN_WIDTH)
     ) u_bin_port (
       .clk       (clk),
-      .rst_n     (bin_port_rst_n && bin_up[i]),
+      .rst_n     (bin_port_rst_n && bin_up[BIN_STAGES]),
       .in_valid  (bin_valid[i]),
       .in_data   ({bin_first[i], bin_last[i], bin_data[28*i +: 28]}),
       .in_ready  (bin_port_ready[i]),
@@ -178,7 +187,8 @@ module prb_top (
 
     for (genvar s = 0; s < BIN_STAGES; s++) begin : g_bin_spine
       prb_pipe #(
-        .WIDTH (BIN_WIDTH)
+        .WIDTH (BIN_WIDTH),
+        .SKID  (1'b0)
       ) u_bin_spine (
         .clk       (clk),
         .rst_n     (core_rst_n),
@@ -191,10 +201,8 @@ module prb_top (
       );
     end
 
-    // The partition registers bin_ready, so the last slice passes it through.
     prb_pipe #(
-      .WIDTH (BIN_WIDTH),
-      .SKID  (1'b0)
+      .WIDTH (BIN_WIDTH)
     ) u_bin_channel (
       .clk       (clk),
       .rst_n     (core_rst_n),
@@ -221,7 +229,8 @@ module prb_top (
 
     for (genvar s = 0; s < POINT_STAGES; s++) begin : g_point_spine
       prb_pipe #(
-        .WIDTH (POINT_WIDTH)
+        .WIDTH (POINT_WIDTH),
+        .SKID  (1'b0)
       ) u_point_spine (
         .clk       (clk),
         .rst_n     (core_rst_n),
@@ -252,13 +261,13 @@ module prb_top (
     .point_data  (channel_point_data[31:0]),
     .point_ready (channel_point_ready[0]),
     .desc_valid  (channel_desc_valid[0]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[63:0]),
     .desc_ready  (channel_desc_ready[0]),
     .desc_free   (channel_desc_free[0]),
     .cfg_sel     (cfg_sel[0]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[0]),
+    .cfg_addr    (cfg_addr[7:0]),
+    .cfg_wdata   (cfg_wdata[31:0]),
     .cfg_rdata   (cfg_rdata[31:0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:0]),
@@ -277,13 +286,13 @@ module prb_top (
     .point_data  (channel_point_data[63:32]),
     .point_ready (channel_point_ready[1]),
     .desc_valid  (channel_desc_valid[1]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[127:64]),
     .desc_ready  (channel_desc_ready[1]),
     .desc_free   (channel_desc_free[1]),
     .cfg_sel     (cfg_sel[1]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[1]),
+    .cfg_addr    (cfg_addr[15:8]),
+    .cfg_wdata   (cfg_wdata[63:32]),
     .cfg_rdata   (cfg_rdata[63:32]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:12]),
@@ -302,13 +311,13 @@ module prb_top (
     .point_data  (channel_point_data[95:64]),
     .point_ready (channel_point_ready[2]),
     .desc_valid  (channel_desc_valid[2]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[191:128]),
     .desc_ready  (channel_desc_ready[2]),
     .desc_free   (channel_desc_free[2]),
     .cfg_sel     (cfg_sel[2]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[2]),
+    .cfg_addr    (cfg_addr[23:16]),
+    .cfg_wdata   (cfg_wdata[95:64]),
     .cfg_rdata   (cfg_rdata[95:64]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[35:24]),
@@ -327,13 +336,13 @@ module prb_top (
     .point_data  (channel_point_data[127:96]),
     .point_ready (channel_point_ready[3]),
     .desc_valid  (channel_desc_valid[3]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[255:192]),
     .desc_ready  (channel_desc_ready[3]),
     .desc_free   (channel_desc_free[3]),
     .cfg_sel     (cfg_sel[3]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[3]),
+    .cfg_addr    (cfg_addr[31:24]),
+    .cfg_wdata   (cfg_wdata[127:96]),
     .cfg_rdata   (cfg_rdata[127:96]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[47:36]),
@@ -352,13 +361,13 @@ module prb_top (
     .point_data  (channel_point_data[159:128]),
     .point_ready (channel_point_ready[4]),
     .desc_valid  (channel_desc_valid[4]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[319:256]),
     .desc_ready  (channel_desc_ready[4]),
     .desc_free   (channel_desc_free[4]),
     .cfg_sel     (cfg_sel[4]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[4]),
+    .cfg_addr    (cfg_addr[39:32]),
+    .cfg_wdata   (cfg_wdata[159:128]),
     .cfg_rdata   (cfg_rdata[159:128]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[59:48]),
@@ -377,13 +386,13 @@ module prb_top (
     .point_data  (channel_point_data[191:160]),
     .point_ready (channel_point_ready[5]),
     .desc_valid  (channel_desc_valid[5]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[383:320]),
     .desc_ready  (channel_desc_ready[5]),
     .desc_free   (channel_desc_free[5]),
     .cfg_sel     (cfg_sel[5]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[5]),
+    .cfg_addr    (cfg_addr[47:40]),
+    .cfg_wdata   (cfg_wdata[191:160]),
     .cfg_rdata   (cfg_rdata[191:160]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[71:60]),
@@ -402,13 +411,13 @@ module prb_top (
     .point_data  (channel_point_data[223:192]),
     .point_ready (channel_point_ready[6]),
     .desc_valid  (channel_desc_valid[6]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[447:384]),
     .desc_ready  (channel_desc_ready[6]),
     .desc_free   (channel_desc_free[6]),
     .cfg_sel     (cfg_sel[6]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[6]),
+    .cfg_addr    (cfg_addr[55:48]),
+    .cfg_wdata   (cfg_wdata[223:192]),
     .cfg_rdata   (cfg_rdata[223:192]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[83:72]),
@@ -427,13 +436,13 @@ module prb_top (
     .point_data  (channel_point_data[255:224]),
     .point_ready (channel_point_ready[7]),
     .desc_valid  (channel_desc_valid[7]),
-    .desc_data   (channel_desc_data),
+    .desc_data   (channel_desc_data[511:448]),
     .desc_ready  (channel_desc_ready[7]),
     .desc_free   (channel_desc_free[7]),
     .cfg_sel     (cfg_sel[7]),
-    .cfg_wr      (cfg_wr),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
+    .cfg_wr      (cfg_wr[7]),
+    .cfg_addr    (cfg_addr[63:56]),
+    .cfg_wdata   (cfg_wdata[255:224]),
     .cfg_rdata   (cfg_rdata[255:224]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[95:84]),
