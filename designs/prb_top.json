@@ -21,24 +21,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9765625, "target_ns": 0.9765625},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "prb_top_tb",
-    "files": ["model/prb_model_pkg.sv", "tb/prb_top_tb.sv"],
+    "files": [
+      "model/prb_model_pkg.sv",
+      "tb/prb_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=descriptors",
+      "+test=traffic_reset",
+      "+test=features"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/prb_model_pkg.sv",
-  "macros": ["fakeram_256x64", "prb_channel"],
+  "macros": [
+    "fakeram_256x64",
+    "prb_channel"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/prb_top/config.mk", "sdc": ["constraints/prb_top.sdc"]},
-  "goal": {"figure": "bench_group_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/prb_top/config.mk",
+    "sdc": [
+      "constraints/prb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
