@@ -340,9 +340,10 @@ the queue-space counts and SCRATCH. The register port is not reset. While the co
 reset, an access to a core-domain address is answered by the register port itself: a write
 is dropped, a read returns zero, and RESET_ACCESS is set. An access that is in progress when
 ``rst_n`` falls completes: a write may or may not take effect, and a read returns the
-register's value or zero. ``bin_ready``, ``desc_ready``, ``desc_space`` and ``res_valid``
-fall within four cycles after ``rst_n`` falls, before any logic behind them enters reset, and
-stay low until every partition is out of reset, so no bin or descriptor is accepted into logic
+register's value or zero. ``bin_ready``, ``desc_ready`` and ``desc_space`` are low at every
+rising edge of ``clk`` at which ``rst_n`` is low, and ``res_valid`` falls within two cycles
+after ``rst_n`` falls, before any logic behind them enters reset. All four stay low until every
+partition is out of reset, so no bin or descriptor is accepted into logic
 that is still in reset. A bin or descriptor offered in the first cycle after ``rst_n`` rises
 waits for its ready. A register access raised in that cycle is either answered by the register
 port as during the reset or carried out, and the order is free.
