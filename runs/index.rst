@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at the SS corner in the
+``func_aged`` mode (OCV and aged derates, 30 ps setup uncertainty) with placement parasitics
+and ideal clocks, as the flow's own report ``reports/6_place_func_aged_slow.rpt`` gives it.
+Hold, overflow and DRC are reported from the clock tree and routing on, which no run has reached
+yet.
+
+=====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
+Run                    RTL          Level   Stage reached     WNS (ps)    TNS (ps)    Hold  Overflow  DRC  Size
+=====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
+`trial_placement`_     uncommitted  part.   placement         -134.5      -9,108.5    --    --        --   24,939 cells
+`taps`_                d70d180      part.   synthesis         --          --          --    --        --   35,309 cells
+`taps`_                88bce40      part.   synthesis         --          --          --    --        --   30,524 cells
+`partition_place`_     d70d180      part.   placement         +3.2        0.0         --    --        --   56.0% utilization
+`partition_place`_     88bce40      part.   placement         -0.9        -1.2        --    --        --   53.3% utilization
+`top_global_place`_    79cc4c9      top     global placement  --          --          --    --        --   15,042 cells
+=====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
+
+.. _trial_placement: trial_placement.rst
+.. _taps: taps.rst
+.. _partition_place: partition_place.rst
+.. _top_global_place: top_global_place.rst

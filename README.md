@@ -1,0 +1,72 @@
+# Guastalla-PRB
+
+Guastalla-PRB is the probe separator and channel estimator of a cable headend's upstream
+OFDMA receiver. Up to eight cable modems send one probe symbol together, each on its own
+staggered subcarrier comb at its own power. For each OFDMA channel the block removes the
+probe's BPSK pattern, assigns every FFT bin to its modem, scales it by the modem's power
+setting, accumulates the repetitions, and interpolates each modem's comb to every active
+subcarrier. It serves eight channels, one hardened partition `prb_channel` each with eight
+256x64 SRAMs, and a top `prb_top` that holds the register port, the descriptor router and
+the 256-bit result packer. It is built in the ASAP7 PDK at 1.024 GHz and closes with aged
+timing for a fifteen-year service life.
+
+<img src="doc/images/prb_channel_place.png" width="220" alt="prb_channel after placement">
+
+*`prb_channel` after placement (88bce40): SRAM columns in the north half, the monitor keep-out
+at the north-east corner, standard cells in blue, ports on the south edge.*
+
+The design is **not signed off**. Both levels have been synthesized at full size; the
+partition is placed and meets the trial timing aim, and the top's placement is in progress.
+Clock trees, routing, GDS and the sign-off run at both levels are still to come.
+
+## Targets and results
+
+Figures come from the runs in [runs/](runs/index.rst) and from the `signoff` function checks
+at commit a514e27 (RTL and benches); the row says which.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | -0.9 ps placed, ideal clocks | partition_place (88bce40) |
+| Hold at FF, fresh and aged | >= 0 | not yet run | |
+| Max transition data / clock | 75 / 45 ps | data within 0.6 ps at placement; clock not yet built | partition_place |
+| Skew, insertion delay | 100 ps, 600 ps | not yet built | |
+| SLVT share | at most 28% | 13.5% (synthesis) | taps (88bce40) |
+| Partition aspect and utilization | 1.6, 52% | 1.6008, 53.3% | partition_place |
+| Keep-out, pin edge, macro columns | as planned | pass | `scripts/check_floorplan.py` |
+| Static IR drop, partition share | 1% | 0.39% (flow estimate at placement) | partition_place |
+| Scan chains | at most 500 flops | 12 chains of 354 to 355 | partition_place |
+| Partition cells | about 24,000 (TAPS 3 to 5) | 30,524 at TAPS 3 | taps |
+| Top cells | about 14,000 | 15,042 | top_global_place |
+| Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
+| Last bin to first point | at most 22 cycles | 14 partition, 19 block | bench workload |
+| One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
+| Coverage, partition | 90% lines and branches | 99.3%, 98.7% | signoff coverage |
+| Mutants, partition / top | 26 of 30 and 14 of 20 | 29 and 20 / 25 and 20 | signoff mutants |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model and the accumulator schedule proof |
+| `tb/` | the two self-checking benches and the simulation models of the SRAM and clock gate |
+| `constraints/` | SDC of both levels for the modes `func`, `func_aged`, `shift`, `shift_aged`, and the generated aging derates |
+| `flow/` | synthesis settings and the Tcl stages: floorplan, power grid, scan, placement |
+| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/`, `tests/` | the project's own checks and their bad-input cases |
+| `doc/` | the specification, the interface specification, integration notes and the review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The tools needed are OpenROAD-flow-scripts with OpenROAD and yosys, Verilator, Icarus
+Verilog, KLayout's Python module and the `signoff` command, which is the project's sign-off.
+Only `SIGNOFF PASS` from `signoff` is signed off.
+
+    make ci          # the test command: function checks, own checks, partition to global placement, early runs
+    make channel     # partition through placement and its abstract
+    make top         # top through placement
+    make pictures    # the layout picture above
+
+`make ci` prints `N passed, M failed` and fails on any failed step. Open items stand in
+`tb/pending` and `signoff/pending` with their figures.
