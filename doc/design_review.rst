@@ -37,7 +37,8 @@ gives the reason.
      - A one-word write buffer for each bank, inside the forwarding compare. The bin stream
        never stalls.
      - ``prb_channel_tb`` run ``banks`` (all 64 combinations of first mod 8 and count mod 8
-       at R = 2, and the case above).
+       at R = 2, and the case above), and ``prb_top_tb`` run ``spans`` (first mod 8 of 0 to 7
+       with count mod 8 of 2 to 4 on every channel, in both sets).
    * - R3
      - Eight modems, R = 1, symbols back to back. The second group's first point waits for
        the first group's 15,360 points, about 13,000 cycles, and the third group finds no
@@ -68,8 +69,8 @@ gives the reason.
        core reset. The partition rejects a descriptor unless M is at most S and the offsets
        are distinct and below S and COUNT, and counts the rejected group.
      - ``prb_channel_tb`` runs ``descriptors`` (stray and incomplete descriptors, every
-       rejected field combination) and ``reset``, ``prb_top_tb`` runs ``descriptors`` and
-       ``traffic_reset``.
+       rejected field combination) and ``reset``, ``prb_top_tb`` runs ``descriptors``,
+       ``features`` (every rejected combination) and ``traffic_reset``.
    * - R6
      - R = 1 at full rate. A coefficient update of about 16 register writes straddles a
        group start, and a SPAN write changes a group in flight.
@@ -77,15 +78,16 @@ gives the reason.
      - SPAN and SEED are captured into the group's queue entry at its first bin. The shadow
        table is copied at interpolation start only with APPLY set, which then clears.
      - ``prb_channel_tb`` runs ``registers`` (SPAN, SEED and coefficients rewritten during a
-       group) and ``random``.
+       group) and ``random`` (``+seed=1`` and ``+seed=2``).
    * - R7
      - Registering every partition port on the top's side takes about 207 flops a
        partition, 1,656 in all, and the block's port registers 505 more. Three ``clk``
        chains of 500 cannot hold them, because the ``reg_clk`` flops need a chain of their
        own.
      - medium
-     - Eight top chains (seven on ``clk``, one on ``reg_clk``), 104 scan ports, chains kept
-       near 450 flops, counts confirmed at the first synthesis.
+     - Eight top chains (seven on ``clk``, one on ``reg_clk``) and 104 scan ports. The top
+       has 3,399 flops on ``clk``, about 486 a chain, and 89 on ``reg_clk``, and a partition
+       about 4,250 flops, about 355 in each of its 12 chains.
      - The chain check of scripts/check_floorplan.py and the scan shift simulation through
        every chain.
    * - R8

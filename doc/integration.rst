@@ -83,7 +83,7 @@ relation to the other. ``rst_n`` resets the core alone and ``reg_rst_n`` the reg
 alone, as the interface specification states (section Resets). The core reset reaches the
 logic through a registered tree, so ``clk`` must run while ``rst_n`` is low and afterwards.
 ``bin_ready``, ``desc_ready`` and ``desc_space`` fall as soon as ``rst_n`` falls, and
-``res_valid`` within four cycles. The core leaves reset five ``clk`` cycles after ``rst_n``
+``res_valid`` within two cycles. The core leaves reset five ``clk`` cycles after ``rst_n``
 rises, and the three rise again only once every partition is out of reset.
 
 The demodulators need only follow the valid/ready rules. A bin that arrives with no group

@@ -96,11 +96,19 @@ channel's SPAN register as captured for the group (`Groups`_).
 * A bin at a position of COUNT or more is accepted and dropped.
 * A bin with ``bin_first`` set restarts the position count at 0 in the same symbol.
 * A ``bin_last`` at a position other than COUNT - 1, and a ``bin_first`` inside a symbol,
-  are framing errors. They are counted in ERRORS, and the estimates of that group are then
-  undefined. The symbol still ends at ``bin_last``.
+  are framing errors and are counted in ERRORS. A bin with both flags set inside a symbol
+  restarts at position 0, so unless COUNT is 1 it counts as two errors. The symbol still ends
+  at ``bin_last``.
 * Bins between a ``bin_last`` and the next ``bin_first`` are accepted and dropped. A
   ``bin_last`` among them is no framing error. After a core reset, the rest of an interrupted
   symbol is such a run of bins.
+
+Framing is judged only in the symbols of a group that has started (`Groups`_), whether the
+group is accepted or rejected. A rejected group is judged against the COUNT captured at its
+start, so with a COUNT of 0 every ``bin_last`` of its symbols is a framing error. Symbols that
+arrive while no group waits are not judged. An accepted group with a framing error still
+gives its M × COUNT points with the present, first, last, slot and tag bits as usual, but
+their I, Q and saturated bits are undefined.
 
 ``bin_ready`` is low during reset, until the partition is out of reset, and while the next
 accepted group waits for a free estimate set (`Groups`_). At every other time the partition
@@ -133,10 +141,13 @@ are dropped until the first header. Beats of kind ``00`` or ``11`` are dropped. 
 beats are counted in DROPPED.
 
 In the partition, a header opens a descriptor, which is complete once M modem beats have
-followed it (at once, if M is 0). A header that arrives before the open descriptor is
-complete discards that descriptor, counts it in ERRORS as incomplete, and opens the new one
-in its place. A modem beat with no open descriptor is dropped and counted in ERRORS as
-stray. A complete descriptor joins the queue as the next group.
+followed it (at once, if M is 0). M is taken as written, so a descriptor with M above 8
+completes after M modem beats and its group is rejected. A header that arrives before the
+open descriptor is complete discards that descriptor, counts it in ERRORS as incomplete, and
+opens the new one in its place and in its queue entry. A modem beat with no open descriptor
+is dropped and counted in ERRORS as stray. A complete descriptor joins the queue as the next
+group. The partition ignores the channel field of a header, and it ignores beats of kind
+``00`` or ``11`` without counting them.
 
 Descriptor queue space
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -145,23 +156,40 @@ Each partition queues three groups: the one being interpolated, the one accumula
 the next. The top keeps a count of free entries for each channel. It starts at 3 after a
 core reset, falls by one for each header for that channel accepted at the descriptor port,
 and rises by one for each ``desc_free`` pulse of that channel. ``desc_space[i]`` is high
-when the count is not zero, and already counts a header accepted at the previous edge.
+while the count is above zero. It already counts a header accepted at the previous edge, and
+it shows a ``desc_free`` pulse from the third cycle after the one in which the pulse is high.
 
 The scheduler must offer a header for channel *i* only while ``desc_space[i]`` is high.
 ``desc_ready`` then stays low for at most 16 consecutive cycles while a beat is offered, and
-one channel's queue never holds up the descriptors of another. A scheduler that breaks this rule stalls the link until
-that channel releases an entry.
+one channel's queue never holds up the descriptors of another. A header accepted against
+this rule takes the count below zero, and ``desc_space[i]`` stays low until the count is above
+zero again. The header stalls the link until that channel releases an entry.
 
-A partition releases an entry, with one ``desc_free`` pulse each, when
+At the partition, ``desc_ready`` falls only when a header finds all three entries in use and
+no incomplete descriptor to replace. The header then waits inside the partition, which may by
+that time have taken the beats behind it as well. Each entry that the partition releases gives
+one ``desc_free`` pulse, which is sampled high at the edge that the table gives:
 
-* the last point of a group is transferred at ``point_``,
-* the last bin of a rejected group's R-th symbol is accepted,
-* an incomplete descriptor is discarded by a new header.
+======================================================  ==============
+Releasing event at edge *e*                             ``desc_free``
+======================================================  ==============
+the last point of a group is transferred at ``point_``  *e* + 2
+a header that discards an incomplete descriptor is      *e* + 2
+transferred
+the last bin of a rejected group's R-th symbol is       *e* + 3
+transferred
+======================================================  ==============
+
+Pulses whose events fall in the same cycle follow one a cycle, so a pulse can come up to two
+cycles later than the table gives, at edge *e* + 5 at the latest. No pulse comes before its
+event. The figures assume that the scheduler keeps the ``desc_space`` rule and that no bins
+are held in the partition behind a group that waits for an estimate set (`Groups`_).
 
 The scheduler must complete each group's descriptor at least 16 cycles before the group's
 first bin is offered at the block's bin port (8 cycles at the partition's ports), counted from
-the transfer of the descriptor's last beat. After a core reset, it sends none until the symbols of every group that it had sent
-before the reset have ended, so that no group starts in the middle of another's symbols.
+the transfer of the descriptor's last beat. After a core reset, it sends none until the
+symbols of every group that it had sent before the reset have ended, so that no group starts
+in the middle of another's symbols.
 
 Groups
 ------
@@ -178,15 +206,17 @@ checks the descriptor. It rejects the group unless all of these hold:
 * COUNT is 1 to 1,920.
 
 A rejected group takes no estimate set. Its R symbols are accepted and dropped, it is
-counted in GROUPS, and it gives no points.
+counted in GROUPS when it starts, and it gives no points.
 
-An accepted group needs one of the two estimate sets. If neither is free when the previous
-group has finished accumulating, ``bin_ready`` falls, at most one bin after that group's last
-bin, and rises once a set is free. Bins that wait so are then taken as usual: the group starts
-at the first of them with ``bin_first`` set. The bins of R symbols
-accumulate into the set. After the last bin of the R-th symbol the group is interpolated
-from the set, and the next group may start accumulating into the other set. A set is free
-again once its group's points have been read from it.
+Accepted groups take estimate set A and set B in turn, set A first after a core reset. While
+no group is accumulating and the group at the head of the queue is accepted but its set is
+still busy, ``bin_ready`` is low. It falls at most one bin after the previous group's last bin,
+and rises once the set is free. Bins that wait so are then taken as usual, and the group
+starts at the first of them with ``bin_first`` set. The bins of R symbols accumulate into the
+set. After the last bin of the R-th symbol the group is interpolated from the set, and the
+next group may start accumulating into the other set. A set is busy from its group's start
+until the group's comb points have all been read from it, which is before the group's last
+point leaves.
 
 Modem assignment. In each symbol, position *p* belongs to the modem whose offset equals
 *p* mod S. A bin at a position that belongs to no modem is accepted and dropped.
@@ -263,8 +293,10 @@ the group's last bin, with ``res_ready`` (or ``point_ready``) held high:
   accepted in 1,920 cycles,
 * a group of eight modems over 1,920 subcarriers leaves within 16,000 cycles of its last
   bin,
-* the group's first point is transferred at most 22 cycles after its last bin at the
-  block's ports, and at most 17 cycles after it at the partition's ports.
+* for a span of 10 bins or more, the group's first point is transferred at most 22 cycles
+  after its last bin at the block's ports, and at most 17 cycles after it at the partition's
+  ports. A span of 9 bins or fewer can take one cycle more, because the first comb read then
+  waits for the last write of its own word.
 
 Registers
 ---------
@@ -276,7 +308,9 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 ``reg_wr``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until ``reg_ack`` is
 high. It then lowers ``reg_req``, and may raise it again once ``reg_ack`` is low.
 ``reg_ack`` rises one or more cycles after ``reg_req``, with the read data on
-``reg_rdata``, and falls after ``reg_req`` has fallen. The number of cycles is not fixed.
+``reg_rdata``, and falls after ``reg_req`` has fallen. The number of cycles is not fixed. A
+read returns the value that the register holds at some time between the rise of ``reg_req``
+and the rise of ``reg_ack``.
 
 ========================  ======  ================================================
 Address                   Domain  Contents
@@ -299,24 +333,27 @@ core reset.
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-================  ======  ===================================================  ======
-Address           Access  Contents                                             Reset
-================  ======  ===================================================  ======
-``0x00`` SPAN     RW      bits 10:0 FIRST, bits 26:16 COUNT                    0
-``0x01`` SEED     RW      bits 11:0 pattern seed                               0
-``0x02`` CONTROL  RW      bit 0 APPLY, set by writing 1, cleared by the copy   0
-``0x03`` STATE    RO      bits 1:0 complete descriptors queued, bit 2          0
-                          accumulating, bit 3 interpolating, bits 5:4 sets
-                          busy (A, B)
-``0x04`` GROUPS   RO      bits 15:0 groups whose last point has left, bits     0
-                          31:16 rejected groups
-``0x05`` ERRORS   RO      bits 7:0 incomplete descriptors, bits 15:8 stray     0
-                          modem beats, bits 23:16 framing errors
-``0x40``-``0x5F`` RW      shadow coefficients: word ``0x40`` + 4·phase +       0
-                          *t* div 2, even tap in bits 11:0, odd tap in bits
-                          27:16
-``0x60``-``0x7F`` RO      active coefficients, the same layout                 0
-================  ======  ===================================================  ======
+==================  ======  ===================================================  ======
+Address             Access  Contents                                             Reset
+==================  ======  ===================================================  ======
+``0x00`` SPAN       RW      bits 10:0 FIRST, bits 26:16 COUNT                    0
+``0x01`` SEED       RW      bits 11:0 pattern seed                               0
+``0x02`` CONTROL    RW      bit 0 APPLY, set by writing 1, cleared by the copy   0
+``0x03`` STATE      RO      bits 1:0 complete descriptors whose group has not    0
+                            started, bit 2 a group (accepted or rejected) has
+                            started and not ended its R symbols, bit 3 an
+                            accepted group has ended its R symbols and its last
+                            point has not left, bit 4 set A busy, bit 5 set B
+                            busy
+``0x04`` GROUPS     RO      bits 15:0 groups whose last point has left, bits     0
+                            31:16 rejected groups, counted at their start
+``0x05`` ERRORS     RO      bits 7:0 incomplete descriptors, bits 15:8 stray     0
+                            modem beats, bits 23:16 framing errors
+``0x40``-``0x5F``   RW      shadow coefficients: word ``0x40`` + 4·phase +       0
+                            *t* div 2, even tap in bits 11:0, odd tap in bits
+                            27:16
+``0x60``-``0x7F``   RO      active coefficients, the same layout                 0
+==================  ======  ===================================================  ======
 
 Words and bits for taps at or beyond TAPS read as zero and ignore writes. Other addresses
 read as zero.
@@ -327,9 +364,10 @@ made after the first bin is accepted applies from the next group. For a write in
 the order is free.
 
 The shadow table is copied to the active table when a group's interpolation starts with
-APPLY set, and APPLY clears in the same cycle. Firmware writes the shadow table and then
-sets APPLY, and does not write the shadow table again while APPLY reads 1. If it does,
-which of the writes reach the active table is free.
+APPLY set, and APPLY clears in the same cycle. A write of 1 to APPLY that takes effect in the
+cycle of a copy leaves APPLY set, so the next group copies the table again. Firmware writes
+the shadow table and then sets APPLY, and does not write the shadow table again while APPLY
+reads 1. If it does, which of the writes reach the active table is free.
 
 Resets
 ------
@@ -340,19 +378,29 @@ the queue-space counts and SCRATCH. The register port is not reset. While the co
 reset, an access to a core-domain address is answered by the register port itself: a write
 is dropped, a read returns zero, and RESET_ACCESS is set. An access that is in progress when
 ``rst_n`` falls completes: a write may or may not take effect, and a read returns the
-register's value or zero. ``bin_ready``, ``desc_ready`` and ``desc_space`` are low at every
-rising edge of ``clk`` at which ``rst_n`` is low, and ``res_valid`` falls within two cycles
-after ``rst_n`` falls, before any logic behind them enters reset. All four stay low until every
-partition is out of reset, so no bin or descriptor is accepted into logic
-that is still in reset. A bin or descriptor offered in the first cycle after ``rst_n`` rises
-waits for its ready. A register access raised in that cycle is either answered by the register
-port as during the reset or carried out, and the order is free.
+register's value or zero.
 
-``reg_rst_n`` alone resets the register port and STATUS. An access in progress is
-abandoned, and the host starts again with ``reg_req`` low. An abandoned write may or may not
-take effect. The core, the channel registers
-and the streams are not affected. A request raised in the first cycle after ``reg_rst_n``
-rises is answered once the port has left reset.
+``bin_ready``, ``desc_ready`` and ``desc_space`` fall as soon as ``rst_n`` falls, without
+waiting for a ``clk`` edge and before any logic behind them enters reset, so they are low at
+every rising edge of ``clk`` at which ``rst_n`` is low. ``res_valid`` falls within two cycles
+after ``rst_n`` falls. ``bin_ready[i]`` rises again only after partition *i* is out of reset,
+and ``desc_ready`` and ``desc_space`` only after every partition is, so no bin or descriptor
+is accepted into logic that is still in reset. A bin or descriptor offered in the first cycle
+after ``rst_n`` rises waits for its ready. A register access raised in that cycle is either
+answered by the register port as during the reset or carried out, and the order is free.
+
+The partition samples its own ``rst_n`` at the rising edge of ``clk``, like its other inputs.
+``bin_ready``, ``desc_ready``, ``point_valid`` and ``desc_free`` are low at every edge from the
+one after the first edge at which ``rst_n`` is sampled low up to the first edge at which it is
+sampled high again, that one included. A bin or descriptor beat transferred at the first edge
+at which ``rst_n`` is sampled low is lost. A ``cfg_`` access presented at the first edge at
+which ``rst_n`` is sampled high is carried out with the timing of `Partition ports`_.
+
+``reg_rst_n`` alone resets the register port and STATUS. ``reg_ack`` and ``reg_rdata`` fall
+as soon as ``reg_rst_n`` falls. An access in progress is abandoned, and the host starts again
+with ``reg_req`` low. An abandoned write may or may not take effect. The core, the channel
+registers and the streams are not affected. A request raised in the first cycle after
+``reg_rst_n`` rises is answered once the port has left reset.
 
 Scan
 ----

@@ -54,11 +54,12 @@ Module                Function
 ``prb_clock_gate``    Wrapper of the kit's ICG cell ``ICGx1_ASAP7_75t_L``.
 ====================  ======================================================================
 
-``TAPS`` is a parameter of ``prb_channel`` (4 by default, 3 to 5 accepted) and is passed to
+``TAPS`` is a parameter of ``prb_channel`` (3 by default, 3 to 5 accepted) and is passed to
 ``prb_interpolate`` and ``prb_cfg``. Every partition output comes straight from a flop, and
 every input is captured in a flop before any logic, except ``point_ready``, which drives the
-load enable of the output buffer, and ``rst_n``, which the top registers. The partition's reset is synchronous, and no flop in the
-partition has an asynchronous reset, because the kit's scan flops have none.
+load enable of the output buffer, and ``rst_n``, which the top registers. The partition's
+reset is synchronous, and no flop in the partition has an asynchronous reset, because the
+kit's scan flops have none.
 
 Pipeline
 ~~~~~~~~
@@ -101,6 +102,8 @@ Subcarrier *k* (11 bits) is held in bank *k*\ [2:1] (``u_sram_a0`` to ``u_sram_a
 half 0, bits 63:32 for half 1). One set therefore holds a whole 2K FFT, and two consecutive
 subcarriers share a word. The macro has no write mask, so every write carries the current
 value of the word's other half.
+Words that a group never writes keep whatever they held, which is harmless, because the
+interpolator reads only comb points and every well-formed symbol of the group writes them.
 
 Forwarding
 ~~~~~~~~~~
@@ -132,12 +135,16 @@ is never stalled.
 
 These rules keep a buffer from ever retiring stale data:
 
-* A direct write of the buffered word cancels the buffered copy. The direct write took its
-  data from the forwarding path, so it already contains the buffered update, and a later
-  retirement would overwrite the newer word with the older one.
+* A direct write to the bank ends the buffer entry, because it overwrites the SRAM write-data
+  register that holds the buffered data. It can only be a write of the buffered word, which
+  took its data from the forwarding path and so already contains the buffered update. An
+  assertion checks the word.
 * A write of the same word that must also wait replaces the buffered copy, for the same reason.
 * While a write waits, no bin reads its word, and no other word of that bank is written,
   directly or through the buffer.
+
+The buffer is therefore no forwarding source. A bin issued while its word waits in a buffer
+would break the third rule.
 
 The third rule is a property of the order in which bins visit the banks. Assertions in
 ``prb_accumulate`` flag any breach of it, and the accumulator schedule proof explores the
@@ -152,7 +159,8 @@ from a register and is held until it is granted. The accumulator marks a bank bu
 while the bin at the accumulator port maps to it, whether or not that bin will read. The busy
 bits come from registers alone, so the grant does not wait for the issue compare. A request is
 granted when its bank is not busy and no bin in the read or data stage writes the same word
-(``pend_``). The bins in the issue and add stages and the buffered writes need no word
+(``pend_``), so the accumulator has priority on every SRAM, the retirement of a buffered write
+included. The bins in the issue and add stages and the buffered writes need no word
 compare, because each keeps its bank busy. The interpolator itself holds its request while the
 word matches a bin in input stages 1 to 3. Data returns in order on ``rd_point``, with
 ``rd_valid`` exactly three cycles after the grant. The interlock lets the interpolator start on
@@ -170,13 +178,14 @@ queue. The sequencer starts on a set while the set is still filling, so its firs
 ready in the cycle after the set's last bin is taken.
 
 The output sequencer holds the tap window, a shift register of TAPS comb points. At the
-start of each modem it fills the window with the first comb point. It then primes the window,
-shifting in TAPS - 2 - floor((TAPS - 1) / 2) further comb points (one for TAPS of 4 or 5, none
-for 3). The last priming step also emits position 0 unless position 0 is a comb position (an
-offset of 0), which needs a shift of its own. From then on the sequencer emits one point per
-cycle and shifts in the next comb point whenever the phase returns to 0. Past the last comb
-point the window repeats it, and before the first comb point it holds copies of the first, which
-gives the clamp of the interface specification (section Estimate arithmetic).
+start of each modem it fills the window with the first comb point. From the next cycle it
+emits one point per cycle, and whenever the phase is 0 it shifts in the next comb point in the
+same step, which the point's products then use. Position 0 therefore leaves in the cycle after
+the fill, and with an offset of 0 it takes the second comb point. With TAPS of 4 or 5 the fill
+is followed by TAPS - 2 - floor((TAPS - 1) / 2) priming shifts (one), the last of which also
+emits position 0 unless the offset is 0. Past the last comb point the window repeats it, and
+before the first comb point it holds copies of the first, which gives the clamp of the
+interface specification (section Estimate arithmetic).
 
 The multiply-add pipeline has four stages: the coefficient row selected by phase, the partial
 products of each 16-bit comb value by the 4-bit slices of its 12-bit coefficient, the 2 x TAPS
@@ -205,19 +214,30 @@ Descriptors
 
 ``prb_descq`` takes descriptor beats through a two-entry skid buffer and builds each
 descriptor in one of three entries. A header opens a descriptor, and the field checks are made
-beat by beat as the modem beats arrive. A header that arrives before all M modem beats
-discards the incomplete descriptor, counts it in ERRORS, releases its entry with a
-``desc_free`` pulse and opens the new descriptor in the same entry. A modem beat with no open
-descriptor is dropped and counted. The partition therefore realigns on the next header, whatever
-happened upstream. A complete descriptor joins the queue in order. The check of the offsets
-against COUNT is made when the group starts, because COUNT is captured then.
+beat by beat as the modem beats arrive. The beat counter takes M as written, so a header with M
+above 8 still consumes its M modem beats and its group is rejected, and the link stays aligned.
+A header that arrives before all M modem beats discards the incomplete descriptor, counts it in
+ERRORS, releases its entry with a ``desc_free`` pulse and opens the new descriptor in the same
+entry. A modem beat with no open descriptor is dropped and counted. The partition therefore
+realigns on the next header, whatever happened upstream. Beats of kind 00 or 11 never reach a
+partition from the router, so the partition takes them and does nothing with them, and it
+leaves the header's channel field, which the router has used, unchecked. A complete descriptor
+joins the queue in order. The check of the offsets against COUNT is made when the group starts,
+because COUNT is captured then.
+
+A header waits in the skid buffer only when all three entries are in use and none is open to
+be reused. ``desc_ready`` is a flop and falls one cycle later, so the skid buffer also takes the
+beat behind the header. A scheduler that keeps the ``desc_space`` rule never sends such a
+header, so ``desc_ready`` stays high and every beat is taken in the cycle after its transfer.
 
 The queue holds three groups: the one being interpolated, the one accumulating and the next.
 The top counts each channel's free entries and shows them on ``desc_space``, so the partition
 has room for every descriptor that the scheduler may send. An entry is released, with one
 ``desc_free`` pulse, when its group's last point is transferred, when a rejected group's last
-bin is taken, or when an incomplete descriptor is discarded. Pulses that fall in one cycle
-are sent on in following cycles.
+bin is taken, or when an incomplete descriptor is discarded. The pulse is registered, and a
+count of pending pulses sends on those that fall in one cycle in the following cycles, one a
+cycle. An assertion checks that no more than three pulses are ever due at once, so a pulse
+comes at most two cycles late.
 
 Group start
 ~~~~~~~~~~~
@@ -228,14 +248,24 @@ descriptor is complete and the previous group has finished accumulating. Groups 
 group is waiting are accepted and dropped, so a late descriptor costs its group and never
 stalls the demodulator. The scheduler must therefore complete each descriptor before its
 group's first bin, with the margin that the interface specification sets (16 cycles at the
-block's ports, 8 at the partition's). The margin covers the register stages and skid buffers
-that the descriptor's beats pass on their way to the queue, which are more than the bins pass.
+block's ports, 8 at the partition's), which is more than the design needs (derived):
+
+* At the partition's ports one cycle suffices. The last beat completes the descriptor in the
+  cycle after its transfer, and a first bin transferred at the next edge is judged in the cycle
+  after that, when the head of the queue already holds the descriptor.
+* At the block's ports two cycles suffice. A descriptor beat is transferred at the partition's
+  port three cycles after the block's (port slice, distribution register, slice beside the
+  partition), and a bin two cycles after (columns 0 and 1) or three (columns 2 and 3). The
+  bin gains at most one cycle on the beat, which leaves the partition its one cycle.
+
 After a core reset the scheduler sends no descriptor until the symbols of every group sent
 before the reset have ended, or a new descriptor would start its group on the remaining symbols
 of a group whose descriptor the reset discarded.
 
 At the start the partition captures SPAN and SEED for the group and checks the descriptor. A
-rejected group takes no set, its R symbols are accepted and dropped, and it is counted.
+rejected group takes no set, its R symbols are accepted and dropped, and it is counted. The
+input unit counts positions only in the symbols of a started group, accepted or rejected, and
+against the COUNT captured at its start, so framing is judged there alone.
 
 Estimate sets
 ~~~~~~~~~~~~~
@@ -251,18 +281,21 @@ ready       the group's last bin (of its R-th symbol) is taken
 reading     the interpolator issues the group's first read
 ==========  ==============================================================================
 
-Accepted groups take set A and set B in turn. While the group at the head of the queue is
-accepted and its set is still busy, ``bin_ready`` is held low between groups, and a first bin
-that has already entered waits in the input unit's skid buffer, with at most one more bin
-behind it. The set is free again well before its group's last point leaves, because the comb
-points are read ahead of the output.
+The input unit holds the set for the next accepted group, which a core reset sets to A and
+each accepted start toggles, so accepted groups take set A and set B in turn. STATE shows a set
+as busy in every state but free. While no group is accumulating and the group at the head of
+the queue is accepted but its set is still busy, ``bin_ready`` is held low between groups, and a
+first bin that has already entered waits in the input unit's skid buffer, with at most one
+more bin behind it. The set is free again well before its group's last point leaves, because
+the comb points are read ahead of the output.
 
 Coefficients
 ~~~~~~~~~~~~
 
 The shadow table is copied to the active table when the output sequencer fills the window for
 a group's first modem with APPLY set, so a coefficient update never changes a group part way
-through.
+through. A write of 1 to APPLY takes precedence over the clear by a copy in the same cycle,
+so the request is never lost and the next group copies the table again.
 
 Top prb_top
 -----------
@@ -304,15 +337,24 @@ Step   Core side of an access
 1      first register stage of the ``cfg_`` bus
 2      second register stage, the access is presented at the partitions
 4      ``cfg_rdata`` returns from the addressed partition
-5      read data registered and held, acknowledge raised
+5      read data registered beside the partition, then held, acknowledge raised
 =====  =========================================================================
 
-The ``cfg_`` bus has two register stages because a partition can be 400 um from the register
-port. The eight ``cfg_rdata`` buses are zero outside the read cycle and are ORed into one
-register. SCRATCH and DROPPED are held on the core side.
+The ``cfg_`` bus has two register stages, a shared one in the middle of the spine and a set
+beside each partition, because a partition can be 400 um from the register port. The register
+that drives a partition's ``cfg_wdata`` also takes its ``cfg_rdata``, as each bus is zero
+outside its own cycle of the access, and the eight are ORed into the held read data. SCRATCH
+and DROPPED are held on the core side.
+
+The partition reads the register in step 3, about six ``clk`` cycles after the request has
+risen on ``reg_clk``, and a write takes effect at the end of that step. A read therefore returns
+the value that the register holds well inside the handshake.
 
 The core side of the handshake is reset only by ``reg_rst_n``, synchronized into ``clk``, so a
-core reset never clears read data in the middle of an access. ``rst_n`` is synchronized into
+core reset never clears read data in the middle of an access. After that reset the core side
+takes a request only once it has seen the synchronized request low. A ``reg_rst_n`` pulse
+shorter than a ``reg_clk`` cycle can leave the old request standing after the core side has
+left reset, and it would otherwise be carried out a second time. ``rst_n`` is synchronized into
 ``reg_clk``, and while the core is in reset the host side answers core-domain accesses itself,
 as the interface specification states (section Resets). The port therefore never hangs.
 
@@ -321,7 +363,8 @@ Descriptor router and queue space
 
 The router takes beats through the descriptor port's slice and sends each header, and the
 modem beats after it, to the partition named in the header, in order. A distribution register
-with one valid bit for each partition and shared data drives the partitions' ``desc_`` inputs.
+in the middle of the spine, with one valid bit for each partition and shared data, feeds a skid
+slice beside each partition, which drives the partition's ``desc_`` inputs.
 Only a core reset makes the router drop modem beats until the next header. A register-port
 reset does not touch the router, because dropping beats then would leave a partition with half
 a descriptor while the scheduler carries on. Beats of kind 00 or 11 are dropped and counted in
@@ -331,7 +374,8 @@ Each channel has a count of free queue entries. It is 3 after a core reset, fall
 each header for that channel accepted at the descriptor port, and rises by one for each
 ``desc_free`` pulse, which is registered twice on its way from the partition. ``desc_space[i]``
 is registered and high while the count, including a header accepted at the previous edge, is
-above zero. The scheduler offers a header for channel *i* only while ``desc_space[i]`` is high.
+above zero, so a pulse shows on ``desc_space[i]`` three cycles after it is high at the
+partition. The scheduler offers a header for channel *i* only while ``desc_space[i]`` is high.
 Without that rule, one header for a full channel would hold the shared link until that
 channel's current group had left, up to 16,000 cycles, and the groups of the other seven
 channels would lose their bins meanwhile. A header offered against the rule takes the count
@@ -341,9 +385,10 @@ Spine pipelines
 ~~~~~~~~~~~~~~~
 
 Each channel's bins enter through a skid slice at the west edge, which is the block's bin port
-register, and reach the partition through a plain slice beside its pins. Its points leave
+register, and reach the partition through a skid slice beside its pins. Its points leave
 through a skid slice beside the partition's pins and enter the packer at the east head. The
-columns farther from an edge get one more slice on that side of the spine:
+partition's ``ready`` thus reaches only the slice beside it. The columns farther from an edge
+get one more slice, a plain one, on that side of the spine:
 
 ==========  ==================  ===================  ====================
 Column      Channels            Bin slices           Point slices
@@ -393,16 +438,16 @@ bin, with ``res_ready`` or ``point_ready`` held high. They are derived from the 
 Throughput. The input unit and the accumulator take one bin per cycle with no stall, so a
 1,920-bin symbol is accepted in 1,920 cycles. The interpolator emits one point per cycle. A
 group of eight modems over 1,920 subcarriers is 8 x 1,920 = 15,360 points. Each modem after
-the first costs one cycle without a point (the fill), and the modem whose offset is 0 one more
-(its priming step emits nothing), because the read sequencer has its first comb points queued
-already. With TAPS = 4 and one modem at offset 0 the group's last point therefore leaves
-17 + 15,360 - 1 + 7 + 1 = 15,384 cycles after its last bin at the block's ports, whichever modem
-has offset 0, and a busy bank at the start adds its cycles (below). That leaves over 600 cycles
-of the 16,000.
+the first costs one cycle without a point (the fill), because the read sequencer has its first
+comb points queued already. With TAPS = 3 a modem at offset 0 costs nothing more. The group's
+last point therefore leaves 15,360 - 1 + 7 = 15,366 cycles after its first point, that is at
+most 22 + 15,366 = 15,388 cycles after its last bin at the block's ports. That leaves over 600
+cycles of the 16,000. The partition's workload run measures 14 + 15,366 = 15,380 cycles at the
+partition's ports.
 
-Latency. With TAPS = 4 the group's first point leaves 12 cycles after its last bin at the
-partition's ports and 17 at the block's, against 15 and 22, when the first reads find their
-banks free and the first modem's offset is not 0:
+Latency. With TAPS = 3 the group's first point leaves 12 cycles after its last bin at the
+partition's ports and 17 at the block's, against 17 and 22, when the first reads find their
+banks free:
 
 =====  ========================================================================
 Edge   Step, from the last bin's transfer at the partition's bin port
@@ -414,7 +459,7 @@ Edge   Step, from the last bin's transfer at the partition's bin port
 4      the SRAM samples the read
 5      first comb point returns
 6      window filled
-7      window primed with the second comb point, position 0 emitted
+7      position 0 emitted, coefficient row selected
 8      partial products
 9      products
 10     sum
@@ -422,25 +467,38 @@ Edge   Step, from the last bin's transfer at the partition's bin port
 12     the point is transferred at the point port
 =====  ========================================================================
 
-With a first offset of 0, position 0 needs the third comb point and leaves one cycle later.
+A first offset of 0 costs nothing, because position 0 then needs only the second comb point,
+which returns in the cycle after the first.
 
 The top adds two edges on the bin path of columns 0 and 1 and three on the point path (the
 partition-side slice, one spine slice and the result port slice), and three and two for
 columns 2 and 3, so five in every column. The first point thus leaves 12 + 5 = 17 cycles after
-the last bin, within the 15 and 7 cycles that the specification allots to the two levels.
+the last bin at the block's ports. Of the block's 22 cycles the specification gives 17 to the
+partition and the remaining 5 to the top.
 
 The interpolator can reach its first point so soon only because it starts on the finished set
 while the set's last writes are in flight, behind the interlock. The first comb points lie at
 the start of the span, written long before the last bin, so the interlock's word compare holds
-them only for spans of a few subcarriers. Its busy banks cost more. A first read whose bank is
-busy with the set's last six bins waits a cycle. Over every FIRST,
-count, spacing and first offset of a span of 40 bins or more, the first point then leaves 12 to
-17 cycles after the last bin at the partition's ports, and 16 or 17 cycles in 8% of the cases
-(FIRST 0, count 1,920, S = 7 and a first offset of 0 gives 17). The block's 22 cycles hold in
-every case, with none to spare in the worst, but the partition's own 15 is missed by up to two
-cycles. In the workload (FIRST 64, count 1,920, S = 8) the figure is 12 to 15 cycles, by the
-first modem's offset. These figures come from a cycle model of the first three reads against
-the busy banks (derived).
+them only for spans of a few subcarriers. Its busy banks cost more. A first read waits while its
+bank is busy with the set's last bins, and so can the second read for a first offset of 0. The
+cost was measured by simulating the partition's RTL for FIRST 0 to 7, COUNT 10 to 48 and 1,913
+to 1,920, S of 1 to 8 and every first offset, with every position of the span stored and the
+bins back to back:
+
+====================  ================================  ==================================
+COUNT                 Last bin to first point           Worst case
+====================  ================================  ==================================
+10                    12 to 17 cycles                   FIRST 0, S = 8, first offset 0
+11 to 48              12 to 16 cycles                   FIRST 0, COUNT 43, S = 8, first
+                                                        offset 0
+1,913 to 1,920        12 to 16 cycles, 15 or 16 in 2%   FIRST 0, COUNT 1,915, S = 8, first
+                      of the cases                      offset 0
+====================  ================================  ==================================
+
+Random gaps of up to four cycles between the bins of spans of 40 to 48 give the same range. In
+the workload (FIRST 64, COUNT 1,920, S = 8) the figure is 12 to 14 cycles by the first modem's
+offset, and the workload run of the partition's testbench measures 14. The partition's 17
+cycles and the block's 22 therefore hold for every span of 10 bins or more.
 
 The condition on the previous group holds in the field. A probe symbol of a 2K FFT lasts over
 2,048 samples, that is over 20,480 cycles, so the last bin of a group comes at least 20,480
@@ -522,9 +580,9 @@ Clock gates
 
 ``prb_clock_gate`` drives the wide registers that load rarely: in ``prb_descq`` each entry's
 header fields, its captured span and its eight modem records, and in ``prb_cfg`` each shadow
-coefficient word and the active table. That is 30 gates in the queue and, with TAPS = 4, 17 in
-the registers. Every gate takes ``scan_en`` on its test enable, and a gated register that needs
-a reset is also enabled by the reset.
+coefficient word and the active table. That is 30 gates in the queue and 17 in the registers
+(16 shadow words at TAPS = 3 and the active table), 47 in all. Every gate takes ``scan_en`` on
+its test enable, and a gated register that needs a reset is also enabled by the reset.
 
 Each gate is placed next to the registers that it drives, so that the branch that it holds
 static is short. A clock branch held at one level leaves its transistors under constant bias,
@@ -571,14 +629,12 @@ the result stream 976.6 - 440 - 30 - 545 = -38 ps. The minimum outside delay is 
 port, so an input path must be longer than its register's hold time and the 8 ps uncertainty.
 
 Partition ports. Every partition port is registered on both sides of the partition edge, and
-the top's registers for the bin and point streams sit in the spine across from the pins. The
-partition's constraints give every port 390 ps outside in the functional modes and 5 ns in
-shift, so a path inside the partition has 976.6 - 390 - 30 = 556.6 ps. The two sides add up to
-the period only because the top's registers are balanced to the partitions' insertion delay.
-The descriptor and register buses are driven from shared registers in ``prb_desc_route`` and
-``prb_regs``, and ``cfg_rdata`` returns through the OR into one register. For those the top's
-390 ps must cover the wire from the shared register to the farthest partition, about 200 um
-along the spine even from its centre.
+the top's registers for every partition port, the descriptor and ``cfg_`` buses included, are
+that partition's own and sit in the spine across from its pins. The partition's constraints
+give every port 390 ps outside in the functional modes and 5 ns in shift, so a path inside the
+partition has 976.6 - 390 - 30 = 556.6 ps, and the top's side covers only the hop across the
+spine. The two sides add up to the period only because the top's registers are balanced to the
+partitions' insertion delay.
 
 Scan ports. The scan ports carry nothing in the functional modes but are still timed. A chain's
 end at a partition's pin on the spine lies about 200 um of buffered wire (about 200 ps aged)
@@ -606,13 +662,13 @@ core                                110 x 176 = 19,360 um\ :sup:`2`
 cells, taps and macros at 52%       0.52 x 19,360 = 10,067 um\ :sup:`2`
 macros                              8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`
 standard cells and taps             10,067 - 5,618 = 4,449 um\ :sup:`2`
-per cell at the estimate            4,449 / 24,000 = 0.185 um\ :sup:`2`
 ==================================  =============================================
 
 The core therefore follows the synthesized area at a fixed aspect, with a width of
 ((cells + taps + macros) / 0.52 / 1.6)\ :sup:`1/2`, and the die adds a margin of 0.864 um
-in x and 1.08 um in y. The top's floorplan is built from the partition's abstract, so it
-follows.
+in x and 1.08 um in y. For the flow's synthesis at TAPS = 3 (30,524 cells, 4,173 um\ :sup:`2`
+with every flop at its scan size) the script gives a core of 109.296 x 174.960 um at 51.9%.
+The top's floorplan is built from the partition's abstract, so it follows.
 
 In the R0 orientation the ports are on the south edge, on M5 at every eighth track
 (0.384 um). ``clk`` is at the middle of the edge, the bin, descriptor and reset pins west of
@@ -734,35 +790,36 @@ ends on a synchronizer's first stage. The RTL declares the scan ports and ties t
 zero, and ``scan_en`` reaches only the clock gates' test enable in the RTL. The flops of the
 reset synchronizers, which have an asynchronous clear, are not scanned.
 
-==================  ======  =====================================================
-Level               Chains  Clock
-==================  ======  =====================================================
-``prb_channel``     12      ``clk``
-``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)
+==================  ======  ==========================================  ===============
+Level               Chains  Clock                                       Flops a chain
+==================  ======  ==========================================  ===============
+``prb_channel``     12      ``clk``                                     about 355
+``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    about 486, 89
 ``prb_top`` ports   104     8 x 12 partition chains and the top's 8
-==================  ======  =====================================================
+==================  ======  ==========================================  ===============
 
-Every chain runs on one clock and holds at most 500 flops, and is kept near 450 to leave room
-for ECO flops. The top needs eight chains because it registers every partition port on its own
-side too, about 207 flops a partition and 505 more for the block's port registers, before its
-pipelines.
+Every chain runs on one clock and holds at most 500 flops. A partition has about 4,250 flops at
+TAPS = 3, so its twelve chains hold about 355 each and leave room for ECO flops. The top needs
+eight chains because it registers every partition port on its own side too, with flops of each
+partition's own. Its 3,399 flops on ``clk`` fill seven chains of about 486, and its 89 flops on
+``reg_clk`` the eighth.
 
 Size
 ----
 
-A partition is estimated at about 24,000 cells with TAPS = 4, and the top's own logic at about
-14,000. The interpolator's taps move the size most. The first synthesis of the full RTL counts
-the cells, and TAPS is then set within 3 to 5 to come nearest to the estimate.
+A partition was estimated at about 24,000 cells and the top's own logic at about 14,000. The
+interpolator's taps move the size most, so TAPS was left open within 3 to 5 until the first
+synthesis of the full RTL counted the cells. TAPS = 3 comes nearest to the estimate and is the
+value used.
 
-The cell counts below are entered from the synthesis reports of the runs named.
-
-====  ===================  ===================  ==================================
-TAPS  Cells per partition  SLVT share           Run
-====  ===================  ===================  ==================================
-3
-4
-5
-====  ===================  ===================  ==================================
+====  ===================  ======  ===========  ==========================================
+TAPS  Cells per partition  Flops   SLVT share   Run
+====  ===================  ======  ===========  ==========================================
+3     28,968               4,253                yosys synthesis of the partition alone
+3     30,524               4,256   13.5%        the flow's synthesis
+4     33,972               4,666                yosys synthesis of the partition alone
+5     38,959               5,078                yosys synthesis of the partition alone
+====  ===================  ======  ===========  ==========================================
 
 Verification
 ------------
@@ -782,10 +839,13 @@ Run                 Covers
 ``workload``        eight modems over 1,920 subcarriers, R of 1, 2 and 4, symbols as
                     full-rate bursts, the three figures below
 ``backpressure``    random groups with ``point_ready`` random and in bursts
-``random``          random spans, seeds, groups and coefficient tables
+``random``          random spans, seeds, groups and coefficient tables, run with
+                    ``+seed=1`` and ``+seed=2``
 ``forwarding``      every first mod 8 and count from 1 to 8, gaps of 0 to 4 cycles
-``banks``           all 64 combinations of first mod 8 and count mod 8 at R = 2, first 64
-                    with count 1,915, and spans of 8\ *n* + 3 bins at R of 2 to 8
+``banks``           all 64 combinations of first mod 8 and count mod 8 at R = 2, and again
+                    with each group alone, so that its interpolation starts while its last
+                    writes are in flight, first 64 with count 1,915, and spans of
+                    8\ *n* + 3 bins at R of 2 to 8
 ``descriptors``     stray and incomplete descriptors, and every rejected field combination
 ``registers``       reset values, unused bits, SPAN, SEED and coefficients rewritten
                     during a group
@@ -805,6 +865,14 @@ Run                 Covers
 ``descriptors``     router drops, stray and incomplete descriptors, one channel's queue
                     full while the others go on
 ``traffic_reset``   core reset during traffic on every channel
+``features``        partition features through the block: a one-bin span at subcarrier
+                    2047, a bank collision at the repetition wrap, saturation, framing
+                    faults, every rejected combination, offsets at the end of a short
+                    span, bin gaps of 0 to 4 cycles, spans past subcarrier 2047 and out of
+                    range
+``spans``           on every channel at once, every count of 1 to 8 with offsets at the
+                    end of the span, and first mod 8 of 0 to 7 with count mod 8 of 2 to 4
+                    in both sets
 ==================  ===================================================================
 
 Every run of the block testbench also checks that ``bin_ready``, ``desc_ready`` and
@@ -815,7 +883,8 @@ free entries. The workload runs print the figures that the goals hold:
 Figure                    Measured                                           Goal
 ========================  =================================================  ======
 ``bench_group_cycles``    last bin accepted to the group's last point        16,000
-``bench_latency_cycles``  last bin to first point, ready held high           22
+``bench_latency_cycles``  last bin to first point, ready held high           22, 17 at
+                                                                             the partition
 ``bench_symbol_cycles``   cycles to accept one 1,920-bin symbol              1,920
 ========================  =================================================  ======
 
@@ -831,7 +900,8 @@ not marked busy, on an interpolator read that the interlock would grant before t
 write, and on a gap of 16 cycles that does not drain the pipeline. With ``--framing`` it adds
 the position restarts of framing errors. Longer spans are left out. The pipeline holds only
 the last few bins, so the ends of a longer span meet it as the ends of a span of 33 to 40 bins
-with the same first and count mod 8 do.
+with the same first and count mod 8 do. The proof passes on all 321 spans, with 531,538 states,
+and with ``--framing`` on 1,921,930 states.
 
 The project's own scripts cover what the sign-off command does not:
 
