@@ -1,0 +1,187 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDARY:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD ?= build
+OPENROAD ?= openroad
+export FLOW_HOME
+
+# The platform sets DONT_USE_CELLS itself, so the flow's list goes on make's
+# command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+CHANNEL_RTL ?= $(shell jq -r '.files[]' designs/prb_channel.json)
+TOP_RTL ?= $(shell jq -r '.files[]' designs/prb_top.json)
+
+# The top is synthesized without the partition's own RTL, which its views stand
+# for. The frontend would otherwise hand the partition's TAPS parameter to a
+# cell whose Liberty view has none.
+TOP_SYNTH_RTL := $(filter-out $(filter-out rtl/prb_clock_gate.sv,$(CHANNEL_RTL)),$(TOP_RTL))
+
+FLOW_VARS := PLATFORM_DIR SET_RC_TCL CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY GPL_ROUTABILITY_DRIVEN \
+  SCAN_CHAINS SCAN_CHAIN_LIMIT SCAN_PORT_OFFSET
+
+.PHONY: all FORCE
+all: channel top
+
+FORCE:
+
+# Each stage's stamp holds the hash of its inputs, scripts and settings, and is
+# rewritten only when that changes, so a stage reruns on content, not on dates.
+# $(1) stamp, $(2) files, $(3) settings
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(1) changed"; fi
+endef
+
+# $(1) level, $(2) stage script, $(3) extra environment
+define run_openroad
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "openroad $(1) $(notdir $(2))"
+	@start=$$(date +%s); \
+	env LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=flow THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(3) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(2) \
+	  > $(BUILD)/$(1)/logs/$(basename $(notdir $(2))).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(basename $(notdir $(2))).log; exit 1; }; \
+	echo "$(1) $(notdir $(2)) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/times.txt
+endef
+
+# ORFS for synthesis, one work folder a level
+# $(1) level, $(2) extra make arguments
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) CHANNEL_DIR=$(abspath $(BUILD)/prb_channel) NUM_CORES=$(THREADS) \
+	  "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(2)
+endef
+
+ORFS_RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# settings that synthesis and the openroad stages read, as ORFS resolves them
+SYNTH_VARS := DESIGN_NAME SDC_FILE SYNTH_HDL_FRONTEND SYNTH_REPEATABLE_BUILD SYNTH_ARGS SYNTH_HIERARCHICAL \
+  ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE ASAP7_USE_VT CORNER ADDITIONAL_LEFS ADDITIONAL_LIBS LIB_FILES \
+  DONT_USE_CELLS
+
+$(BUILD)/%/flow_vars.tcl $(BUILD)/%/synth_vars.txt &: $(BUILD)/%/stamps/vars.hash
+	$(call orfs,$*,$(addprefix print-,$(sort $(FLOW_VARS) $(SYNTH_VARS)))) > $(BUILD)/$*/orfs_vars.txt
+	grep -E '^($(subst $(eval) ,|,$(strip $(SYNTH_VARS)))): ' $(BUILD)/$*/orfs_vars.txt > $(BUILD)/$*/synth_vars.txt
+	grep -E '^($(subst $(eval) ,|,$(strip $(FLOW_VARS)))): ' $(BUILD)/$*/orfs_vars.txt \
+	  | sed 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/' > $(BUILD)/$*/flow_vars.tcl
+	@test $$(wc -l < $(BUILD)/$*/flow_vars.tcl) -eq $(words $(FLOW_VARS))
+	@test $$(wc -l < $(BUILD)/$*/synth_vars.txt) -eq $(words $(SYNTH_VARS))
+
+$(BUILD)/%/stamps/vars.hash: flow/%/config.mk FORCE
+	$(call write_stamp,$@,flow/$*/config.mk,$(FLOW_VARS) $(SYNTH_VARS) $(DONT_USE_CELLS))
+
+# synthesis
+# $(1) level, $(2) RTL files, $(3) other inputs
+define synthesis
+$(BUILD)/$(1)/stamps/synth.hash: $(2) $(3) $(BUILD)/$(1)/synth_vars.txt FORCE
+	$$(call write_stamp,$$@,$(2) $(3) $(BUILD)/$(1)/synth_vars.txt,$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/stamps/synth.hash
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	rm -rf $(BUILD)/$(1)/orfs
+	@start=$$$$(date +%s); \
+	$$(call orfs,$(1),"VERILOG_FILES=$(abspath $(2))" synth) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
+	echo "$(1) synth $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/times.txt
+	cp $(call ORFS_RESULTS,$(1))/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/reports/synth_stat.txt
+	awk '$$$$3 ~ /_ASAP7_75t_/ { n += $$$$1; v = $$$$3; sub(/.*_ASAP7_75t_/, "", v); vt[v] += $$$$1 } \
+	  $$$$3 ~ /^fakeram|^prb_channel$$$$/ { macros += $$$$1 } \
+	  END { printf "standard cells %d\nmacros %d\n", n, macros; \
+	        for (v in vt) printf "%s %d %.1f%%\n", v, vt[v], 100 * vt[v] / n }' \
+	  $(BUILD)/$(1)/reports/synth_stat.txt | tee $(BUILD)/$(1)/reports/synth_cells.rpt
+	cp $(call ORFS_RESULTS,$(1))/1_synth.odb $$@
+endef
+
+# $(1) level, $(2) stage, $(3) previous database, $(4) script, $(5) extra inputs, $(6) extra environment
+define stage
+$(BUILD)/$(1)/stamps/$(2).hash: $(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/flow_vars.tcl $(4) $(5) $(COMMON_TCL) constraints/$(1).sdc FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/flow_vars.tcl $(4) $(5) $(COMMON_TCL) $(SDC_INPUTS),THREADS=$(THREADS) $(6))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).hash
+	$$(call run_openroad,$(1),$(4),$(6))
+endef
+
+# timing of a stage at SS in the aged functional mode
+# $(1) level, $(2) stage
+define timing_report
+$(BUILD)/$(1)/stamps/$(2)_report.hash: $(BUILD)/$(1)/$(2).odb flow/common/report.tcl $(COMMON_TCL) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/flow_vars.tcl flow/common/report.tcl $(COMMON_TCL) $(SDC_INPUTS),THREADS=$(THREADS))
+
+$(BUILD)/$(1)/reports/$(2)_func_aged_slow.rpt: $(BUILD)/$(1)/stamps/$(2)_report.hash
+	$$(call run_openroad,$(1),flow/common/report.tcl,STAGE=$(2) REPORT_MODE=func_aged VIEW_CORNER=slow)
+	mv $(BUILD)/$(1)/logs/report.log $(BUILD)/$(1)/logs/$(2)_report.log
+	@head -n 6 $$@
+endef
+
+COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
+SDC_INPUTS = constraints/$(1).sdc $(filter-out constraints/prb_channel.sdc constraints/prb_top.sdc,$(wildcard constraints/*.sdc))
+
+# partition
+$(eval $(call synthesis,prb_channel,$(CHANNEL_RTL),$(call SDC_INPUTS,prb_channel)))
+$(eval $(call stage,prb_channel,2_floorplan,1_synth,flow/prb_channel/floorplan.tcl))
+$(eval $(call stage,prb_channel,3_pdn,2_floorplan,flow/prb_channel/pdn.tcl))
+$(eval $(call stage,prb_channel,4_scan,3_pdn,flow/common/scan_swap.tcl))
+$(eval $(call stage,prb_channel,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl))
+$(eval $(call stage,prb_channel,6_place,5_global_place,flow/common/place.tcl))
+$(eval $(call timing_report,prb_channel,6_place))
+
+CHANNEL_VIEWS := $(addprefix $(BUILD)/prb_channel/,prb_channel.lef prb_channel_slow.lib prb_channel_fast.lib)
+
+$(BUILD)/prb_channel/stamps/abstract.hash: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_channel/flow_vars.tcl flow/prb_channel/abstract.tcl $(COMMON_TCL) FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) $(call SDC_INPUTS,prb_channel),THREADS=$(THREADS))
+
+$(CHANNEL_VIEWS) &: $(BUILD)/prb_channel/stamps/abstract.hash
+	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=slow)
+	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_slow.log
+	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=fast)
+	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_fast.log
+	@touch $(CHANNEL_VIEWS)
+
+.PHONY: channel channel-synth channel-floorplan channel-pdn channel-scan channel-global-place channel-place abstract
+channel-synth: $(BUILD)/prb_channel/1_synth.odb
+channel-floorplan: $(BUILD)/prb_channel/2_floorplan.odb
+channel-pdn: $(BUILD)/prb_channel/3_pdn.odb
+channel-scan: $(BUILD)/prb_channel/4_scan.odb
+channel-global-place: $(BUILD)/prb_channel/5_global_place.odb
+channel-place: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_channel/reports/6_place_func_aged_slow.rpt
+abstract: $(CHANNEL_VIEWS)
+channel: channel-place abstract
+
+# top
+$(eval $(call synthesis,prb_top,$(TOP_SYNTH_RTL),$(call SDC_INPUTS,prb_top) $(CHANNEL_VIEWS)))
+$(eval $(call stage,prb_top,2_floorplan,1_synth,flow/prb_top/floorplan.tcl))
+$(eval $(call stage,prb_top,3_pdn,2_floorplan,flow/prb_top/pdn.tcl))
+$(eval $(call stage,prb_top,4_scan,3_pdn,flow/common/scan_swap.tcl))
+$(eval $(call stage,prb_top,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl))
+$(eval $(call stage,prb_top,6_place,5_global_place,flow/common/place.tcl))
+$(eval $(call timing_report,prb_top,6_place))
+
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place
+top-synth: $(BUILD)/prb_top/1_synth.odb
+top-floorplan: $(BUILD)/prb_top/2_floorplan.odb
+top-pdn: $(BUILD)/prb_top/3_pdn.odb
+top-scan: $(BUILD)/prb_top/4_scan.odb
+top-global-place: $(BUILD)/prb_top/5_global_place.odb
+top-place: $(BUILD)/prb_top/6_place.odb $(BUILD)/prb_top/reports/6_place_func_aged_slow.rpt
+top: top-place
+
+# continuous integration
+.PHONY: ci-flow
+ci-flow: channel-global-place
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/prb_channel $(BUILD)/prb_top
+
+# tests and checks
+include ci.mk

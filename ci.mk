@@ -1,0 +1,63 @@
+# tests on every landing: function at both levels, the project's own checks,
+# the partition through global placement and the early constraint runs
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 15
+CI_OUT := $(BUILD)/ci
+
+CI_STEPS := function-channel function-top schedule-proof derates checks-self-test reset-x \
+  ci-flow floorplan-check early-channel early-top
+
+.PHONY: ci $(CI_STEPS) reset-x-netlist scan-shift
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# design, bench and mutants on the RTL
+function-channel:
+	$(SIGNOFF) run signoff/prb_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_prb_channel
+
+function-top:
+	$(SIGNOFF) run signoff/prb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_prb_top
+
+schedule-proof:
+	python3 model/accumulate_schedule.py
+
+# the committed derates against the kit, and three inputs it must refuse
+derates:
+	python3 scripts/aging_derates.py --compare constraints/prb_aging.sdc
+
+checks-self-test:
+	python3 tests/reset_x/run.py --self-test --work $(CI_OUT)/reset_x/self_test
+	python3 tests/scan_shift/run.py --self-test --work $(CI_OUT)/scan_shift/self_test
+
+reset-x:
+	python3 tests/reset_x/run.py --level prb_channel --work $(CI_OUT)/reset_x/prb_channel
+	python3 tests/reset_x/run.py --level prb_top --work $(CI_OUT)/reset_x/prb_top
+
+floorplan-check: $(BUILD)/prb_channel/5_global_place.odb
+	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py prb_channel $<
+
+early-channel: $(BUILD)/prb_channel/5_global_place.odb
+	$(SIGNOFF) run signoff/prb_channel.toml --early $< -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_prb_channel
+
+early-top: $(BUILD)/prb_top/1_synth.odb
+	$(SIGNOFF) run signoff/prb_top.toml --early $(BUILD)/prb_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_prb_top
+
+# gate-level checks, outside CI
+reset-x-netlist: $(BUILD)/prb_channel/6_place.odb
+	python3 tests/reset_x/run.py --level prb_channel --odb $< --work $(BUILD)/checks/reset_x/prb_channel_netlist
+
+scan-shift: $(BUILD)/prb_channel/6_place.odb
+	python3 tests/scan_shift/run.py --odb $< --chains $(BUILD)/prb_channel/scan_chains.txt --work $(BUILD)/checks/scan_shift/prb_channel
+
+# layout pictures for the README
+pictures: $(BUILD)/prb_channel/6_place.odb
+	@mkdir -p $(BUILD)/pictures doc/images
+	$(OPENROAD) -exit -no_splash -python scripts/layout_boxes.py $< $(BUILD)/pictures/prb_channel.boxes
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/prb_channel.boxes doc/images/prb_channel_place.png --width 320
