@@ -21,7 +21,7 @@ module prb_top_tb;
   localparam int SYMBOL_LIMIT = 1920;
   localparam int DESC_STALL_LIMIT = 16;
   localparam int DESC_MARGIN = 16;
-  localparam int RESET_ENTRY = 4;
+  localparam int RESULT_ENTRY = 2;
 
   // these bound only how long the bench waits for a state to settle before it judges it
   // (clk cycles, reg_clk cycles for the timeout). The interface gives no figure for them.
@@ -188,6 +188,7 @@ module prb_top_tb;
     int fault_value;
     int symbol_length;
     int bin_gap;
+    bit steady;
     int symbol_gap;
     int junk;
     int overlap;
@@ -203,7 +204,8 @@ module prb_top_tb;
   bit judge = 1'b0;
   bit idle_noise = 1'b1;
   longint release_cycle = 0;
-  longint reset_cycle = 0;
+  real reset_ns = 0.0;
+  bit results_quiet = 1'b1;
 
   // groups
   int group_count = 0;
@@ -231,6 +233,7 @@ module prb_top_tb;
   bin_beat_t bin_queue[CHANNELS][$];
   bin_beat_t bin_current[CHANNELS];
   bit bin_busy[CHANNELS];
+  bit bin_live[CHANNELS];
   int bin_idle[CHANNELS];
   longint symbol_offer[CHANNELS];
   int symbol_worst = 0;
@@ -331,6 +334,7 @@ module prb_top_tb;
   initial begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       bin_busy[ch] = 1'b0;
+      bin_live[ch] = 1'b0;
       bin_idle[ch] = 0;
       symbol_offer[ch] = 0;
     end
@@ -353,7 +357,9 @@ module prb_top_tb;
   // groups whose descriptor has been sent keep their bins, which the block must accept and
   // drop. Everything not yet sent is withdrawn, as a scheduler does after a reset.
   always @(negedge rst_n) begin
-    reset_cycle = cycle;
+    reset_ns = $realtime;
+    results_quiet = 1'b1;
+    for (int ch = 0; ch < CHANNELS; ch++) bin_live[ch] = 1'b0;
     for (int g = 0; g < group_count; g++) group_void[g] = 1'b1;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       bin_beat_t kept[$];
@@ -389,6 +395,7 @@ module prb_top_tb;
     plan.fault_value = 0;
     plan.symbol_length = 0;
     plan.bin_gap = 0;
+    plan.steady = 1'b0;
     plan.symbol_gap = 0;
     plan.junk = 0;
     plan.overlap = -1;
@@ -517,7 +524,8 @@ module prb_top_tb;
         item.first = p == 0 || (r == 0 && plan.framing == 3 && p == 5);
         item.last = p == symbol_bins - 1;
         item.data = plan.loud ? loud_bin() : 28'(rand32());
-        item.gap = p == 0 ? (r == 0 ? 0 : plan.symbol_gap) : (plan.bin_gap > 0 ? rand_range(0, plan.bin_gap) : 0);
+        item.gap = p == 0 ? (r == 0 ? 0 : plan.symbol_gap)
+                          : (plan.steady || plan.bin_gap == 0 ? plan.bin_gap : rand_range(0, plan.bin_gap));
         item.group = g;
         item.group_start = r == 0 && p == 0;
         item.group_end = r == symbols - 1 && p == symbol_bins - 1;
@@ -583,6 +591,7 @@ module prb_top_tb;
       ch = int'(item.beat[61:59]);
       router_synced = 1'b1;
       router_channel = ch;
+      results_quiet = 1'b0;
       headers[ch]++;
       if (open_beats[ch] > 0) begin
         errors_incomplete[ch]++;
@@ -753,12 +762,15 @@ module prb_top_tb;
     end
 
     // ports held off during reset
-    if (judge && in_reset && cycle > reset_cycle + RESET_ENTRY) begin
+    // res_valid is judged from two cycles after the fall of rst_n until the next header, as no
+    // point can come before it. Pulses that end between two edges are judged the same way.
+    if (judge && in_reset) begin
       if (bin_ready != '0) fail_often("bin_ready in reset", $sformatf("bin_ready %02h while rst_n is low", bin_ready));
       if (desc_ready) fail_often("desc_ready in reset", "desc_ready high while rst_n is low");
       if (desc_space != '0) fail_often("desc_space in reset", $sformatf("desc_space %02h while rst_n is low", desc_space));
-      if (res_valid) fail_often("res_valid in reset", "res_valid high while rst_n is low");
     end
+    if (judge && results_quiet && res_valid && $realtime > reset_ns + RESULT_ENTRY * 2.0 * clk_half_ns)
+      fail_often("res_valid in reset", $sformatf("res_valid high %0.3f ns after rst_n fell", $realtime - reset_ns));
 
     // queue space against the credit count
     if (judge && !in_reset) begin
@@ -771,11 +783,14 @@ module prb_top_tb;
     end
 
     // readiness of the bin ports
+    // once bin_ready has risen after a reset, the partition behind it is out of reset and takes
+    // a bin in every cycle unless a group waits for a set
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (sets_held[ch] >= 2) busy_until[ch] = cycle + READY_SETTLE;
       if (bin_valid[ch] && !bin_ready[ch]) bin_stalls++;
-      if (judge && core_settled() && bin_valid[ch] && !bin_ready[ch] && cycle > busy_until[ch])
+      if (judge && rst_n && (core_settled() || bin_live[ch]) && bin_valid[ch] && !bin_ready[ch] && cycle > busy_until[ch])
         fail_often("bin_ready low", $sformatf("bin_ready[%0d] low while an estimate set is free", ch));
+      if (rst_n && bin_ready[ch]) bin_live[ch] = 1'b1;
     end
 
     // descriptor link
@@ -817,7 +832,7 @@ module prb_top_tb;
         if (!any_point) fail_often("res_valid empty", "res_valid high with every lane zero");
       end
     end
-    hold_valid = !in_reset && res_valid && !res_ready;
+    hold_valid = !in_reset && !results_quiet && res_valid && !res_ready;
     hold_data = res_data;
 
     if (ready_burst > 0) ready_burst--;
@@ -919,6 +934,7 @@ module prb_top_tb;
   logic [31:0] reg_results[int];
   bit reg_abandoned[int];
   bit host_write = 1'b0;
+  int host_hold = 0;
   event reg_kick;
   event reg_done;
 
@@ -954,6 +970,13 @@ module prb_top_tb;
         if (waited > REG_TIMEOUT) fatal($sformatf("no reg_ack for the access to %03h", request.addr));
       end
       if (!abandoned) result = reg_rdata;
+
+      // a host may keep reg_req up after reg_ack, with the answer held
+      for (int k = 0; k < host_hold && !abandoned; k++) begin
+        @(negedge reg_clk);
+        if (!reg_rst_n) abandoned = 1'b1;
+        else if (reg_rdata !== result) fail($sformatf("reg_rdata changed from %08h to %08h while reg_req is high", result, reg_rdata));
+      end
       reg_req = 1'b0;
       reg_wr = rand32() % 2 == 1;
       reg_addr = 12'(rand32());
@@ -1151,7 +1174,7 @@ module prb_top_tb;
     reg_rst_n = 1'b0;
     clocks(12);
     judge = 1'b1;
-    reset_cycle = cycle;
+    reset_ns = $realtime;
     clocks(20);
     @(negedge reg_clk);
     #(1.0);
@@ -1247,6 +1270,10 @@ module prb_top_tb;
   task automatic test_registers();
     logic [31:0] patterns[4];
     logic [11:0] unmapped[$];
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit abandoned;
     coef_table_t coefficients;
     group_plan_t plan;
 
@@ -1387,6 +1414,22 @@ module prb_top_tb;
       foreach (held[k]) group_start_cycle[held[k]] = 0;
     end
     wait_quiet(6000, "queued groups");
+
+    // back-to-back accesses, then a host that keeps reg_req up after reg_ack
+    for (int hold = 0; hold <= 2; hold += 2) begin
+      host_hold = hold;
+      for (int k = 0; k < 12; k++) begin
+        addr = k % 3 == 0 ? ADDR_SCRATCH : channel_addr(k % CHANNELS, REG_SEED);
+        value = addr == ADDR_SCRATCH ? rand32() : 32'(rand_range(0, 4095));
+        reg_access(1'b1, addr, value, data, abandoned, 1'b0);
+        reg_access(1'b0, addr, '0, data, abandoned, 1'b0);
+        if (data !== value) fail($sformatf("back-to-back read of %03h gave %08h, expected %08h", addr, data, value));
+        if (addr == ADDR_SCRATCH) mirror_scratch = value;
+        else mirror_seed[k % CHANNELS] = int'(value);
+      end
+    end
+    host_hold = 0;
+    reg_expect(ADDR_ID, ID_VALUE, "ID after back-to-back accesses");
     check_all_counters("registers");
   endtask
 
@@ -1529,6 +1572,56 @@ module prb_top_tb;
     end
     wait_quiet(8000, "after core reset");
     check_all_counters("core reset");
+    pulses_between_edges();
+    check_all_counters("pulses between edges");
+  endtask
+
+  // rst_n between clock edges
+
+  // each pulse falls at its own point of the cycle, while a result waits and the link is idle,
+  // and leaves bins queued on every channel, so that each port is judged from the release on
+  task automatic pulses_between_edges();
+    real period_ns;
+    real phase_ns;
+    real width_ns;
+    int groups[$];
+    longint start;
+
+    period_ns = 2.0 * clk_half_ns;
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      phase_ns = period_ns * (0.06 + 0.08 * pulse);
+      case (pulse % 3)
+        0: width_ns = 0.7 * (period_ns - phase_ns);
+        1: width_ns = 1.3 * period_ns;
+        default: width_ns = period_ns * (rand_range(2, 6) + 0.37);
+      endcase
+
+      // a result held back by res_ready
+      ready_percent = 0;
+      groups.delete();
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        write_span(ch, rand_range(0, 2047), rand_range(8, 40));
+        groups.push_back(submit(plan_group(ch, 1, 1, 0)));
+      end
+      start = cycle;
+      foreach (groups[k]) begin
+        while (!group_desc_done[groups[k]] && cycle - start < 2000) @(posedge clk);
+      end
+      while (!res_valid && cycle - start < 2000) @(posedge clk);
+      if (!res_valid) fail("no result waiting before the reset pulse");
+      clocks(rand_range(0, 6));
+
+      @(posedge clk);
+      #(phase_ns);
+      rst_n = 1'b0;
+      for (int ch = 0; ch < CHANNELS; ch++) repeat (4) bin_queue[ch].push_back(lone_bin());
+      #(width_ns);
+      rst_n = 1'b1;
+      clocks(RESULT_ENTRY + 2);
+      ready_percent = 100;
+      wait_links(2000, "bins across the reset pulse");
+      wait_core_out_of_reset();
+    end
   endtask
 
   // register-port reset alone
@@ -1950,6 +2043,130 @@ module prb_top_tb;
     wait_quiet(8000, "rejected span");
     ready_percent = 100;
     check_all_counters("features");
+    sweep_spans();
+  endtask
+
+  // short spans and bank collisions, on every channel at once
+
+  int sweeps_done = 0;
+
+  function automatic void shuffle_numbers(ref int numbers[$]);
+    int other;
+    int swap;
+    for (int k = numbers.size() - 1; k > 0; k--) begin
+      other = rand_range(0, k);
+      swap = numbers[k];
+      numbers[k] = numbers[other];
+      numbers[other] = swap;
+    end
+  endfunction
+
+  task automatic wait_bins_taken(int ch);
+    @(posedge clk);
+    while (plan_queue.size() > 0 || bin_busy[ch] || bin_queue[ch].size() > 0) @(posedge clk);
+  endtask
+
+  // every COUNT of 1 to 8 with an offset of COUNT - 1, and with an offset of COUNT below S.
+  // A descriptor with offset 7 then precedes one for a span of two.
+  task automatic offset_sweep(int ch);
+    group_plan_t plan;
+    int counts[$];
+    int modems;
+
+    for (int count = 1; count <= 8; count++) counts.push_back(count);
+    shuffle_numbers(counts);
+    foreach (counts[k]) begin
+      write_span(ch, rand_range(0, 2047), counts[k]);
+      void'(submit(plan_group(ch, counts[k], rand_range(counts[k], 8), rand_range(0, 1))));
+      if (counts[k] < 8) begin
+        modems = rand_range(1, counts[k]);
+        plan = plan_group(ch, modems, rand_range(counts[k] + 1, 8), rand_range(0, 1));
+        plan.fault = FAULT_OFFSET_VALUE;
+        plan.fault_index = rand_range(0, modems - 1);
+        plan.fault_value = counts[k];
+        void'(submit(plan));
+      end
+      wait_bins_taken(ch);
+    end
+
+    write_span(ch, rand_range(0, 2047), rand_range(8, 40));
+    void'(submit(plan_group(ch, 8, 8, 0)));
+    wait_bins_taken(ch);
+    write_span(ch, rand_range(0, 2047), 2);
+    void'(submit(plan_group(ch, 2, rand_range(2, 8), 1)));
+    wait_bins_taken(ch);
+  endtask
+
+  // each bin gap of 0 to 4 held for a whole group of eight short symbols, so that the bins
+  // of a pair are fetched while the pair is at each stage of the accumulator
+  task automatic gap_sweep(int ch);
+    group_plan_t plan;
+
+    for (int index = 0; index < 10; index++) begin
+      write_span(ch, rand_range(0, 2047), index % 2 == 0 ? rand_range(1, 3) : rand_range(4, 8));
+      plan = plan_group(ch, 1, 1, 3);
+      plan.bin_gap = index / 2;
+      plan.symbol_gap = index / 2;
+      plan.steady = 1'b1;
+      void'(submit(plan));
+      wait_bins_taken(ch);
+    end
+  endtask
+
+  // FIRST mod 8 of 0 to 7 and COUNT mod 8 of 2 to 4, where the writes of a symbol's last bins
+  // meet the reads of the next symbol's first bins in one bank. Each span carries two groups,
+  // so that every case is met in set A and in set B.
+  task automatic bank_sweep(int ch);
+    group_plan_t plan;
+    int cases[$];
+    int count;
+    int spacing;
+
+    for (int index = 0; index < 24; index++) cases.push_back(index);
+    shuffle_numbers(cases);
+    foreach (cases[k]) begin
+      count = 8 * rand_range(2, 6) + 2 + cases[k] / 8;
+      write_span(ch, 8 * rand_range(0, 255) + cases[k] % 8, count);
+      for (int pair = 0; pair < 2; pair++) begin
+        spacing = rand_range(1, 2);
+        plan = plan_group(ch, rand_range(1, spacing), spacing, pair == 0 ? 1 : rand_range(1, count % 8 == 3 ? 3 : 2));
+        void'(submit(plan));
+      end
+      wait_bins_taken(ch);
+    end
+  endtask
+
+  task automatic sweep_spans();
+    for (int ch = 0; ch < CHANNELS; ch++) setup_channel(ch, 0, 1, PHASES);
+
+    sweeps_done = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      fork
+        automatic int lane = ch;
+        begin
+          offset_sweep(lane);
+          gap_sweep(lane);
+          sweeps_done++;
+        end
+      join_none
+    end
+    while (sweeps_done < CHANNELS) @(posedge clk);
+    wait_quiet(4000, "short spans");
+    check_all_counters("short spans");
+
+    sweeps_done = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      fork
+        automatic int lane = ch;
+        begin
+          bank_sweep(lane);
+          sweeps_done++;
+        end
+      join_none
+    end
+    while (sweeps_done < CHANNELS) @(posedge clk);
+    wait_quiet(8000, "bank collisions");
+    check_all_counters("banks");
   endtask
 
   // verdict
@@ -1982,7 +2199,7 @@ module prb_top_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (rng_state == 0) rng_state = 1;
-    limit_ns = test_name == "workload" ? 100000 : 60000;
+    limit_ns = test_name inside {"workload", "features"} ? 100000 : 60000;
     void'($value$plusargs("limit_ns=%d", limit_ns));
     if (!(test_name inside {"workload", "stress", "registers", "core_reset", "reg_reset", "descriptors", "traffic_reset",
                             "features"}))
