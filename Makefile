@@ -23,7 +23,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/prb_top.json)
 # cell whose Liberty view has none.
 TOP_SYNTH_RTL := $(filter-out $(filter-out rtl/prb_clock_gate.sv,$(CHANNEL_RTL)),$(TOP_RTL))
 
-FLOW_VARS := PLATFORM_DIR SET_RC_TCL CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS \
+FLOW_VARS := PLATFORM_DIR SET_RC_TCL CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY GPL_ROUTABILITY_DRIVEN \
   SCAN_CHAINS SCAN_CHAIN_LIMIT SCAN_PORT_OFFSET
 
@@ -68,13 +68,16 @@ SYNTH_VARS := DESIGN_NAME SDC_FILE SYNTH_HDL_FRONTEND SYNTH_REPEATABLE_BUILD SYN
   ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE ASAP7_USE_VT CORNER ADDITIONAL_LEFS ADDITIONAL_LIBS LIB_FILES \
   DONT_USE_CELLS
 
-$(BUILD)/%/flow_vars.tcl $(BUILD)/%/synth_vars.txt &: $(BUILD)/%/stamps/vars.hash
-	$(call orfs,$*,$(addprefix print-,$(sort $(FLOW_VARS) $(SYNTH_VARS)))) > $(BUILD)/$*/orfs_vars.txt
-	grep -E '^($(subst $(eval) ,|,$(strip $(SYNTH_VARS)))): ' $(BUILD)/$*/orfs_vars.txt > $(BUILD)/$*/synth_vars.txt
-	grep -E '^($(subst $(eval) ,|,$(strip $(FLOW_VARS)))): ' $(BUILD)/$*/orfs_vars.txt \
-	  | sed 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/' > $(BUILD)/$*/flow_vars.tcl
-	@test $$(wc -l < $(BUILD)/$*/flow_vars.tcl) -eq $(words $(FLOW_VARS))
-	@test $$(wc -l < $(BUILD)/$*/synth_vars.txt) -eq $(words $(SYNTH_VARS))
+$(BUILD)/%/orfs_vars.txt: $(BUILD)/%/stamps/vars.hash
+	$(call orfs,$*,$(addprefix print-,$(sort $(FLOW_VARS) $(SYNTH_VARS)))) > $@
+
+$(BUILD)/%/synth_vars.txt: $(BUILD)/%/orfs_vars.txt
+	grep -E '^($(subst $(eval) ,|,$(strip $(SYNTH_VARS)))): ' $< > $@
+	@test $$(wc -l < $@) -eq $(words $(SYNTH_VARS))
+
+$(BUILD)/%/flow_vars.tcl: $(BUILD)/%/orfs_vars.txt
+	grep -E '^($(subst $(eval) ,|,$(strip $(FLOW_VARS)))): ' $< | sed 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/' > $@
+	@test $$(wc -l < $@) -eq $(words $(FLOW_VARS))
 
 $(BUILD)/%/stamps/vars.hash: flow/%/config.mk FORCE
 	$(call write_stamp,$@,flow/$*/config.mk,$(FLOW_VARS) $(SYNTH_VARS) $(DONT_USE_CELLS))
@@ -135,7 +138,7 @@ $(eval $(call stage,prb_channel,5_global_place,4_scan,flow/common/global_place.t
 $(eval $(call stage,prb_channel,6_place,5_global_place,flow/common/place.tcl))
 $(eval $(call timing_report,prb_channel,6_place))
 
-CHANNEL_VIEWS := $(addprefix $(BUILD)/prb_channel/,prb_channel.lef prb_channel_slow.lib prb_channel_fast.lib)
+CHANNEL_VIEWS := $(addprefix $(BUILD)/prb_channel/,prb_channel.lef prb_channel_slow.lib prb_channel_typical.lib prb_channel_fast.lib)
 
 $(BUILD)/prb_channel/stamps/abstract.hash: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_channel/flow_vars.tcl flow/prb_channel/abstract.tcl $(COMMON_TCL) FORCE
 	$(call write_stamp,$@,$(filter-out FORCE,$^) $(call SDC_INPUTS,prb_channel),THREADS=$(THREADS))
@@ -145,6 +148,8 @@ $(CHANNEL_VIEWS) &: $(BUILD)/prb_channel/stamps/abstract.hash
 	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_slow.log
 	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=fast)
 	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_fast.log
+	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=typical)
+	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_typical.log
 	@touch $(CHANNEL_VIEWS)
 
 .PHONY: channel channel-synth channel-floorplan channel-pdn channel-scan channel-global-place channel-place abstract

@@ -94,6 +94,8 @@ if {$mode ne "flow"} {
   # static test input, so bound it to the shift cycle less its 5 ns budget
   # rather than time it against either clock.
   set_max_delay -ignore_clock_latency 4970 -from [get_ports scan_en]
+  # a reference clock, so that the scan enable pins count as constrained endpoints
+  set_input_delay -clock clk 0 [get_ports scan_en]
   # no hold check on a static test input
   set_false_path -hold -from [get_ports scan_en]
 }

@@ -45,10 +45,13 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set south_y [expr { $margin + $south_strip }]
 set north_y [expr { $south_y + $partition_height + $spine }]
 set spine_center [expr { $south_y + $partition_height + $spine / 2 }]
+# Columns stand on the M5 track pitch, which both the partition width and the
+# 12 um channel are whole multiples of, so that every channel keeps its width.
+set track_pitch 0.048
 set column_x {}
 for { set column 0 } { $column < 4 } { incr column } {
   set x [expr { $margin + $west_strip + $column * ($partition_width + $channel) }]
-  lappend column_x [expr { round($x / $width_step) * $width_step }]
+  lappend column_x [expr { round($x / $track_pitch) * $track_pitch }]
 }
 set placed 0
 for { set index 0 } { $index < 8 } { incr index } {
@@ -208,7 +211,14 @@ check_macros
 
 set file [open $report_dir/floorplan.rpt w]
 puts $file [format "die %.3f x %.3f um, partition %.3f x %.3f um" $die_width $die_height $partition_width $partition_height]
-puts $file [format "spine %.1f um at y %.3f, channels %.1f um" $spine $spine_center $channel]
+set north_box [[$block findInst u_channel0] getBBox]
+set south_box [[$block findInst u_channel4] getBBox]
+set east_box [[$block findInst u_channel1] getBBox]
+puts $file [format "spine %.3f um, channels %.3f um, west strip %.3f um, east head %.3f um" \
+  [expr { ([$north_box yMin] - [$south_box yMax]) / double($dbu) }] \
+  [expr { ([$east_box xMin] - [$north_box xMax]) / double($dbu) }] \
+  [expr { [$north_box xMin] / double($dbu) - $margin }] \
+  [expr { $die_width - $margin - [[[$block findInst u_channel3] getBBox] xMax] / double($dbu) }]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]

@@ -22,7 +22,7 @@ Clock trees, routing, GDS and the sign-off run at both levels are still to come.
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/index.rst) and from the `signoff` function checks
-at commit a514e27 (RTL and benches); the row says which.
+at commit 6bd2301 (RTL and benches); the row says which.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,7 +41,37 @@ at commit a514e27 (RTL and benches); the row says which.
 | Last bin to first point | at most 22 cycles | 14 partition, 19 block | bench workload |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
 | Coverage, partition | 90% lines and branches | 99.3%, 98.7% | signoff coverage |
-| Mutants, partition / top | 26 of 30 and 14 of 20 | 29 and 20 / 25 and 20 | signoff mutants |
+| Mutants, partition / top | 26 of 30 and 14 of 20 | 29 and 20 / 29 and 20 | signoff mutants |
+
+## Closed and open
+
+Closed: the specification, interface specification and review table; the reference model;
+the RTL of both levels at full size, with `TAPS` set to 3 from the first synthesis; both
+self-checking benches, passing with the throughput and latency figures above; the accumulator
+schedule proof; the constraints for all four modes and the aging derate script; the flow
+through placement at both levels, with scan flops swapped and chains stitched; the early
+constraint runs of both levels.
+
+Open, in the order they will be taken:
+
+- Clock trees, routing, antenna repair, fill and GDS at both levels, then the full `signoff`
+  run at each level. Until then hold, skew, insertion delay, routed slack, DRC, LVS and
+  IR drop with the workload's power are not measured.
+- The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) of both levels; the
+  flow so far writes only the partition's abstract LEF and Liberty from its placed database,
+  which the top's placement uses (estimates, not sign-off views).
+- A span of 9 bins or fewer can take one cycle more than the latency figure, because the
+  first comb read waits for the last write of its own word (Interface specification,
+  Throughput and latency).
+- The top's seven `clk` chains hold about 485 flops each, which leaves little room for ECO
+  flops under the 500-flop limit.
+- Two mutants survive and no stated behaviour can show them: the store's issue-stage bank
+  compare, which never meets an interpolator read of the same set, and the flag that holds
+  `bin_ready[7]` low after reset, which the partition's own reset timing already covers.
+- The partition bench holds its latency to the locked 22 cycles rather than the
+  specification's 17 for the partition.
+- `make ci` takes about 30 minutes on this machine, over the 20 minutes aimed at; most of it
+  is the partition's synthesis and global placement.
 
 ## Layout of the repository
 
