@@ -57,7 +57,9 @@ scan-shift: $(BUILD)/prb_channel/6_place.odb
 	python3 tests/scan_shift/run.py --odb $< --chains $(BUILD)/prb_channel/scan_chains.txt --work $(BUILD)/checks/scan_shift/prb_channel
 
 # layout pictures for the README
-pictures: $(BUILD)/prb_channel/6_place.odb
+pictures: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_top/6_place.odb
 	@mkdir -p $(BUILD)/pictures doc/images
 	$(OPENROAD) -exit -no_splash -python scripts/layout_boxes.py $< $(BUILD)/pictures/prb_channel.boxes
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/prb_channel.boxes doc/images/prb_channel_place.png --width 320
+	$(OPENROAD) -exit -no_splash -python scripts/layout_boxes.py $(BUILD)/prb_top/6_place.odb $(BUILD)/pictures/prb_top.boxes
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/prb_top.boxes doc/images/prb_top_place.png --width 400

@@ -16,6 +16,7 @@ Run                    RTL          Level   Stage reached     WNS (ps)    TNS (p
 `partition_place`_     d70d180      part.   placement         +3.2        0.0         --    --        --   56.0% utilization
 `partition_place`_     88bce40      part.   placement         -0.9        -1.2        --    --        --   53.3% utilization
 `top_global_place`_    79cc4c9      top     global placement  --          --          --    --        --   15,042 cells
+`top_global_place`_    428530f      top     placement         +13.4       0.0         --    --        --   26,437 cells
 =====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
 
 .. _trial_placement: trial_placement.rst

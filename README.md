@@ -15,9 +15,15 @@ timing for a fifteen-year service life.
 *`prb_channel` after placement (88bce40): SRAM columns in the north half, the monitor keep-out
 at the north-east corner, standard cells in blue, ports on the south edge.*
 
-The design is **not signed off**. Both levels have been synthesized at full size; the
-partition is placed and meets the trial timing aim, and the top's placement is in progress.
-Clock trees, routing, GDS and the sign-off run at both levels are still to come.
+The design is **not signed off**. Both levels have been synthesized at full size and
+placed: the partition misses the period by 0.9 ps and the top, with the partition's abstract,
+meets it, both at SS in the aged functional mode with ideal clocks. Clock trees, routing, GDS
+and the sign-off run at both levels are still to come.
+
+<img src="doc/images/prb_top_place.png" width="300" alt="prb_top after placement">
+
+*`prb_top` after placement (428530f): the eight partitions in two rows about the spine, the
+top's cells in the spine, the west strip, the east head and the north strip.*
 
 ## Targets and results
 
@@ -26,7 +32,7 @@ at commit 6bd2301 (RTL and benches); the row says which.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | -0.9 ps placed, ideal clocks | partition_place (88bce40) |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition -0.9 ps, top +13.4 ps, placed, ideal clocks | partition_place (88bce40), top_global_place (428530f) |
 | Hold at FF, fresh and aged | >= 0 | not yet run | |
 | Max transition data / clock | 75 / 45 ps | data within 0.6 ps at placement; clock not yet built | partition_place |
 | Skew, insertion delay | 100 ps, 600 ps | not yet built | |
@@ -36,7 +42,8 @@ at commit 6bd2301 (RTL and benches); the row says which.
 | Static IR drop, partition share | 1% | 0.39% (flow estimate at placement) | partition_place |
 | Scan chains | at most 500 flops | 12 chains of 354 to 355 | partition_place |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,524 at TAPS 3 | taps |
-| Top cells | about 14,000 | 15,042 | top_global_place |
+| Top cells | about 14,000 | 15,042 synthesized, 26,437 placed | top_global_place |
+| Top floorplan, pins, chains | as planned | pass, 104 chains of at most 485 | `scripts/check_floorplan.py` |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
 | Last bin to first point | at most 22 cycles | 14 partition, 19 block | bench workload |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
