@@ -165,5 +165,6 @@ gives the reason.
      - No fix. The case does not hold, because the port budgets count from the mean clock
        arrival at the block's registers, so insertion delay is not charged to them. The
        chip balances its neighbours' clocks to that arrival.
-     - The sign-off timing check of the port budgets, and the project's insertion and skew
-       script.
+     - The sign-off timing check of the port budgets on the design with its clock tree,
+       and an insertion and skew script of the project's own. Neither has run yet, because
+       no clock tree is built.
