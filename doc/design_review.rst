@@ -108,8 +108,8 @@ gives the reason.
        budgets are 230 ps at the top and 270 ps in a partition (545 ps aged against 600),
        and 55 ps of skew in a partition and 25 ps between partition pins (87 ps aged
        against 100).
-     - The project's insertion and skew script on the routed design, at both levels and
-       flat.
+     - An insertion and skew script of the project's own on the routed design, at both
+       levels and flat. It is not written yet, because no clock tree is built.
    * - R10
      - The reset tree releases the top's bin slices a cycle or more before the partitions,
        so ``bin_ready`` rises while the logic behind it is still in reset.

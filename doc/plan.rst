@@ -919,5 +919,6 @@ model/accumulate_schedule.py       the accumulator's bank schedule
 =================================  ==========================================================
 
 Flat timing across the hierarchy, skew and insertion delay at SS with the aged clock derate,
-and the SLVT share are read from the routed databases. The sign-off is ``signoff``, run on
+and the SLVT share are to be read from the routed databases by scripts that are not written
+yet, since no level has a clock tree or routing. The sign-off is ``signoff``, run on
 signoff/prb_channel.toml and then on signoff/prb_top.toml.
