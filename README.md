@@ -77,7 +77,7 @@ Open, in the order they will be taken:
   `bin_ready[7]` low after reset, which the partition's own reset timing already covers.
 - The partition bench holds its latency to the locked 22 cycles rather than the
   specification's 17 for the partition.
-- `make ci` takes about 30 minutes on this machine, over the 20 minutes aimed at; most of it
+- `make ci` took 25 minutes on a clean clone of a90ae55 (10 passed, 0 failed), over the 20 minutes aimed at; most of it
   is the partition's synthesis and global placement.
 
 ## Layout of the repository
