@@ -70,6 +70,10 @@ Open, in the order they will be taken:
 - A span of 9 bins or fewer can take one cycle more than the latency figure, because the
   first comb read waits for the last write of its own word (Interface specification,
   Throughput and latency).
+- The top's placement leaves about 460 nets over the 75 ps transition limit, most of them
+  long top-level wires such as the `res_data` ports. The partition's are within 0.6 ps.
+- The partition's flow constraints time `scan_en` at the functional clock against its 4,300
+  scan-enable pins; the top's bound it to the shift cycle, which the partition should follow.
 - The top's seven `clk` chains hold about 485 flops each, which leaves little room for ECO
   flops under the 500-flop limit.
 - Two mutants survive and no stated behaviour can show them: the store's issue-stage bank
