@@ -142,7 +142,13 @@ module prb_input (
   assign head_accept = head_ok && span_count_ok && {1'b0, head_max_offset} < span_limit;
   assign starting = !in_group && head_valid && bin_first;
   assign group_closing = in_group ? (take && symbol_bin && group_done) : !(take && starting);
-  assign first_would_wait = group_closing && head_valid && head_accept && !set_free[alloc_set];
+
+  // A group of one bin starts and ends in one cycle, before the next descriptor reaches the head
+  // of the queue. Ready then falls whenever the set that the next group would take is busy.
+  logic single_bin_wait;
+
+  assign single_bin_wait = take && starting && group_done && !set_free[alloc_set ^ head_accept];
+  assign first_would_wait = (group_closing && head_valid && head_accept && !set_free[alloc_set]) || single_bin_wait;
 
   // the first bin of an accepted group waits here for its set
   assign take = bin_present && !(starting && head_accept && !set_free[alloc_set]);

@@ -1574,8 +1574,11 @@ class prb_channel_bench;
     int group;
     int serial;
     int held;
+    int single_group;
     logic [31:0] state;
     prb_group g;
+    prb_group single;
+    prb_group waiting;
     bin_item_t item;
 
     watchdog_cycles = 40000;
@@ -1639,6 +1642,31 @@ class prb_channel_bench;
     if (state[5:4] != 2'b11 || !state[3]) fail($sformatf("STATE %08h while both sets are busy", state));
     ready_mode = READY_HIGH;
     check_quiet("both sets busy");
+
+    // a third group waits behind a group of one one-bin symbol, which starts and ends in one cycle
+    ready_mode = READY_LOW;
+    send_random_group(4, 4, 0, burst_options(), group);
+    program_span(1900, 1);
+    single = prepare_group(1, 1, 0);
+    waiting = prepare_group(1, 1, 2);
+    single_group = group_serial++;
+    serial = queue_descriptor(single);
+    group = group_serial++;
+    serial = queue_descriptor(waiting);
+    expect_group(single, single_group);
+    expect_group(waiting, group);
+
+    // Both groups' bins wait for the second descriptor, so that they follow one another with no gap.
+    queue_symbols(single, burst_options(), serial, single_group, 1'b0);
+    queue_symbols(waiting, burst_options(), serial, group, 1'b0);
+    while (!group_bins.exists(single_group)) step();
+    step(100);
+    held = group_bins.exists(group) ? group_bins[group] : 0;
+    if (held > 1) fail($sformatf("%0d bins accepted after a one-bin group while both sets are busy", held));
+    cfg_read(REG_STATE, state);
+    if (state[5:4] != 2'b11 || !state[3]) fail($sformatf("STATE %08h while both sets are busy behind a one-bin group", state));
+    ready_mode = READY_HIGH;
+    check_quiet("both sets busy behind a one-bin group");
   endtask
 
   // main

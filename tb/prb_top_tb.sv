@@ -2041,6 +2041,20 @@ module prb_top_tb;
     write_seed(7, 12'hfff);
     void'(submit(plan_group(7, 6, 6, 0)));
     wait_quiet(8000, "rejected span");
+
+    // a one-bin group that starts and ends in one cycle, the next group right behind it, both sets held
+    ready_percent = 0;
+    write_span(3, 700, 100);
+    void'(submit(plan_group(3, 2, 2, 0)));
+    wait_bins_taken(3);
+    write_span(3, 1900, 1);
+    plan = plan_group(3, 1, 1, 0);
+    plan.start_cycle = cycle + 60;
+    void'(submit(plan));
+    void'(submit(plan_group(3, 1, 1, 2)));
+    clocks(160);
+    ready_percent = 60;
+    wait_quiet(8000, "one-bin group");
     ready_percent = 100;
     check_all_counters("features");
     sweep_spans();
