@@ -9,6 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 BUILD ?= build
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 15
 export FLOW_HOME
 
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on make's
@@ -127,6 +129,39 @@ $(BUILD)/$(1)/reports/$(2)_func_aged_slow.rpt: $(BUILD)/$(1)/stamps/$(2)_report.
 endef
 
 COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
+
+# clock tree and routing settings
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+
+# GDS from the final DEF, with the cells' and macros' layouts merged in. The
+# technology file's LEF paths count from the DEF's folder, so it is written
+# there. The SRAM model has no layout and stays an empty cell.
+GDS_VARS := KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP
+gds_var = $$(sed -n 's/^$(1): //p' $(BUILD)/$(2)/gds_vars.txt)
+
+$(BUILD)/%/gds_vars.txt: $(BUILD)/%/stamps/vars.hash
+	$(call orfs,$*,$(addprefix print-,$(GDS_VARS))) | grep -E '^($(subst $(eval) ,|,$(GDS_VARS))): ' > $@
+	@test $$(wc -l < $@) -eq $(words $(GDS_VARS))
+
+# $(1) level, $(2) macro layouts
+define gds
+$(addprefix $(BUILD)/$(1)/$(1),.def .v .spef): $(BUILD)/$(1)/10_final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/gds_vars.txt $(2)
+	@mkdir -p $(BUILD)/$(1)/gds
+	cp $(call gds_var,TECH_LEF,$(1)) $(BUILD)/$(1)/gds/klayout_tech.lef
+	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(call gds_var,KLAYOUT_TECH_FILE,$(1)) \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(BUILD)/$(1)/gds/klayout_tech.lef $(call gds_var,SC_LEF,$(1)) $(call gds_var,ADDITIONAL_LEFS,$(1))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/$(1).def \
+	  -rd in_files="$(call gds_var,GDS_FILES,$(1)) $(2)" -rd seal_file= -rd out_file=$$@.tmp \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map=$(call gds_var,GDS_LAYER_MAP,$(1)) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	mv $$@.tmp $$@
+endef
 SDC_INPUTS = constraints/$(1).sdc $(filter-out constraints/prb_channel.sdc constraints/prb_top.sdc,$(wildcard constraints/*.sdc))
 
 # partition
@@ -134,23 +169,38 @@ $(eval $(call synthesis,prb_channel,$(CHANNEL_RTL),$(call SDC_INPUTS,prb_channel
 $(eval $(call stage,prb_channel,2_floorplan,1_synth,flow/prb_channel/floorplan.tcl))
 $(eval $(call stage,prb_channel,3_pdn,2_floorplan,flow/prb_channel/pdn.tcl))
 $(eval $(call stage,prb_channel,4_scan,3_pdn,flow/common/scan_swap.tcl))
-$(eval $(call stage,prb_channel,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl))
+$(eval $(call stage,prb_channel,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl flow/common/nets.tcl))
 $(eval $(call stage,prb_channel,6_place,5_global_place,flow/common/place.tcl))
 $(eval $(call timing_report,prb_channel,6_place))
+$(eval $(call stage,prb_channel,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call stage,prb_channel,8_global_route,7_cts,flow/common/global_route.tcl,,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call stage,prb_channel,9_route,8_global_route,flow/common/route.tcl,,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call stage,prb_channel,10_final,9_route,flow/common/final.tcl,,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call gds,prb_channel))
 
-CHANNEL_VIEWS := $(addprefix $(BUILD)/prb_channel/,prb_channel.lef prb_channel_slow.lib prb_channel_typical.lib prb_channel_fast.lib)
+# timing views and abstract, one session a corner, since with several corners
+# loaded the fast view takes the slow clock-to-output. Continuous integration
+# writes them from the placed partition (VIEWS_STAGE = 6_place), as estimates.
+VIEWS_STAGE ?= 10_final
+# $(1) level
+define views
+$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
 
-$(BUILD)/prb_channel/stamps/abstract.hash: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_channel/flow_vars.tcl flow/prb_channel/abstract.tcl $(COMMON_TCL) FORCE
-	$(call write_stamp,$@,$(filter-out FORCE,$^) $(call SDC_INPUTS,prb_channel),THREADS=$(THREADS))
+$(BUILD)/$(1)/stamps/views.hash: $(BUILD)/$(1)/$(VIEWS_STAGE).odb $(BUILD)/$(1)/flow_vars.tcl flow/common/views.tcl $(COMMON_TCL) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(VIEWS_STAGE).odb $(if $(filter 10_final,$(VIEWS_STAGE)),$(BUILD)/$(1)/$(1).spef) $(BUILD)/$(1)/flow_vars.tcl flow/common/views.tcl $(COMMON_TCL) $(call SDC_INPUTS,$(1)),THREADS=$(THREADS) VIEWS_STAGE=$(VIEWS_STAGE))
 
-$(CHANNEL_VIEWS) &: $(BUILD)/prb_channel/stamps/abstract.hash
-	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=slow)
-	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_slow.log
-	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=fast)
-	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_fast.log
-	$(call run_openroad,prb_channel,flow/prb_channel/abstract.tcl,VIEW_CORNER=typical)
-	mv $(BUILD)/prb_channel/logs/abstract.log $(BUILD)/prb_channel/logs/abstract_typical.log
-	@touch $(CHANNEL_VIEWS)
+$$($(1)_VIEWS) &: $(BUILD)/$(1)/stamps/views.hash
+	$$(call run_openroad,$(1),flow/common/views.tcl,VIEW_CORNER=slow VIEWS_STAGE=$(VIEWS_STAGE))
+	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_slow.log
+	$$(call run_openroad,$(1),flow/common/views.tcl,VIEW_CORNER=fast VIEWS_STAGE=$(VIEWS_STAGE))
+	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_fast.log
+	$$(call run_openroad,$(1),flow/common/views.tcl,VIEW_CORNER=typical VIEWS_STAGE=$(VIEWS_STAGE))
+	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_typical.log
+	@touch $$($(1)_VIEWS)
+endef
+
+$(eval $(call views,prb_channel))
+CHANNEL_VIEWS := $(prb_channel_VIEWS)
 
 .PHONY: channel channel-synth channel-floorplan channel-pdn channel-scan channel-global-place channel-place abstract
 channel-synth: $(BUILD)/prb_channel/1_synth.odb
@@ -159,17 +209,27 @@ channel-pdn: $(BUILD)/prb_channel/3_pdn.odb
 channel-scan: $(BUILD)/prb_channel/4_scan.odb
 channel-global-place: $(BUILD)/prb_channel/5_global_place.odb
 channel-place: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_channel/reports/6_place_func_aged_slow.rpt
+channel-cts: $(BUILD)/prb_channel/7_cts.odb
+channel-global-route: $(BUILD)/prb_channel/8_global_route.odb
+channel-route: $(BUILD)/prb_channel/9_route.odb
+channel-final: $(BUILD)/prb_channel/10_final.odb $(BUILD)/prb_channel/prb_channel.gds
 abstract: $(CHANNEL_VIEWS)
-channel: channel-place abstract
+channel: channel-final abstract
 
 # top
 $(eval $(call synthesis,prb_top,$(TOP_SYNTH_RTL),$(call SDC_INPUTS,prb_top) $(CHANNEL_VIEWS)))
 $(eval $(call stage,prb_top,2_floorplan,1_synth,flow/prb_top/floorplan.tcl))
 $(eval $(call stage,prb_top,3_pdn,2_floorplan,flow/prb_top/pdn.tcl))
 $(eval $(call stage,prb_top,4_scan,3_pdn,flow/common/scan_swap.tcl))
-$(eval $(call stage,prb_top,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl))
+$(eval $(call stage,prb_top,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl flow/common/nets.tcl))
 $(eval $(call stage,prb_top,6_place,5_global_place,flow/common/place.tcl))
 $(eval $(call timing_report,prb_top,6_place))
+$(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,10_final,9_route,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
+$(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
+$(eval $(call views,prb_top))
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place
 top-synth: $(BUILD)/prb_top/1_synth.odb
@@ -178,7 +238,75 @@ top-pdn: $(BUILD)/prb_top/3_pdn.odb
 top-scan: $(BUILD)/prb_top/4_scan.odb
 top-global-place: $(BUILD)/prb_top/5_global_place.odb
 top-place: $(BUILD)/prb_top/6_place.odb $(BUILD)/prb_top/reports/6_place_func_aged_slow.rpt
-top: top-place
+top-cts: $(BUILD)/prb_top/7_cts.odb
+top-global-route: $(BUILD)/prb_top/8_global_route.odb
+top-route: $(BUILD)/prb_top/9_route.odb
+top-final: $(BUILD)/prb_top/10_final.odb $(BUILD)/prb_top/prb_top.gds
+top: top-final
+
+# hand-off views of both levels: GDS, abstract, Liberty for each corner,
+# netlist, parasitics and an SDC for each mode
+MODES := func func_aged shift shift_aged
+
+# $(1) level
+define handoff_sdc
+$(BUILD)/$(1)/stamps/handoff_sdc.hash: $(BUILD)/$(1)/10_final.odb flow/common/handoff_sdc.tcl $(COMMON_TCL) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/$(1).spef $(BUILD)/$(1)/flow_vars.tcl flow/common/handoff_sdc.tcl $(COMMON_TCL) $(call SDC_INPUTS,$(1)),THREADS=$(THREADS))
+
+$(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc) &: $(BUILD)/$(1)/stamps/handoff_sdc.hash
+	$$(foreach mode,$(MODES),$$(call run_openroad,$(1),flow/common/handoff_sdc.tcl,HANDOFF_MODE=$$(mode))
+	mv $(BUILD)/$(1)/logs/handoff_sdc.log $(BUILD)/$(1)/logs/handoff_sdc_$$(mode).log
+	)
+endef
+
+$(eval $(call handoff_sdc,prb_channel))
+$(eval $(call handoff_sdc,prb_top))
+
+HANDOFF = $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS) $(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).spef \
+  $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(call HANDOFF,prb_channel) $(call HANDOFF,prb_top)
+	@mkdir -p $(BUILD)/handoff
+	cp $^ $(BUILD)/handoff/
+	@ls -l $(BUILD)/handoff
+
+# the project's own checks on the routed design
+ROUTED_CHECKS := scan-shift-routed reset-x-routed
+
+.PHONY: routed-checks $(ROUTED_CHECKS)
+routed-checks: $(ROUTED_CHECKS)
+
+scan-shift-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(addprefix $(BUILD)/prb_top/prb_top,.v .spef)
+	python3 tests/scan_shift/run.py --netlist $(BUILD)/prb_channel/prb_channel.v --chains $(BUILD)/prb_channel/scan_chains.txt \
+	  --work $(BUILD)/checks/scan_shift/prb_channel
+	python3 tests/scan_shift/run.py --netlist $(BUILD)/prb_top/prb_top.v --chains $(BUILD)/prb_top/scan_chains.txt \
+	  --channel-netlist $(BUILD)/prb_channel/prb_channel.v --channel-chains $(BUILD)/prb_channel/scan_chains.txt \
+	  --work $(BUILD)/checks/scan_shift/prb_top
+
+reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
+	python3 tests/reset_x/run.py --level prb_channel --netlist $(BUILD)/prb_channel/prb_channel.v \
+	  --work $(BUILD)/checks/reset_x/prb_channel
+	python3 tests/reset_x/run.py --level prb_top --netlist $(BUILD)/prb_top/prb_top.v \
+	  --channel-netlist $(BUILD)/prb_channel/prb_channel.v --work $(BUILD)/checks/reset_x/prb_top
+
+# Sign-off: both levels from the committed files to GDS and the hand-off views,
+# the sign-off command at each level, then the project's own checks. A level
+# that fails does not stop the next, and the last line counts the failures.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory all handoff
+	@failed=0; \
+	for level in prb_channel prb_top; do \
+	  echo "== signoff $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	done; \
+	for check in $(ROUTED_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED $$check"; }; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
 
 # continuous integration
 .PHONY: ci-flow

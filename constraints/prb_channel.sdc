@@ -76,4 +76,16 @@ port_budget $outside {cfg_sel cfg_wr cfg_addr* cfg_wdata* cfg_rdata*} $budget
 port_budget $outside {rst_n} $budget
 
 # scan
-port_budget $outside {scan_en scan_in* scan_out*} $budget
+port_budget $outside {scan_in* scan_out*} $budget
+if {$mode ne "flow"} {
+  port_budget $outside {scan_en} $budget
+} else {
+  # In the flow scan_en is free and reaches every scan flop. It is a static
+  # test input, so bound it to the shift cycle less its 5 ns budget rather than
+  # time it against the functional cycle.
+  set_max_delay -ignore_clock_latency 4970 -from [get_ports scan_en]
+  # a reference clock, so that the scan enable pins count as constrained endpoints
+  set_input_delay -clock clk 0 [get_ports scan_en]
+  # no hold check on a static test input
+  set_false_path -hold -from [get_ports scan_en]
+}

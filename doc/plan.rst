@@ -575,6 +575,17 @@ skew between any two flops      80 ps      87 ps      100 ps
 The aged figures leave 55 ps of insertion and 13 ps of skew against the specification's
 limits (derived). Clock nets keep the 45 ps transition limit.
 
+The trees are built by the flow's clock stage with LVT buffers (BUFx4 to BUFx12, a BUFx12 at
+the root), and every clock net of a level is routed on that level's trunk layers: M5 and M6 in
+the partition, M6 and M7 at the top. The tree builder would give the SRAMs a tree of their own,
+clocked about 100 ps ahead of the registers that feed and read them, which costs hold buffers
+on every SRAM input. The clock stage therefore takes the SRAM clock pins off the clock net
+before the tree is built and joins each to the nearest leaf of the register tree afterwards.
+At the top the partitions' ``clk`` pins are sinks whose insertion delay the tree builder takes
+from the partition's timing view (the view's clock tree path), so that the top's own registers
+are balanced to the registers inside the partitions. Once the tree stands, the constraints are
+read again, so that the port budgets count from the measured mean arrival.
+
 Clock gates
 ~~~~~~~~~~~
 

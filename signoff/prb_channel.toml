@@ -3,7 +3,7 @@ design = "designs/prb_channel.json"
 
 [files]
 synth = "build/prb_channel/1_synth.v"
-odb = "build/prb_channel/6_place.odb"
+odb = "build/prb_channel/10_final.odb"
 gds = "build/prb_channel/prb_channel.gds"
 
 [[mode]]

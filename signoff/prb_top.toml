@@ -3,7 +3,7 @@ design = "designs/prb_top.json"
 
 [files]
 synth = "build/prb_top/1_synth.v"
-odb = "build/prb_top/6_place.odb"
+odb = "build/prb_top/10_final.odb"
 gds = "build/prb_top/prb_top.gds"
 
 [[mode]]

@@ -1,11 +1,4 @@
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" } {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source $::env(FLOW_DIR)/common/nets.tcl
 
 # Walks from a flop's clock pin back through clock gates and buffers to the
 # clock port.

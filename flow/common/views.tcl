@@ -1,17 +1,29 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-load_stage 6_place
+set stage $::env(VIEWS_STAGE)
+load_stage $stage
+
+# Views from a stage before the clock tree, for early runs of the level above,
+# are estimates with ideal clocks and placement parasitics.
+set routed [expr { $stage == "10_final" }]
+if { $routed } {
+  read_spef $level_dir/$level.spef
+}
 
 # The views leave out the outside driver, which would otherwise be counted into
-# every arc from an input (about 25 ps), and the derates, which the top applies
-# to the partition itself.
+# every arc from an input (about 25 ps), and the derates, which the level above
+# applies to this one itself.
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell { args } {}
-read_constraints
+read_constraints clock_tree_built $routed
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 unset_timing_derate
+if { $routed } {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-estimate_parasitics -placement
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib

@@ -1,0 +1,109 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+load_stage 6_place
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+source $::env(FLOW_DIR)/common/nets.tcl
+set block [ord::get_db_block]
+
+# Follows clock buffers up to the net that a port, a gate or a macro drives.
+proc tree_root { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers that feed and read them. Take them off the net here and
+# join each to the nearest leaf of the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]] } {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# clock tree
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+foreach {iterm root} $sram_pins {
+  set center [pin_center $iterm]
+  set best NULL
+  set best_distance 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net getName] == [$root getName] } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set leaf 0
+    foreach load [$net getITerms] {
+      if { [$load getIoType] == "INPUT" && [[$load getInst] isCore] && [[$load getMTerm] getName] == "CLK" } {
+        set leaf 1
+        break
+      }
+    }
+    if { !$leaf || [tree_root $net] != $root } {
+      continue
+    }
+    lassign [pin_center $driver] x y
+    set distance [expr { abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]) }]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == "NULL" } {
+    utl::error FLW 20 "no leaf of the register tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  utl::info FLW 21 "[[$iterm getInst] getName]/clk on [$best getName], driver [expr { $best_distance / 1000.0 }] um away"
+}
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# built tree now gives.
+read_constraints clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup > $report_dir/cts_skew.rpt
+report_clock_skew -hold >> $report_dir/cts_skew.rpt
+report_clock_min_period >> $report_dir/cts_skew.rpt
+
+# repair after the tree
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+check_legal
+check_supplies
+estimate_parasitics -placement
+check_constrained
+
+set file [open $report_dir/cts.rpt w]
+puts $file "flow constraints, placement parasitics, propagated clocks"
+puts $file "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts $file "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $file "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+puts $file "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+close $file
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/cts_paths.rpt
+
+save_stage 7_cts

@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+load_stage 7_cts
+read_constraints clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+
+# global route
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+set text [utl::teeStringEnd]
+if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow] } {
+  utl::error FLW 30 "no overflow total in the global router's report"
+}
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+check_legal
+check_supplies
+
+# The kit's technology LEF has no antenna rules, so there is nothing to repair.
+# The check still runs, so that a changed kit shows here.
+check_antennas -report_file $report_dir/global_route_antennas.rpt
+
+estimate_parasitics -global_routing
+check_constrained
+set file [open $report_dir/global_route.rpt w]
+puts $file "flow constraints, global route parasitics, propagated clocks"
+puts $file "overflow $overflow"
+puts $file "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts $file "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $file "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+puts $file "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+close $file
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/global_route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.rpt
+
+save_stage 8_global_route
