@@ -139,7 +139,7 @@ TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RUL
 # technology file's LEF paths count from the DEF's folder, so it is written
 # there. The SRAM model has no layout and stays an empty cell.
 GDS_VARS := KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP
-gds_var = $$(sed -n 's/^$(1): //p' $(BUILD)/$(2)/gds_vars.txt)
+gds_var = $$$$(sed -n 's/^$(1): //p' $(BUILD)/$(2)/gds_vars.txt)
 
 $(BUILD)/%/gds_vars.txt: $(BUILD)/%/stamps/vars.hash
 	$(call orfs,$*,$(addprefix print-,$(GDS_VARS))) | grep -E '^($(subst $(eval) ,|,$(GDS_VARS))): ' > $@
@@ -157,10 +157,10 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/gds_vars.txt $(
 	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
 	  --lef-files $(BUILD)/$(1)/gds/klayout_tech.lef $(call gds_var,SC_LEF,$(1)) $(call gds_var,ADDITIONAL_LEFS,$(1))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/$(1).def \
-	  -rd in_files="$(call gds_var,GDS_FILES,$(1)) $(2)" -rd seal_file= -rd out_file=$$@.tmp \
+	  -rd in_files="$(call gds_var,GDS_FILES,$(1)) $(2)" -rd seal_file= -rd out_file=$(BUILD)/$(1)/gds/$(1).gds \
 	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map=$(call gds_var,GDS_LAYER_MAP,$(1)) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
-	mv $$@.tmp $$@
+	mv $(BUILD)/$(1)/gds/$(1).gds $$@
 endef
 SDC_INPUTS = constraints/$(1).sdc $(filter-out constraints/prb_channel.sdc constraints/prb_top.sdc,$(wildcard constraints/*.sdc))
 

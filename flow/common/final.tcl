@@ -4,8 +4,13 @@ load_stage 9_route
 
 # fill
 # Plain fillers only: decap cells placed after routing can break the spacing
-# to wires already drawn.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# to wires already drawn. Each threshold voltage has its own fillers, which the
+# placer puts beside cells of that flavour.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_legal
 check_supplies
