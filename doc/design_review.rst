@@ -109,7 +109,8 @@ gives the reason.
        and 55 ps of skew in a partition and 25 ps between partition pins (87 ps aged
        against 100).
      - An insertion and skew script of the project's own on the routed design, at both
-       levels and flat. It is not written yet, because no clock tree is built.
+       levels and flat. It has not run on the routed design yet. The sign-off run of the
+       partition alone reads 232 ps mean arrival and 53 ps skew, aged.
    * - R10
      - The reset tree releases the top's bin slices a cycle or more before the partitions,
        so ``bin_ready`` rises while the logic behind it is still in reset.

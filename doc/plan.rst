@@ -924,7 +924,8 @@ tests/scan_shift/run.py            shifts a pattern through every chain of the n
 tests/reset_x/run.py               a short four-state simulation in Icarus, in which no
                                    control output is unknown after reset
 scripts/check_floorplan.py         utilization, aspect, keep-out, pin edges, macro columns and
-                                   orientations, chains and routing layers of a placed level
+                                   orientations, chains, SLVT share, supply and signal wire
+                                   layers and clock trunk layers of a placed or routed level
 scripts/aging_derates.py           the committed derates against the kit (``--compare``)
 model/accumulate_schedule.py       the accumulator's bank schedule
 =================================  ==========================================================

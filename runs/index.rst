@@ -4,22 +4,28 @@ Runs
 Each row is a run of the flow that decided something. Slack is at the SS corner in the
 ``func_aged`` mode (OCV and aged derates, 30 ps setup uncertainty) with placement parasitics
 and ideal clocks, as the flow's own report ``reports/6_place_func_aged_slow.rpt`` gives it.
-Hold, overflow and DRC are reported from the clock tree and routing on, which no run has reached
-yet.
+From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with propagated
+clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
 
-=====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
-Run                    RTL          Level   Stage reached     WNS (ps)    TNS (ps)    Hold  Overflow  DRC  Size
-=====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
-`trial_placement`_     uncommitted  part.   placement         -134.5      -9,108.5    --    --        --   24,939 cells
-`taps`_                d70d180      part.   synthesis         --          --          --    --        --   35,309 cells
-`taps`_                88bce40      part.   synthesis         --          --          --    --        --   30,524 cells
-`partition_place`_     d70d180      part.   placement         +3.2        0.0         --    --        --   56.0% utilization
-`partition_place`_     88bce40      part.   placement         -0.9        -1.2        --    --        --   53.3% utilization
-`top_global_place`_    79cc4c9      top     global placement  --          --          --    --        --   15,042 cells
-`top_global_place`_    428530f      top     placement         +13.4       0.0         --    --        --   26,437 cells
-=====================  ===========  ======  ================  ==========  ==========  ====  ========  ===  =================
+===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
+===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+`trial_placement`_   uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
+`taps`_              d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
+`taps`_              88bce40      part.  synthesis         --        --        --         --        --   30,524 cells
+`partition_place`_   d70d180      part.  placement         +3.2      0.0       --         --        --   56.0% utilization
+`partition_place`_   88bce40      part.  placement         -0.9      -1.2      --         --        --   53.3% utilization
+`top_global_place`_  79cc4c9      top    global placement  --        --        --         --        --   15,042 cells
+`top_global_place`_  428530f      top    placement         +13.4     0.0       --         --        --   26,437 cells
+`partition_cts`_     8af207e      part.  global route      -2.1      -3.0      +10.0      0         --   38,492 cells, 56%
+`partition_route`_   11b405b      part.  sign-off run      +6.3      0.0       +1.9       0         0    38,649 cells, 55.6%
+`top_route`_         82ba532      top    GDS               -10.0     -10.0     -1.6       0         0    top and 8 partitions
+===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
 .. _taps: taps.rst
 .. _partition_place: partition_place.rst
 .. _top_global_place: top_global_place.rst
+.. _partition_cts: partition_cts.rst
+.. _partition_route: partition_route.rst
+.. _top_route: top_route.rst
