@@ -272,7 +272,7 @@ handoff: $(call HANDOFF,prb_channel) $(call HANDOFF,prb_top)
 	@ls -l $(BUILD)/handoff
 
 # the project's own checks on the routed design
-ROUTED_CHECKS := scan-shift-routed reset-x-routed
+ROUTED_CHECKS := scan-shift-routed reset-x-routed gatesim-routed
 
 .PHONY: routed-checks $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
@@ -283,6 +283,10 @@ scan-shift-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(addp
 	python3 tests/scan_shift/run.py --netlist $(BUILD)/prb_top/prb_top.v --chains $(BUILD)/prb_top/scan_chains.txt \
 	  --channel-netlist $(BUILD)/prb_channel/prb_channel.v --channel-chains $(BUILD)/prb_channel/scan_chains.txt \
 	  --work $(BUILD)/checks/scan_shift/prb_top
+
+# the partition bench on the routed netlist, with the kit's cell functions
+gatesim-routed: $(BUILD)/prb_channel/prb_channel.v
+	python3 tests/gatesim/run.py --netlist $< --work $(BUILD)/checks/gatesim/prb_channel
 
 reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 	python3 tests/reset_x/run.py --level prb_channel --netlist $(BUILD)/prb_channel/prb_channel.v \

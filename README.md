@@ -17,8 +17,10 @@ north-east corner, standard cells in blue, ports on the south edge.*
 
 The design is **not signed off**. Both levels are routed to GDS at full size with no router
 violation. The partition's full `signoff` run passes 22 checks, aged setup (+6.3 ps) and hold
-(+1.9 ps) among them, and fails seven, each listed in `signoff/pending`. The top's sign-off run
-has not finished yet, and the project's flat timing across the hierarchy has not run.
+(+1.9 ps) among them, and fails seven; the top's passes 21 and fails nine (setup -7.8 ps, hold
+-3.1 ps, VSS drop 5.3%). Each miss is listed in `signoff/pending`. The scan shift (all 104
+chains) and four-state reset simulations pass on the routed netlists of both levels. The
+project's flat timing across the hierarchy has not run.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
