@@ -134,7 +134,7 @@ def read_settings(path):
     return settings
 
 
-def check_utilization(report, block):
+def check_utilization(report, block, routed):
     core = box_um(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if core_area <= 0:
@@ -146,9 +146,15 @@ def check_utilization(report, block):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100 * used / core_area
-    passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-    report.item("utilization", passed, f"{utilization:.1f}% of a {core_area:.0f} um2 core "
-                f"(target {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
+    # The outline is fixed, and the clock tree and hold repair still add cells
+    # after placement, so a placed design is held only to the upper bound.
+    if routed:
+        passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+        target = f"target {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}"
+    else:
+        passed = utilization <= UTILIZATION + UTILIZATION_TOLERANCE
+        target = f"at most {UTILIZATION + UTILIZATION_TOLERANCE:g} before the clock tree, {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g} routed"
+    report.item("utilization", passed, f"{utilization:.1f}% of a {core_area:.0f} um2 core ({target})")
 
 
 def check_aspect(report, block):
@@ -687,7 +693,7 @@ def check(report, block, level, settings, source, only=None, routed=False):
              ("wires", lambda: check_wires(report, block, settings, clock_tree(), nets(), routed)),
              ("clock", lambda: check_clock(report, block, level, clock_tree(), routed))]
     if level == "prb_channel":
-        items = [("utilization", lambda: check_utilization(report, block)),
+        items = [("utilization", lambda: check_utilization(report, block, routed)),
                  ("aspect", lambda: check_aspect(report, block)),
                  ("keepout", lambda: check_keepout(report, block)),
                  ("macros", lambda: check_sram_columns(report, block))] + items

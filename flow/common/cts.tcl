@@ -36,11 +36,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock tree
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets
+# A level with hardened blocks builds its own trunk to their clock pins
+# (CLOCK_TRUNK_TCL). Its first step takes the pins off the net, and its second
+# joins them again once the register tree stands.
+if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
+  source $::env(CLOCK_TRUNK_TCL)
+  trunk_before_tree
+}
 
+# clock tree
+# A level's own tree settings come in CTS_ARGS.
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set options {}
+if { [info exists ::env(CTS_ARGS)] } {
+  set options $::env(CTS_ARGS)
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
+  -sink_clustering_enable -repair_clock_nets {*}$options
+
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {iterm root} $sram_pins {
   set center [pin_center $iterm]
   set best NULL
@@ -73,8 +87,29 @@ foreach {iterm root} $sram_pins {
   if { $best == "NULL" } {
     utl::error FLW 20 "no leaf of the register tree for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 21 "[[$iterm getInst] getName]/clk on [$best getName], driver [expr { $best_distance / 1000.0 }] um away"
+
+  # A buffer of its own keeps the macro's pin load and wire off the registers'
+  # leaf, whose transition it broke at SS.
+  set leaf_driver [[net_driver $best] getInst]
+  set branch [[$leaf_driver findITerm A] getNet]
+  set name [string map {/ _ . _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # beside the leaf driver, so that the branch net keeps its length and the
+  # buffer's own output carries the wire to the macro
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 21 "[[$iterm getInst] getName]/clk on [$buffer getName] beside [$leaf_driver getName], [expr { $best_distance / 1000.0 }] um away"
+}
+global_connect
+
+if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
+  trunk_after_tree
 }
 
 # Port budgets count from the mean clock arrival at the registers, which the
@@ -87,7 +122,9 @@ report_clock_skew -hold >> $report_dir/cts_skew.rpt
 report_clock_min_period >> $report_dir/cts_skew.rpt
 
 # repair after the tree
-repair_design
+# The margins cover the step from placement estimates to extracted wires, which
+# left 43 data pins over the transition limit on the first routed partition.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement

@@ -18,7 +18,7 @@ if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text
 
 # repair with global route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental

@@ -2,8 +2,10 @@ source $::env(FLOW_DIR)/common/setup.tcl
 set stage $::env(VIEWS_STAGE)
 load_stage $stage
 
-# Views from a stage before the clock tree, for early runs of the level above,
-# are estimates with ideal clocks and placement parasitics.
+# Views from a stage before the routed one, for early runs of the level above,
+# are estimates with placement parasitics, and with ideal clocks before the tree.
+regexp {^(\d+)_} $stage -> stage_number
+set clocked [expr { $stage_number >= 7 }]
 set routed [expr { $stage == "10_final" }]
 if { $routed } {
   read_spef $level_dir/$level.spef
@@ -14,14 +16,15 @@ if { $routed } {
 # applies to this one itself.
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell { args } {}
-read_constraints clock_tree_built $routed
+read_constraints clock_tree_built $clocked
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 unset_timing_derate
-if { $routed } {
-  set_propagated_clock [all_clocks]
-} else {
+if { !$routed } {
   estimate_parasitics -placement
+}
+if { $clocked } {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 

@@ -40,24 +40,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + $area }]
 }
 
-set utilization 0.52
-set aspect 1.6
+# outline
+# Fixed at RTL freeze from the routed partition: standard cells, taps, clock
+# tree and hold buffers of 5,006.7 um2 and macros of 5,617.9 um2 fill 52% of
+# this core at 1.6:1. The synthesized area alone would size the core about
+# 8% too small, because the tree and hold repair come later.
+set core_width 113.616
+set core_height 181.440
 set tap_distance 25.0
 set tap_area [expr { 0.108 * $row_height }]
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set core_width [expr { sqrt($core_area / $aspect) }]
-  set core_height [expr { $core_width * $aspect }]
-  set taps [expr { ($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2) }]
-  set core_area [expr { ($cell_area + $macro_area + $taps * $tap_area) / $utilization }]
-}
-
-# Widths are whole multiples of 0.432 um (8 sites, 9 M5 tracks) and heights of
-# 0.54 um (two rows), so that the outline stays on the grid when the top mirrors it.
-set width_step 0.432
-set height_step 0.54
-set core_width [expr { ceil($core_width / $width_step) * $width_step }]
-set core_height [expr { ceil($core_height / $height_step) * $height_step }]
+set taps [expr { ($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2) }]
 set margin_x 0.864
 set margin_y 1.08
 set die_width [expr { $core_width + 2 * $margin_x }]
@@ -197,7 +189,7 @@ set file [open $report_dir/floorplan.rpt w]
 puts $file [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $file [format "cells %.1f um2 with %d flops at scan size, macros %.1f um2, taps about %.0f" \
   $cell_area $flops $macro_area $taps]
-puts $file [format "utilization %.1f %%" [expr { 100 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height) }]]
+puts $file [format "utilization before the clock tree and repair %.1f %%" [expr { 100 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height) }]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
