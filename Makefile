@@ -132,8 +132,8 @@ COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
 
 # clock tree and routing settings
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
-TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
 
 # GDS from the final DEF, with the cells' and macros' layouts merged in. The
 # technology file's LEF paths count from the DEF's folder, so it is written
@@ -224,7 +224,7 @@ $(eval $(call stage,prb_top,4_scan,3_pdn,flow/common/scan_swap.tcl))
 $(eval $(call stage,prb_top,5_global_place,4_scan,flow/common/global_place.tcl,flow/common/scan_stitch.tcl flow/common/nets.tcl))
 $(eval $(call stage,prb_top,6_place,5_global_place,flow/common/place.tcl))
 $(eval $(call timing_report,prb_top,6_place))
-$(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/prb_top/clock_trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,10_final,9_route,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
@@ -272,7 +272,7 @@ handoff: $(call HANDOFF,prb_channel) $(call HANDOFF,prb_top)
 	@ls -l $(BUILD)/handoff
 
 # the project's own checks on the routed design
-ROUTED_CHECKS := scan-shift-routed reset-x-routed gatesim-routed
+ROUTED_CHECKS := scan-shift-routed reset-x-routed gatesim-routed flat-timing-routed layout-check bump-sources
 
 .PHONY: routed-checks $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
@@ -287,6 +287,20 @@ scan-shift-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(addp
 # the partition bench on the routed netlist, with the kit's cell functions
 gatesim-routed: $(BUILD)/prb_channel/prb_channel.v
 	python3 tests/gatesim/run.py --netlist $< --work $(BUILD)/checks/gatesim/prb_channel
+
+# The top's supply sources for sign-off follow its M9 straps. The committed
+# file must equal what the built grid gives.
+bump-sources: $(BUILD)/prb_top/3_pdn.odb
+	$(OPENROAD) -exit -no_splash -python scripts/bump_sources.py $< $(BUILD)/prb_top/bumps.toml
+	diff signoff/prb_top_bumps.toml $(BUILD)/prb_top/bumps.toml
+
+# timing across the hierarchy, with the clock tree's insertion and skew, in sta
+flat-timing-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(addprefix $(BUILD)/prb_top/prb_top,.v .spef)
+	scripts/flat_timing.tcl --netlist $(BUILD)/prb_channel/prb_channel.v --spef $(BUILD)/prb_channel/prb_channel.spef \
+	  --out $(BUILD)/checks/flat_timing/prb_channel --threads $(THREADS)
+	scripts/flat_timing.tcl --netlist $(BUILD)/prb_top/prb_top.v --spef $(BUILD)/prb_top/prb_top.spef \
+	  --partition-netlist $(BUILD)/prb_channel/prb_channel.v --partition-spef $(BUILD)/prb_channel/prb_channel.spef \
+	  --out $(BUILD)/checks/flat_timing/prb_top --threads $(THREADS)
 
 reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 	python3 tests/reset_x/run.py --level prb_channel --netlist $(BUILD)/prb_channel/prb_channel.v \

@@ -97,16 +97,19 @@ foreach inst [$block getInsts] {
 }
 
 # rows and taps
+# The supply straps stop 1.08 um from a partition. A row that reached into that
+# margin had its rail beside the straps' ends, not under them, and drew its
+# current along M1 (29% drop on VSS in the spine's edge rows), so rows keep
+# 1.35 um away.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 2.16
+  -halo_width_x 1.08 -halo_width_y 1.35 -row_min_width 2.16
 
 # ports
 # Bins enter on the west edge and results leave on the east edge, both centred
 # on the spine. Descriptor and register ports sit on the north edge around clk,
-# which is at its middle. Each partition's scan ports lie on the south edge
-# below its column.
+# which is at its middle.
 set pin_pitch 0.384
 proc place_edge { ports layer edge start step } {
   global die_width die_height
@@ -167,38 +170,48 @@ place_edge clk M5 north $north_center 0
 place_edge [lreverse $west_group] M5 north [expr { $north_center - $pin_pitch }] -$pin_pitch
 place_edge $east_group M5 north [expr { $north_center + $pin_pitch }] $pin_pitch
 
-for { set column 0 } { $column < 4 } { incr column } {
+# scan ports
+# A partition's scan wires leave its port edge at the spine and run down a
+# corridor that can hold repeaters: the west strip for column 0, the channels
+# west of columns 1 and 2, and the east head for column 3. Ports below a
+# partition would draw the wires over it, where no repeater can stand. The
+# top's own chains take the third channel and the rest of the corridors, and
+# chain 103 (reg_clk) and scan_en the central channel. Ports alternate between
+# M5 and M3, so that a corridor's ports fit across its width. M7 carries
+# supply straps.
+set channel_x [lmap column {1 2 3} { expr { [lindex $column_x $column] - $channel / 2 } }]
+set corridors [list \
+  [expr { $margin + $west_strip / 2 }] {0} {96} \
+  [lindex $channel_x 0] {1} {97 98} \
+  [lindex $channel_x 1] {2} {99 103} \
+  [lindex $channel_x 2] {} {100 101} \
+  [expr { $die_width - $margin - $east_head / 2 }] {3} {102}]
+set scan_layers {M5 M3}
+set scan_step [expr { $pin_pitch / 2 }]
+foreach {x columns chains} $corridors {
   set ports {}
-  foreach index [list $column [expr { $column + 4 }]] {
-    for { set chain 0 } { $chain < 12 } { incr chain } {
-      set bit [expr { 12 * $index + $chain }]
-      lappend ports scan_in\[$bit\] scan_out\[$bit\]
+  foreach column $columns {
+    foreach index [list $column [expr { $column + 4 }]] {
+      for { set chain 0 } { $chain < 12 } { incr chain } {
+        set bit [expr { 12 * $index + $chain }]
+        lappend ports scan_in\[$bit\] scan_out\[$bit\]
+      }
     }
   }
-  set start [expr { [lindex $column_x $column] + $partition_width / 2 - [llength $ports] * $pin_pitch / 2 }]
-  place_edge $ports M5 south $start $pin_pitch
-}
-
-# The top's own chains end in the strips and channels that hold its
-# registers: chain 96 in the west strip, 97 to 101 below the three channels,
-# 102 in the east head. Chain 103 (reg_clk) and scan_en sit below the central
-# channel.
-set channel_x [lmap column {1 2 3} { expr { [lindex $column_x $column] - $channel / 2 } }]
-set sites [list \
-  [expr { $margin + $west_strip / 2 }] {96} \
-  [lindex $channel_x 0] {97 98} \
-  [lindex $channel_x 1] {99 103} \
-  [lindex $channel_x 2] {100 101} \
-  [expr { $die_width - $margin - $east_head / 2 }] {102}]
-foreach {x chains} $sites {
-  set ports {}
   foreach chain $chains {
     lappend ports scan_in\[$chain\] scan_out\[$chain\]
   }
   if { [lsearch $chains 103] >= 0 } {
     lappend ports scan_en
   }
-  place_edge $ports M5 south [expr { $x - ([llength $ports] - 1) * $pin_pitch / 2 }] $pin_pitch
+  set position [expr { $x - ([llength $ports] - 1) * $scan_step / 2 }]
+  set count 0
+  foreach port $ports {
+    set layer [lindex $scan_layers [expr { $count % 2 }]]
+    place_pin -pin_name $port -layer $layer -location [list $position 0] -pin_size {0.024 0.192} -force_to_die_boundary
+    set position [expr { $position + $scan_step }]
+    incr count
+  }
 }
 
 foreach bterm [$block getBTerms] {
