@@ -110,7 +110,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal (0.63 V at the
 slow corner). Its supply pins are the top's M9 straps. The block's IR-drop analysis feeds each
-rail from bumps on a 40 um grid, the VSS grid offset by 20 um in x and y, each bump a 16 um pad
+rail from bumps on a 43.2 um grid, the VSS grid offset by half a grid in x and y, each bump a 16 um pad
 over an M9 strap of its rail. The chip must provide bumps at that pitch or closer, landing on
 the straps, because M9 is thin in this kit and a coarser pitch would not hold the block's drop.
 

@@ -660,31 +660,33 @@ Partition
 ~~~~~~~~~
 
 The partition's core is 1.6 times as high as it is wide, with the port edge short. The
-utilization is 52%, counting standard cells, taps and macros over the core. The floorplan
-script computes the core from the synthesized netlist, with every flop counted at the size of
-its scan twin and the taps added, and rounds the width to 0.432 um (eight sites) and the
-height to 0.54 um (two rows), so that the outline stays on the grid when the top mirrors it.
-The plan's core of about 110 x 176 um leaves this much for the standard cells (derived):
+utilization is 52%, counting standard cells, taps and macros over the core of the routed
+partition. The outline was fixed at RTL freeze from the routed partition of 11b405b, whose
+standard cells (with taps, clock tree and 3,847 hold buffers) took 5,006.7 um\ :sup:`2` and
+whose macros took 5,617.9 um\ :sup:`2` (derived):
 
 ==================================  =============================================
 Item                                Value
 ==================================  =============================================
-core                                110 x 176 = 19,360 um\ :sup:`2`
-cells, taps and macros at 52%       0.52 x 19,360 = 10,067 um\ :sup:`2`
-macros                              8 x 16.72 x 42.0 = 5,618 um\ :sup:`2`
-standard cells and taps             10,067 - 5,618 = 4,449 um\ :sup:`2`
+cells, taps and macros              5,006.7 + 5,617.9 = 10,624.6 um\ :sup:`2`
+core at 52%                         10,624.6 / 0.52 = 20,432 um\ :sup:`2`
+width at 1.6:1                      (20,432 / 1.6)\ :sup:`1/2` = 113.0 um
+core on the grid                    113.616 x 181.440 um (aspect 1.597)
+die with margins                    115.344 x 183.600 um
 ==================================  =============================================
 
-The core therefore follows the synthesized area at a fixed aspect, with a width of
-((cells + taps + macros) / 0.52 / 1.6)\ :sup:`1/2`, and the die adds a margin of 0.864 um
-in x and 1.08 um in y. For the flow's synthesis at TAPS = 3 (30,524 cells, 4,173 um\ :sup:`2`
-with every flop at its scan size) the script gives a core of 109.296 x 174.960 um at 51.9%.
-The top's floorplan is built from the partition's abstract, so it follows.
+The width is a whole multiple of 0.432 um (eight sites) and the height of 0.54 um (two rows),
+so that the outline stays on the grid when the top mirrors it, and the die adds a margin of
+0.864 um in x and 1.08 um in y. Sized from the synthesized netlist alone, the core would come
+out about 8% too small, because the clock tree and hold repair add their cells after
+placement: the frozen outline holds the synthesized partition at 48.3%. The floorplan check
+therefore holds a placed partition to at most 54% and a routed one to 52 +- 2%. The top's
+floorplan is built from the partition's abstract, so it follows.
 
 In the R0 orientation the ports are on the south edge, on M5 at every eighth track
 (0.384 um). ``clk`` is at the middle of the edge, the bin, descriptor and reset pins west of
 it, and the scan, register and point pins east of it, toward the packer. The 234 pins take
-about 90 um of the 110 um edge.
+about 90 um of the 113.6 um edge.
 
 The SRAMs fill the north half as four columns of two macros, 84 um high. The macro's pins are
 all on one long edge (M4), and each column is oriented so that its pins face a logic channel:
@@ -699,7 +701,7 @@ Column    Position                              Orientation  SRAMs   Pins face
 ========  ====================================  ===========  ======  ================
 
 Columns 1 and 2 stand back to back, so each channel is half the width less two macros, about
-55 - 2 x 16.72 = 21.6 um at a 110 um core. The macros keep a halo of 1.08 um in x, and
+56.8 - 2 x 16.72 = 23.4 um. The macros keep a halo of 1.08 um in x, and
 the hold buffers on the SRAM inputs (about five on each) sit just beyond it, at the channel's
 edge. The 12 x 12 um keep-out for the chip's process and aging monitor is the north-east corner
 of the partition's die, above column 3. It has a placement blockage and an obstruction to
@@ -718,23 +720,23 @@ free of signal wires on M1 to M7. The channels between partitions are 12 um wide
 logic beyond repeaters.
 
 The floorplan script takes the partition's outline from its abstract and builds the die around
-it, rounded to 0.432 um in x and 0.54 um in y. With the estimated partition of 110 x 176 um of
-core, which is about 111.9 x 178.2 um with its rounding and margins, the die is (derived):
+it, rounded to 0.432 um in x and 0.54 um in y. With the frozen partition of 115.344 x
+183.600 um, the die is (derived):
 
 ==================================  ===========================================
 Item                                Width or height
 ==================================  ===========================================
 west strip (bin port slices)        16 um
-four partitions and three channels  4 x 111.9 + 3 x 12 = 483.6 um
+four partitions and three channels  4 x 115.344 + 3 x 12 = 497.4 um
 east head (packer, result port)     40 um
 core margins                        2 x 1.08 um
-die width                           about 542 um
+die width                           555.552 um
 south strip (scan port buffers)     6 um
-two rows and the spine              2 x 178.2 + 30 = 386.4 um
+two rows and the spine              2 x 183.6 + 30 = 397.2 um
 north strip (descriptor and         16 um
 register ports)
 core margins                        2 x 1.08 um
-die height                          about 411 um
+die height                          421.74 um
 ==================================  ===========================================
 
 The north strip groups the descriptor and register ports over the central channel, between
@@ -742,9 +744,17 @@ columns 1 and 2, which carries them south to the spine together with the clock t
 are placed at 0.384 um. The bin pins (M4) are centred on the spine, the north row's channels
 above its centre line and the south row's below, and so are the result pins on the east edge.
 On the north edge (M5) ``clk`` is at the middle, the descriptor pins and ``rst_n`` west of it
-and the register pins east of it. On the south edge (M5) each column's 48 partition scan pins
-lie below that column, and ``scan_en`` with the top's own 16 scan pins below the central
-channel.
+and the register pins east of it. On the south edge a partition's scan wires run from its port
+edge at the spine down a corridor that can hold repeaters, because a wire over a partition
+can have none. Column 0's 48 scan pins lie below the west strip, columns 1 and 2's below the
+channels to their west, and column 3's below the east head. The top's own chains end below the
+strips and channels that hold their registers, with chain 103 and ``scan_en`` below the
+central channel. A corridor's pins alternate between M5 and M3 at 0.192 um, so that up to 53
+fit across a 12 um channel (M7 carries supply straps).
+
+Rows keep 1.35 um from a partition, more than the grid's 1.08 um halo, so that the rail of the
+row nearest a partition lies under the straps and has its vias (the run record "Top supply
+at the spine's edge rows" gives the drop that the closer row showed).
 
 =====  ==========================================================  =======
 Edge   Ports                                                       Pins
@@ -782,10 +792,11 @@ current density J drawn evenly, the drop at the farthest point is about
 R J *p*\ :sup:`2` (ln(*p* / (pi\ :sup:`1/2` *r*)) - 1/2) / (2 pi), where *r* is the radius over
 which a bump feeds the mesh. The drop grows with the square of the pitch,
 and a single via array (*r* of about 0.4 um) costs more than twice the drop of a feed spread
-along the strap. The bumps therefore stand on a 40 um grid for each rail, the VSS grid offset by
-20 um in x and y, and each bump is taken as a 16 um pad over an M9 strap of its rail, fed as
-three points 6 um apart along it (*r* of about 3 um). The top's 14 mV (2% of 0.7 V) then holds
-up to a current density of 7.7 A/mm2, about 5.4 W/mm2 (derived). At a 50 um pitch with one
+along the strap. The bumps therefore stand on a 43.2 um grid for each rail, on every other M9
+strap of the rail, with the VSS grid offset by half a grid in x and y. Each bump is taken as a
+16 um pad over an M9 strap of its rail, fed as three points 6 um apart along it (*r* of about
+3 um). The top's 14 mV (2% of 0.7 V) then holds up to a current density of 6.3 A/mm2, about
+4.4 W/mm2 (derived). At a 50 um pitch with one
 point a bump the limit would be about 1.4 W/mm2, too close to what the SRAMs alone draw. The
 sign-off drop check measures the design's own figure.
 
