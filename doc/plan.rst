@@ -23,6 +23,11 @@ The ports, formats, arithmetic, registers and resets are specified in the interf
 specification, and this document does not repeat them. It gives the
 structure behind them, the timing and the physical plan.
 
+The RTL is frozen at commit 11b405b, with ``TAPS`` = 3, and so is the partition's outline
+(a core of 113.616 x 181.440 um, a die of 115.344 x 183.600 um, derived under Floorplan). A
+later change to the RTL is made as an ECO: a patch that the build applies to a copy, with a
+sign-off configuration of its own.
+
 Partition prb_channel
 ---------------------
 

@@ -20,6 +20,10 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 `partition_cts`_     8af207e      part.  global route      -2.1      -3.0      +10.0      0         --   38,492 cells, 56%
 `partition_route`_   11b405b      part.  sign-off run      +6.3      0.0       +1.9       0         0    38,649 cells, 55.6%
 `top_route`_         82ba532      top    GDS               -10.0     -10.0     -1.6       0         0    top and 8 partitions
+`top_supply_rows`_   11b405b      top    placement         +8.5      0.0       --         --        --   VSS estimate 2.1%
+`top_scan_ports`_    11b405b      top    placement         +8.5      0.0       --         --        --   147 slew misses
+`top_clock_trunk`_   11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
+`partition_freeze`_  11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
 ===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -29,3 +33,7 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 .. _partition_cts: partition_cts.rst
 .. _partition_route: partition_route.rst
 .. _top_route: top_route.rst
+.. _top_supply_rows: top_supply_rows.rst
+.. _top_scan_ports: top_scan_ports.rst
+.. _top_clock_trunk: top_clock_trunk.rst
+.. _partition_freeze: partition_freeze.rst
