@@ -184,22 +184,25 @@ $(eval $(call gds,prb_channel))
 VIEWS_STAGE ?= 10_final
 # $(1) level
 define views
-$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
+$(1)_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib $(if $(2),_typical.lib))
 
 $(BUILD)/$(1)/stamps/views.hash: $(BUILD)/$(1)/$(VIEWS_STAGE).odb $(BUILD)/$(1)/flow_vars.tcl flow/common/views.tcl $(COMMON_TCL) FORCE
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(VIEWS_STAGE).odb $(if $(filter 10_final,$(VIEWS_STAGE)),$(BUILD)/$(1)/$(1).spef) $(BUILD)/$(1)/flow_vars.tcl flow/common/views.tcl $(COMMON_TCL) $(call SDC_INPUTS,$(1)),THREADS=$(THREADS) VIEWS_STAGE=$(VIEWS_STAGE))
 
-$$($(1)_VIEWS) &: $(BUILD)/$(1)/stamps/views.hash
+$(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib) &: $(BUILD)/$(1)/stamps/views.hash
 	$$(call run_openroad,$(1),flow/common/views.tcl,VIEW_CORNER=slow VIEWS_STAGE=$(VIEWS_STAGE))
 	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_slow.log
 	$$(call run_openroad,$(1),flow/common/views.tcl,VIEW_CORNER=fast VIEWS_STAGE=$(VIEWS_STAGE))
 	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_fast.log
+	@touch $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib)
+
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/stamps/views.hash
 	$$(call run_openroad,$(1),flow/common/views.tcl,VIEW_CORNER=typical VIEWS_STAGE=$(VIEWS_STAGE))
 	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_typical.log
-	@touch $$($(1)_VIEWS)
 endef
 
-$(eval $(call views,prb_channel))
+# The top's flow reads no typical libraries, so it has slow and fast views only.
+$(eval $(call views,prb_channel,typical))
 CHANNEL_VIEWS := $(prb_channel_VIEWS)
 
 .PHONY: channel channel-synth channel-floorplan channel-pdn channel-scan channel-global-place channel-place abstract
@@ -254,9 +257,14 @@ $(BUILD)/$(1)/stamps/handoff_sdc.hash: $(BUILD)/$(1)/10_final.odb flow/common/ha
 	$$(call write_stamp,$$@,$(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/$(1).spef $(BUILD)/$(1)/flow_vars.tcl flow/common/handoff_sdc.tcl $(COMMON_TCL) $(call SDC_INPUTS,$(1)),THREADS=$(THREADS))
 
 $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc) &: $(BUILD)/$(1)/stamps/handoff_sdc.hash
-	$$(foreach mode,$(MODES),$$(call run_openroad,$(1),flow/common/handoff_sdc.tcl,HANDOFF_MODE=$$(mode))
-	mv $(BUILD)/$(1)/logs/handoff_sdc.log $(BUILD)/$(1)/logs/handoff_sdc_$$(mode).log
-	)
+	$$(call run_openroad,$(1),flow/common/handoff_sdc.tcl,HANDOFF_MODE=func)
+	mv $(BUILD)/$(1)/logs/handoff_sdc.log $(BUILD)/$(1)/logs/handoff_sdc_func.log
+	$$(call run_openroad,$(1),flow/common/handoff_sdc.tcl,HANDOFF_MODE=func_aged)
+	mv $(BUILD)/$(1)/logs/handoff_sdc.log $(BUILD)/$(1)/logs/handoff_sdc_func_aged.log
+	$$(call run_openroad,$(1),flow/common/handoff_sdc.tcl,HANDOFF_MODE=shift)
+	mv $(BUILD)/$(1)/logs/handoff_sdc.log $(BUILD)/$(1)/logs/handoff_sdc_shift.log
+	$$(call run_openroad,$(1),flow/common/handoff_sdc.tcl,HANDOFF_MODE=shift_aged)
+	mv $(BUILD)/$(1)/logs/handoff_sdc.log $(BUILD)/$(1)/logs/handoff_sdc_shift_aged.log
 endef
 
 $(eval $(call handoff_sdc,prb_channel))
@@ -313,8 +321,9 @@ reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 # that fails does not stop the next, and the last line counts the failures.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory all handoff
+	$(MAKE) --no-print-directory all
 	@failed=0; \
+	$(MAKE) --no-print-directory handoff || { failed=$$((failed + 1)); echo "FAILED handoff"; }; \
 	for level in prb_channel prb_top; do \
 	  echo "== signoff $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
