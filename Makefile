@@ -303,12 +303,15 @@ bump-sources: $(BUILD)/prb_top/3_pdn.odb
 	diff signoff/prb_top_bumps.toml $(BUILD)/prb_top/bumps.toml
 
 # timing across the hierarchy, with the clock tree's insertion and skew, in sta
+# Both levels run even when the first fails.
 flat-timing-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(addprefix $(BUILD)/prb_top/prb_top,.v .spef)
+	@failed=0; \
 	scripts/flat_timing.tcl --netlist $(BUILD)/prb_channel/prb_channel.v --spef $(BUILD)/prb_channel/prb_channel.spef \
-	  --out $(BUILD)/checks/flat_timing/prb_channel --threads $(THREADS)
+	  --out $(BUILD)/checks/flat_timing/prb_channel --threads $(THREADS) || failed=1; \
 	scripts/flat_timing.tcl --netlist $(BUILD)/prb_top/prb_top.v --spef $(BUILD)/prb_top/prb_top.spef \
 	  --partition-netlist $(BUILD)/prb_channel/prb_channel.v --partition-spef $(BUILD)/prb_channel/prb_channel.spef \
-	  --out $(BUILD)/checks/flat_timing/prb_top --threads $(THREADS)
+	  --out $(BUILD)/checks/flat_timing/prb_top --threads $(THREADS) || failed=1; \
+	test $$failed -eq 0
 
 reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 	python3 tests/reset_x/run.py --level prb_channel --netlist $(BUILD)/prb_channel/prb_channel.v \

@@ -51,8 +51,10 @@ early-top: $(BUILD)/prb_top/1_synth.odb
 
 # layer, supply, clock trunk and threshold-voltage checks of the routed levels, outside CI
 layout-check: $(BUILD)/prb_channel/10_final.odb $(BUILD)/prb_top/10_final.odb
-	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py --routed prb_channel $<
-	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py --routed prb_top $(BUILD)/prb_top/10_final.odb
+	@failed=0; \
+	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py --routed prb_channel $< || failed=1; \
+	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py --routed prb_top $(BUILD)/prb_top/10_final.odb || failed=1; \
+	test $$failed -eq 0
 
 # gate-level checks, outside CI
 reset-x-netlist: $(BUILD)/prb_channel/6_place.odb

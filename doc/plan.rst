@@ -582,14 +582,25 @@ limits (derived). Clock nets keep the 45 ps transition limit.
 
 The trees are built by the flow's clock stage with LVT buffers (BUFx4 to BUFx12, a BUFx12 at
 the root), and every clock net of a level is routed on that level's trunk layers: M5 and M6 in
-the partition, M6 and M7 at the top. The tree builder would give the SRAMs a tree of their own,
-clocked about 100 ps ahead of the registers that feed and read them, which costs hold buffers
-on every SRAM input. The clock stage therefore takes the SRAM clock pins off the clock net
-before the tree is built and joins each to the nearest leaf of the register tree afterwards.
-At the top the partitions' ``clk`` pins are sinks whose insertion delay the tree builder takes
-from the partition's timing view (the view's clock tree path), so that the top's own registers
-are balanced to the registers inside the partitions. Once the tree stands, the constraints are
-read again, so that the port budgets count from the measured mean arrival.
+the partition, M6 and M7 at the top. In the partition the tree builder places a buffer at most
+every 50 um. The tree builder would give the SRAMs a tree of their own, clocked about 100 ps
+ahead of the registers that feed and read them, which costs hold buffers on every SRAM input.
+The clock stage therefore takes the SRAM clock pins off the clock net before the tree is built,
+and afterwards drives each from a BUFx12 of its own, placed beside the nearest leaf driver of
+the register tree and fed from that driver's input, so that the macro's 25 fF pin and its wire
+stay off the registers' leaf.
+
+At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
+leaf wires of almost 400 um and balance the top's registers to it with delay buffers. The top
+therefore builds the trunk itself. Its clock stage takes the partition pins off the net, lets
+the tree builder clock only the top's registers, adds repeaters on that tree's clock wires
+longer than 60 um, and then buffers a path of BUFx24 cells about 100 um apart from the port
+across the north strip, down the central channel to the middle of the spine, and from there in
+four branches along the spine to a tap between each column's two pins. The outer branches have
+two buffers and the inner ones, a third as long, three, so that the taps arrive together. The
+top's registers are not yet balanced to the partitions' insertion delay (the flat timing
+script measures both). Once the trees stand, the constraints are read again, so that the port
+budgets count from the measured mean arrival.
 
 Clock gates
 ~~~~~~~~~~~

@@ -24,6 +24,7 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 `top_scan_ports`_    11b405b      top    placement         +8.5      0.0       --         --        --   147 slew misses
 `top_clock_trunk`_   11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
 `partition_freeze`_  11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
+`top_freeze`_        11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
 ===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -37,3 +38,4 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 .. _top_scan_ports: top_scan_ports.rst
 .. _top_clock_trunk: top_clock_trunk.rst
 .. _partition_freeze: partition_freeze.rst
+.. _top_freeze: top_freeze.rst

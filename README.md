@@ -12,73 +12,86 @@ timing for a fifteen-year service life.
 
 <img src="doc/images/prb_channel.png" width="220" alt="prb_channel after routing">
 
-*`prb_channel` routed (82ba532): SRAM columns in the north half, the monitor keep-out at the
+*`prb_channel` routed (f9fcd73): SRAM columns in the north half, the monitor keep-out at the
 north-east corner, standard cells in blue, ports on the south edge.*
 
-The design is **not signed off**. Both levels are routed to GDS at full size with no router
-violation. The partition's full `signoff` run passes 22 checks, aged setup (+6.3 ps) and hold
-(+1.9 ps) among them, and fails seven; the top's passes 21 and fails nine (setup -7.8 ps, hold
--3.1 ps, VSS drop 5.3%). Each miss is listed in `signoff/pending`. The scan shift (all 104
-chains) and four-state reset simulations pass on the routed netlists of both levels. The
-project's flat timing across the hierarchy has not run.
+The design is **not signed off**. The RTL is frozen at 11b405b and the partition's outline with
+it (core 113.616 x 181.440 um). Both levels are routed to GDS at full size with no router
+violation. The partition's `signoff` run passes 24 checks, aged setup (+14.8 ps) and hold (+1.5
+ps) among them; gate simulation, power and IR drop are open on a simulator fault, and 37
+clock-tree pins are over the transition limit. The top's run passes 23 checks, aged setup (+22.9 ps)
+among them; it misses hold by 1.7 ps on one scan path, port register skew (89.9 ps against 48.8
+ps) and 121 port-wire transitions, and its gate simulation fails on the synthesized netlist for
+a cause not yet found. Flat timing across both levels misses setup by 29.8 ps and reads a skew
+of 158.9 ps against 100 ps, because the top's registers are clocked up to 150 ps before the
+partitions'. Each miss is listed in `signoff/pending`.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
-*`prb_top` routed (82ba532): the eight partitions in two rows about the spine, the top's cells
+*`prb_top` routed (be8a970): the eight partitions in two rows about the spine, the top's cells
 in the spine, the west strip, the east head and the north strip.*
 
 ## Targets and results
 
-Partition figures are from the `signoff` run on the layout built at 82ba532 (RTL of 11b405b),
-recorded in [runs/partition_route.rst](runs/partition_route.rst); top figures from the flow's
-own reports ([runs/top_route.rst](runs/top_route.rst)); bench, coverage and mutant figures from
-the `signoff` function checks at 761c810.
+Partition figures are from the `signoff` runs on the layout built at f9fcd73
+([runs/partition_freeze.rst](runs/partition_freeze.rst)); top figures from the `signoff` run on
+the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat timing, skew and insertion from
+`scripts/flat_timing.tcl` on both routed netlists; bench, coverage and mutant figures from the
+`signoff` runs of both levels.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +6.3 ps; top -10.0 ps (flow, extracted) | signoff; top_route |
-| Hold at FF, fresh and aged | >= 0 | partition +5.4 / +1.9 ps; top -1.6 ps (flow) | signoff; top_route |
-| Max transition, data | 75 ps at SS | partition 43 pins over, worst 96.7 ps | signoff electrical |
-| Max transition, clock | 45 ps | partition 48.3 ps at TT on 9 pins | signoff clocks |
-| Skew, insertion delay | 100 ps, 600 ps from the top port | partition alone 53 ps, 232 ps (aged); top not yet read | signoff clocks |
-| SLVT share | at most 28% | partition 7.3%, top 6.6% (placed) | `scripts/check_floorplan.py` |
-| Partition aspect and utilization | 1.6, 52% | 1.5994, 55.6% after hold repair | signoff placement |
-| Clock trunk layers | M5-M6, M6-M7 | partition 140.5 of 3,567 um off M5-M6 | `scripts/check_floorplan.py` |
-| Keep-out, pin edge, macro columns | as planned | pass | `scripts/check_floorplan.py` |
-| Routing, DRC, LVS | clean | partition clean | signoff |
-| Static IR drop, partition share | 1% | not measured: the workload fails on the routed netlist | signoff power |
-| Scan chains | at most 500 flops | 12 chains of 354 to 355 | `scripts/check_floorplan.py` |
-| Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 38,649 routed | signoff size |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +14.8 ps; top +22.9 ps; flat -29.8 ps (93 endpoints) | signoff slack |
+| Hold at FF, fresh and aged | >= 0 | partition +5.9 / +1.5 ps; top -1.7 ps on 1 of 7,783 endpoints; flat -4.0 ps | signoff slack |
+| Max transition, data | 75 ps at SS | partition 0 data pins over; top 121 pins over, worst 252 ps (port wires) | signoff electrical |
+| Max transition, clock | 45 ps at SS | partition 37 tree pins over 75 ps, worst 92.5 ps; clock pins 25.9 ps at TT | signoff electrical, clocks |
+| Insertion delay from the top port | 600 ps aged | 555.6 ps aged (partition pins 293.5 ps, over their 251 ps budget) | `scripts/flat_timing.tcl` |
+| Skew | 100 ps aged | 158.9 ps aged; port registers at the top 89.9 ps against 48.8 ps | `scripts/flat_timing.tcl` |
+| SLVT share | at most 28% | partition 7.3%; top 9.1% | `scripts/check_floorplan.py` |
+| Partition aspect and utilization | 1.6, 52% | 1.597, 52.3% routed | `scripts/check_floorplan.py` |
+| Clock trunk layers | M5-M6, M6-M7 | partition 159.6 of 3,481 um off M5-M6; top 557.2 of 6,097 um off M6-M7 | `scripts/check_floorplan.py` |
+| Keep-out, pin edge, macro columns | as planned | pass at both levels | `scripts/check_floorplan.py` |
+| Routing, DRC, LVS | clean | partition clean; top clean (0 router violations, DRC 0) | signoff |
+| Static IR drop | 1% partition, 2% top | partition not measured (simulator fault); top 7.43% VDD and 6.01% VSS with each partition charged an estimated 88.3 mW (0.87% and 0.61% without them) | signoff ir |
+| Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
+| Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 39,672 placed | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
 | Last bin to first point | at most 22 cycles | 14 partition, 19 block | bench workload |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
-| Coverage, lines and branches | 90% | partition 99.6%, 99.4%; top 99.7%, 99.5% | signoff coverage |
-| Mutants, partition / top | 26 of 30 and 14 of 20 | 29 and 20 / 29 and 20 | signoff mutants |
+| Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.5%, 99.0% | signoff coverage |
+| Mutants killed | as locked | partition 96.7%, top 96.7% | signoff mutants |
 
 ## Closed and open
 
 Closed: the specification, interface specification and review table; the reference model;
-the RTL of both levels at full size with `TAPS` 3; both self-checking benches with the figures
-above; the accumulator schedule proof; the constraints for all four modes and the aging derate
-script; the flow at both levels from synthesis through scan, clock tree, routing, fill and GDS,
-with timing views written one session a corner from the routed partition; the hand-off targets
-(`make handoff`) and `make signoff`; coverage in CI at both levels.
+the RTL of both levels at full size with `TAPS` 3, frozen at 11b405b; both self-checking
+benches; the accumulator schedule proof; the constraints for all four modes and the aging
+derate script; the flow at both levels from synthesis through scan, clock tree, routing, fill
+and GDS, with the partition's outline fixed, SRAM clocks on buffers of their own, the top's
+own clock trunk to the partitions, scan ports below the corridors and rows clear of the supply
+straps' ends; timing views written one session a corner from the routed partition; the
+hand-off targets (`make handoff`) and `make signoff`; coverage in CI at both levels.
 
 Open:
 
-- Every bench run fails on the partition's routed netlist in `signoff`'s gate simulation, with
-  writes to clock-gated registers lost, while equivalence and the RTL proof pass on that
-  netlist. A zero-delay race through the buffered clock tree is suspected and not yet shown.
-  Power and IR drop with the workload wait on it.
-- A repair stage on the routed database, for the 43 data transition misses and the clock leaf
-  transitions, is not written. The top is to be rebuilt on the repaired partition.
-- The top's registers are clocked about 100 ps after the partitions' (clock stage report), so
-  insertion from the clock port is likely over 600 ps aged. The top's sign-off run, the flat
-  timing, skew and insertion script, and the scan shift and reset simulations of the routed
-  netlists (`make routed-checks`) have not been run on this layout.
-- The partition's clock trunk leaves M5-M6 for 4% of its length.
-- The partition's utilization is 55.6% after 3,847 hold buffers; the outline for RTL freeze
-  follows from the routed area. RTL freeze is not declared.
+- Clock balance across the hierarchy. The top's own trunk reaches the partition pins within
+  10.7 ps of each other, but the top's registers are clocked from 397 to 547 ps and the
+  partitions' flops near 500 to 556 ps (flat timing, aged SS), so skew is 158.9 ps against
+  100 ps, port register skew at the top 89.9 ps against 48.8 ps, and the flat design misses
+  setup on the result port's inputs by 29.8 ps and hold by 4.0 ps. The trunk to the partition
+  pins takes 293.5 ps against its 251 ps budget.
+- Gate simulation. The partition's fails in `signoff` on a simulator fault (one gate computed
+  only at time 0); the project's own gate simulation passes all 12 runs on the same netlist
+  (`make gatesim-routed`). Power and IR drop of the partition wait on it, and the top charges
+  each partition the flow's estimate of 88.3 mW. The top's fails on its synthesized netlist
+  with an assertion in the partition's descriptor queue, not yet diagnosed.
+- Transitions. 37 clock-tree pins in the partition (worst 92.5 ps; repeaters on long clock
+  wires, tried at the clock stage, clear them) and 121 port-wire pins at the top (worst 252 ps)
+  are over 75 ps. There is no repair stage on the routed database yet.
+- The top misses hold by 1.7 ps on one scan path.
+- The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
+  6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
+- The top has no run with `--record`, so its record check is open.
 - A span of 9 bins or fewer can take one cycle more than the latency figure (Interface
   specification, Throughput and latency).
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
@@ -86,8 +99,10 @@ Open:
   and the flag that holds `bin_ready[7]` low after reset.
 - The partition bench holds its latency to the locked 22 cycles rather than the
   specification's 17 for the partition.
-- `make ci` took 38 minutes on a clean clone of 761c810 (10 passed, 0 failed) at 4 flow threads
+- `make ci` took 27 minutes on a clean clone of 9464dc1 (10 passed, 0 failed) at 4 flow threads
   and 4 sign-off jobs beside other runs, over the 20 minutes aimed at.
+- The top's hand-off Liberty has slow and fast views only: the top's flow settings name no
+  typical libraries, and adding them reruns the top's flow.
 
 ## Layout of the repository
 
