@@ -106,11 +106,17 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` on the routed netlists of both levels, each partition's netlist and
-parasitics in all eight instances, ``func_aged``::
+parasitics in all eight instances, every mode at both corners::
 
     run                seconds   setup ps        TNS  fails    hold ps        TNS  fails
-    func_aged_slow        231      -29.8    -1241.2     93        7.4        0.0      0
-    func_aged_fast        225      155.6        0.0      0       -4.0      -14.0      8
+    func_slow             135        0.9        0.0      0       15.1        0.0      0
+    func_aged_slow        139      -29.8    -1241.2     93        7.4        0.0      0
+    shift_slow            121      489.0        0.0      0       29.1        0.0      0
+    shift_aged_slow       117      463.9        0.0      0       18.8        0.0      0
+    func_fast             125      173.6        0.0      0        4.3        0.0      0
+    func_aged_fast        126      155.6        0.0      0       -4.0      -14.0      8
+    shift_fast            137      678.4        0.0      0        4.3        0.0      0
+    shift_aged_fast       150      664.5        0.0      0       -4.0      -14.0      8
 
 ==================================  ========  ================  ===========
 Clock tree, SS, aged late derate    ps        Bound             Status

@@ -99,8 +99,8 @@ Open:
   and the flag that holds `bin_ready[7]` low after reset.
 - The partition bench holds its latency to the locked 22 cycles rather than the
   specification's 17 for the partition.
-- `make ci` took 27 minutes on a clean clone of 9464dc1 (10 passed, 0 failed) at 4 flow threads
-  and 4 sign-off jobs beside other runs, over the 20 minutes aimed at.
+- `make ci` took 13 minutes on a clean clone of c3275fe through `.ci/run` (10 passed, 0 failed)
+  at 8 flow threads, with one flat timing run beside it.
 - The top's hand-off Liberty has slow and fast views only: the top's flow settings name no
   typical libraries, and adding them reruns the top's flow.
 
