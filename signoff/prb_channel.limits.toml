@@ -37,10 +37,16 @@ macro_mw.fakeram_256x64 = 3.0
 figure = "bench_group_cycles"
 max = 16000
 
+# the partition's share of the 22-cycle latency; the top's pipeline and packer take the rest
 [[goal]]
 figure = "bench_latency_cycles"
-max = 22
+max = 17
 
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1920
+
+# outline at RTL freeze: 52% utilization of the core at aspect 1.6, with the die margins
+[[goal]]
+figure = "die_area_um2"
+max = 21180
