@@ -62,7 +62,9 @@
       "+test=reg_reset",
       "+test=descriptors",
       "+test=traffic_reset",
-      "+test=features"
+      "+test=features",
+      "+test=power_up +verilator+rand+reset+1",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",

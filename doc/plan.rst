@@ -911,6 +911,9 @@ Run                 Covers
 ``spans``           on every channel at once, every count of 1 to 8 with offsets at the
                     end of the span, and first mod 8 of 0 to 7 with count mod 8 of 2 to 4
                     in both sets
+``power_up``        both resets falling before the first ``clk`` edge, with every flop
+                    that has no reset starting at one and then at random, and a group on
+                    every channel after the release
 ==================  ===================================================================
 
 Every run of the block testbench also checks that ``bin_ready``, ``desc_ready`` and

@@ -1944,6 +1944,28 @@ module prb_top_tb;
     check_all_counters("after the last round");
   endtask
 
+  // power-up
+
+  // The run's plusargs give every register without a reset a random or all-ones start
+  // (+verilator+rand+reset). Verilator applies no asynchronous clear at time 0, so both resets
+  // are high for the first 0.1 ns and fall ahead of the first clk edge, as at power-up.
+  task automatic test_power_up();
+    group_plan_t plan;
+
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #(0.1);
+    start_up();
+    for (int ch = 0; ch < CHANNELS; ch++) setup_channel(ch, rand_range(0, 2047), rand_range(16, 120), 4);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      plan = plan_group(ch, 2, 4, ch % 3);
+      plan.start_cycle = cycle + 40;
+      void'(submit(plan));
+    end
+    wait_quiet(20000, "groups after power-up");
+    check_all_counters("power-up");
+  endtask
+
   // partition features seen through the block
 
   task automatic test_features();
@@ -2216,7 +2238,7 @@ module prb_top_tb;
     limit_ns = test_name inside {"workload", "features"} ? 100000 : 60000;
     void'($value$plusargs("limit_ns=%d", limit_ns));
     if (!(test_name inside {"workload", "stress", "registers", "core_reset", "reg_reset", "descriptors", "traffic_reset",
-                            "features"}))
+                            "features", "power_up"}))
       fatal($sformatf("unknown test %s", test_name));
     test_started = 1'b1;
     #(real'(limit_ns));
@@ -2284,6 +2306,14 @@ module prb_top_tb;
     wait (test_started);
     if (test_name == "features") begin
       test_features();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "power_up") begin
+      test_power_up();
       finish_run();
     end
   end
