@@ -917,8 +917,9 @@ Run                 Covers
 ==================  ===================================================================
 
 Every run of the block testbench also checks that ``bin_ready``, ``desc_ready`` and
-``desc_space`` are low while ``rst_n`` is low, and holds ``desc_space`` to its own count of
-free entries. The workload runs print the figures that the goals hold:
+``desc_space`` are low while ``rst_n`` is low, that no ``bin_ready`` is high at the first six
+``clk`` edges after ``rst_n`` rises, and holds ``desc_space`` to its own count of free entries.
+The workload runs print the figures that the goals hold:
 
 ========================  =================================================  ======
 Figure                    Measured                                           Goal

@@ -30,6 +30,10 @@ module prb_top_tb;
   localparam int READY_SETTLE = 16;
   localparam int REG_TIMEOUT = 200;
 
+  // The partitions leave reset at the fifth clk edge after rst_n rises and sample it high at
+  // the sixth, so no bin_ready may be high at any of the first six edges.
+  localparam int PARTITION_RELEASE = 6;
+
   localparam longint NEVER = 64'h7fff_ffff_ffff;
 
   // descriptor faults
@@ -781,6 +785,11 @@ module prb_top_tb;
           fail_often("desc_space low", $sformatf("desc_space[%0d] low with %0d free entries", ch, CREDITS - headers[ch] + release_min[ch]));
       end
     end
+
+    // bin ports held until their partition is out of reset
+    if (judge && rst_n && cycle - release_cycle < PARTITION_RELEASE && bin_ready != '0)
+      fail_often("bin_ready before release", $sformatf("bin_ready %02h at edge %0d after rst_n rose", bin_ready,
+                 cycle - release_cycle + 1));
 
     // readiness of the bin ports
     // once bin_ready has risen after a reset, the partition behind it is out of reset and takes
