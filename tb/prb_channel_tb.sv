@@ -1,25 +1,28 @@
 import prb_model_pkg::*;
 
-interface prb_channel_port (input logic clk);
-  logic rst_n = 1'b0;
-  logic bin_valid = 1'b0;
-  logic bin_first = 1'b0;
-  logic bin_last = 1'b0;
-  logic [27:0] bin_data = '0;
+typedef struct {
+  logic rst_n;
+  logic bin_valid;
+  logic bin_first;
+  logic bin_last;
+  logic [27:0] bin_data;
+  logic point_ready;
+  logic desc_valid;
+  logic [63:0] desc_data;
+  logic cfg_sel;
+  logic cfg_wr;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+} channel_inputs_t;
+
+typedef struct {
   logic bin_ready;
   logic point_valid;
   logic [31:0] point_data;
-  logic point_ready = 1'b0;
-  logic desc_valid = 1'b0;
-  logic [63:0] desc_data = '0;
   logic desc_ready;
   logic desc_free;
-  logic cfg_sel = 1'b0;
-  logic cfg_wr = 1'b0;
-  logic [7:0] cfg_addr = '0;
-  logic [31:0] cfg_wdata = '0;
   logic [31:0] cfg_rdata;
-endinterface
+} channel_outputs_t;
 
 class prb_channel_bench;
 
@@ -83,12 +86,12 @@ class prb_channel_bench;
     int last_symbol_points;
   } stream_options_t;
 
-  virtual prb_channel_port port;
+  // The module applies drive to the inputs with nonblocking assignments after each tick, and fills
+  // seen from the outputs before it.
+  channel_inputs_t drive = '{default: '0};
+  channel_outputs_t seen;
+  event rising;
   longint cycle = 0;
-
-  function new(virtual prb_channel_port port);
-    this.port = port;
-  endfunction
 
   // results
 
@@ -259,10 +262,10 @@ class prb_channel_bench;
       bin_current = bin_queue.pop_front();
       bin_busy = 1'b1;
     end
-    port.bin_valid = bin_busy && !bin_current.idle;
-    port.bin_first = port.bin_valid && bin_current.first;
-    port.bin_last = port.bin_valid && bin_current.last;
-    port.bin_data = port.bin_valid ? bin_current.data : '0;
+    drive.bin_valid = bin_busy && !bin_current.idle;
+    drive.bin_first = drive.bin_valid && bin_current.first;
+    drive.bin_last = drive.bin_valid && bin_current.last;
+    drive.bin_data = drive.bin_valid ? bin_current.data : '0;
   endfunction
 
   function bit is_header(logic [63:0] beat);
@@ -281,42 +284,42 @@ class prb_channel_bench;
         desc_busy = 1'b1;
       end
     end
-    port.desc_valid = desc_busy && !desc_current.idle;
-    port.desc_data = port.desc_valid ? desc_current.beat : '0;
+    drive.desc_valid = desc_busy && !desc_current.idle;
+    drive.desc_data = drive.desc_valid ? desc_current.beat : '0;
   endfunction
 
   function void drive_point_ready();
     case (ready_mode)
-      READY_HIGH: port.point_ready = 1'b1;
-      READY_LOW: port.point_ready = 1'b0;
-      READY_RANDOM: port.point_ready = chance(ready_percent);
-      READY_TOGGLE: port.point_ready = !port.point_ready;
+      READY_HIGH: drive.point_ready = 1'b1;
+      READY_LOW: drive.point_ready = 1'b0;
+      READY_RANDOM: drive.point_ready = chance(ready_percent);
+      READY_TOGGLE: drive.point_ready = !drive.point_ready;
       READY_BURSTS: begin
         if (ready_run <= 0) begin
-          port.point_ready = !port.point_ready;
-          ready_run = port.point_ready ? pick(1, burst_high_max) : pick(1, burst_low_max);
+          drive.point_ready = !drive.point_ready;
+          ready_run = drive.point_ready ? pick(1, burst_high_max) : pick(1, burst_low_max);
         end
         ready_run--;
       end
-      default: port.point_ready = 1'b1;
+      default: drive.point_ready = 1'b1;
     endcase
   endfunction
 
   function void issue_cfg(cfg_item_t item);
-    port.cfg_sel = 1'b1;
-    port.cfg_wr = item.write;
-    port.cfg_addr = item.addr;
-    port.cfg_wdata = item.write ? item.data : '0;
+    drive.cfg_sel = 1'b1;
+    drive.cfg_wr = item.write;
+    drive.cfg_addr = item.addr;
+    drive.cfg_wdata = item.write ? item.data : '0;
     cfg_issue_cycle[item.id] = cycle;
     if (trace) $display("%0d cfg %0s %02h %08h", cycle, item.write ? "write" : "read", item.addr, item.data);
     if (!item.write) read_due_id[cycle + 2] = item.id;
   endfunction
 
   function void drive_cfg();
-    port.cfg_sel = 1'b0;
-    port.cfg_wr = 1'b0;
-    port.cfg_addr = '0;
-    port.cfg_wdata = '0;
+    drive.cfg_sel = 1'b0;
+    drive.cfg_wr = 1'b0;
+    drive.cfg_addr = '0;
+    drive.cfg_wdata = '0;
     if (reset_hold > 0) return;
     if (release_access_pending && cycle == reset_release_cycle) begin
       release_access_pending = 1'b0;
@@ -328,22 +331,22 @@ class prb_channel_bench;
 
   function void drive_reset();
     if (reset_hold > 0) begin
-      port.rst_n = 1'b0;
+      drive.rst_n = 1'b0;
       reset_hold--;
       if (reset_hold == 0) reset_release_cycle = cycle + 1;
       if (trace) $display("%0d rst_n low", cycle);
     end else begin
-      port.rst_n = 1'b1;
+      drive.rst_n = 1'b1;
     end
   endfunction
 
   // monitors
 
   function void observe_bins(bit strict, bit lost);
-    if (!(port.bin_valid && port.bin_ready)) return;
+    if (!(drive.bin_valid && seen.bin_ready)) return;
     bin_fired = 1'b1;
     last_progress = cycle;
-    if (trace) $display("%0d bin %0b%0b %07h", cycle, port.bin_first, port.bin_last, port.bin_data);
+    if (trace) $display("%0d bin %0b%0b %07h", cycle, drive.bin_first, drive.bin_last, drive.bin_data);
     if (strict) fail("a bin was accepted during reset");
     if (lost) return;
     if (bin_current.group >= 0) begin
@@ -368,16 +371,16 @@ class prb_channel_bench;
 
   function void observe_descriptors(bit strict, bit lost);
     logic [63:0] beat;
-    if (port.desc_valid && !port.desc_ready && !strict && reset_sampled[0] && space > 0 && !desc_current.without_space) begin
+    if (drive.desc_valid && !seen.desc_ready && !strict && reset_sampled[0] && space > 0 && !desc_current.without_space) begin
       desc_wait++;
       if (desc_wait == DESC_WAIT_LIMIT + 1) fail($sformatf("desc_ready held low for over %0d cycles with space in the queue", DESC_WAIT_LIMIT));
     end else begin
       desc_wait = 0;
     end
-    if (!(port.desc_valid && port.desc_ready)) return;
+    if (!(drive.desc_valid && seen.desc_ready)) return;
     desc_fired = 1'b1;
     last_progress = cycle;
-    if (trace) $display("%0d descriptor %016h", cycle, port.desc_data);
+    if (trace) $display("%0d descriptor %016h", cycle, drive.desc_data);
     if (strict) fail("a descriptor beat was accepted during reset");
     desc_beats_accepted++;
     desc_beat_cycle[desc_beats_accepted] = cycle;
@@ -402,24 +405,24 @@ class prb_channel_bench;
 
   function void observe_points(bit strict, bit lost);
     point_item_t item;
-    if (strict && port.point_valid) fail("point_valid is high during reset");
+    if (strict && seen.point_valid) fail("point_valid is high during reset");
     if (lost || strict) begin
       point_held = 1'b0;
       return;
     end
-    if (point_held && (!port.point_valid || port.point_data !== held_point)) fail($sformatf("point changed before its transfer: held %08h, now valid %0b data %08h", held_point, port.point_valid, port.point_data));
-    point_held = port.point_valid && !port.point_ready;
-    held_point = port.point_data;
-    if (!(port.point_valid && port.point_ready)) return;
+    if (point_held && (!seen.point_valid || seen.point_data !== held_point)) fail($sformatf("point changed before its transfer: held %08h, now valid %0b data %08h", held_point, seen.point_valid, seen.point_data));
+    point_held = seen.point_valid && !drive.point_ready;
+    held_point = seen.point_data;
+    if (!(seen.point_valid && drive.point_ready)) return;
     last_progress = cycle;
-    if (trace) $display("%0d point %08h", cycle, port.point_data);
+    if (trace) $display("%0d point %08h", cycle, seen.point_data);
     points_seen++;
     if (expected.size() == 0) begin
-      fail($sformatf("unexpected point %08h", port.point_data));
+      fail($sformatf("unexpected point %08h", seen.point_data));
       return;
     end
     item = expected.pop_front();
-    if (((port.point_data ^ item.word) & item.mask) != 0) fail($sformatf("group %0d point %0d: expected %08h (mask %08h), seen %08h", item.group, points_seen - 1, item.word, item.mask, port.point_data));
+    if (((seen.point_data ^ item.word) & item.mask) != 0) fail($sformatf("group %0d point %0d: expected %08h (mask %08h), seen %08h", item.group, points_seen - 1, item.word, item.mask, seen.point_data));
     if (item.word[6]) first_point_cycle[item.group] = cycle;
     if (item.word[5]) begin
       last_point_cycle[item.group] = cycle;
@@ -429,8 +432,8 @@ class prb_channel_bench;
   endfunction
 
   function void observe_free(bit strict, bit lost);
-    if (strict && port.desc_free) fail("desc_free pulsed during reset");
-    if (lost || strict || !port.desc_free) return;
+    if (strict && seen.desc_free) fail("desc_free pulsed during reset");
+    if (lost || strict || !seen.desc_free) return;
     free_seen++;
     space++;
     if (free_seen > free_expected) fail("desc_free pulsed with no released entry");
@@ -439,10 +442,10 @@ class prb_channel_bench;
 
   function void observe_cfg(bit strict);
     if (read_due_id.exists(cycle)) begin
-      cfg_result[read_due_id[cycle]] = port.cfg_rdata;
+      cfg_result[read_due_id[cycle]] = seen.cfg_rdata;
       read_due_id.delete(cycle);
-    end else if (!strict && port.cfg_rdata !== '0) begin
-      fail($sformatf("cfg_rdata is %08h in a cycle without read data", port.cfg_rdata));
+    end else if (!strict && seen.cfg_rdata !== '0) begin
+      fail($sformatf("cfg_rdata is %08h in a cycle without read data", seen.cfg_rdata));
     end
   endfunction
 
@@ -451,7 +454,7 @@ class prb_channel_bench;
     bit lost;
 
     cycle++;
-    reset_sampled = {reset_sampled[0], port.rst_n};
+    reset_sampled = {reset_sampled[0], drive.rst_n};
     strict = reset_sampled == 2'b00;
     lost = !reset_sampled[0];
     if (strict) checking = 1'b1;
@@ -463,7 +466,7 @@ class prb_channel_bench;
     drive_cfg();
 
     if (checking) begin
-      if (strict && (port.bin_ready !== 1'b0 || port.desc_ready !== 1'b0)) fail("bin_ready or desc_ready is high during reset");
+      if (strict && (seen.bin_ready !== 1'b0 || seen.desc_ready !== 1'b0)) fail("bin_ready or desc_ready is high during reset");
       observe_bins(strict, lost);
       observe_descriptors(strict, lost);
       observe_points(strict, lost);
@@ -471,7 +474,7 @@ class prb_channel_bench;
       observe_cfg(strict || lost);
     end
 
-    if (!port.rst_n) clear_expectations();
+    if (!drive.rst_n) clear_expectations();
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
@@ -487,7 +490,7 @@ class prb_channel_bench;
   // test primitives, all called on a rising edge
 
   task step(int cycles = 1);
-    repeat (cycles) @(posedge port.clk);
+    repeat (cycles) @(rising);
   endtask
 
   function void cfg_access(bit write, logic [7:0] addr, logic [31:0] data, output int id);
@@ -1712,32 +1715,50 @@ endclass
 module prb_channel_tb;
 
   logic clk = 1'b0;
-  logic [11:0] scan_out;
   real period_ns = 0.9765625;
   prb_channel_bench bench;
 
-  prb_channel_port port (.clk(clk));
+  logic rst_n = 1'b0;
+  logic bin_valid = 1'b0;
+  logic bin_first = 1'b0;
+  logic bin_last = 1'b0;
+  logic [27:0] bin_data = '0;
+  logic point_ready = 1'b0;
+  logic desc_valid = 1'b0;
+  logic [63:0] desc_data = '0;
+  logic cfg_sel = 1'b0;
+  logic cfg_wr = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+
+  logic bin_ready;
+  logic point_valid;
+  logic [31:0] point_data;
+  logic desc_ready;
+  logic desc_free;
+  logic [31:0] cfg_rdata;
+  logic [11:0] scan_out;
 
   prb_channel dut (
     .clk(clk),
-    .rst_n(port.rst_n),
-    .bin_valid(port.bin_valid),
-    .bin_first(port.bin_first),
-    .bin_last(port.bin_last),
-    .bin_data(port.bin_data),
-    .bin_ready(port.bin_ready),
-    .point_valid(port.point_valid),
-    .point_data(port.point_data),
-    .point_ready(port.point_ready),
-    .desc_valid(port.desc_valid),
-    .desc_data(port.desc_data),
-    .desc_ready(port.desc_ready),
-    .desc_free(port.desc_free),
-    .cfg_sel(port.cfg_sel),
-    .cfg_wr(port.cfg_wr),
-    .cfg_addr(port.cfg_addr),
-    .cfg_wdata(port.cfg_wdata),
-    .cfg_rdata(port.cfg_rdata),
+    .rst_n(rst_n),
+    .bin_valid(bin_valid),
+    .bin_first(bin_first),
+    .bin_last(bin_last),
+    .bin_data(bin_data),
+    .bin_ready(bin_ready),
+    .point_valid(point_valid),
+    .point_data(point_data),
+    .point_ready(point_ready),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .desc_ready(desc_ready),
+    .desc_free(desc_free),
+    .cfg_sel(cfg_sel),
+    .cfg_wr(cfg_wr),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
     .scan_en(1'b0),
     .scan_in(12'd0),
     .scan_out(scan_out)
@@ -1752,13 +1773,37 @@ module prb_channel_tb;
     end
   end
 
+  always @(posedge clk) begin
+    if (bench != null) -> bench.rising;
+  end
+
   // Inputs change on the falling edge, so that every transfer is decided before the rising edge that makes it.
   always @(negedge clk) begin
-    if (bench != null) bench.tick();
+    if (bench != null) begin
+      bench.seen.bin_ready = bin_ready;
+      bench.seen.point_valid = point_valid;
+      bench.seen.point_data = point_data;
+      bench.seen.desc_ready = desc_ready;
+      bench.seen.desc_free = desc_free;
+      bench.seen.cfg_rdata = cfg_rdata;
+      bench.tick();
+      rst_n <= bench.drive.rst_n;
+      bin_valid <= bench.drive.bin_valid;
+      bin_first <= bench.drive.bin_first;
+      bin_last <= bench.drive.bin_last;
+      bin_data <= bench.drive.bin_data;
+      point_ready <= bench.drive.point_ready;
+      desc_valid <= bench.drive.desc_valid;
+      desc_data <= bench.drive.desc_data;
+      cfg_sel <= bench.drive.cfg_sel;
+      cfg_wr <= bench.drive.cfg_wr;
+      cfg_addr <= bench.drive.cfg_addr;
+      cfg_wdata <= bench.drive.cfg_wdata;
+    end
   end
 
   initial begin
-    bench = new(port);
+    bench = new();
     bench.run();
   end
 
