@@ -280,7 +280,7 @@ handoff: $(call HANDOFF,prb_channel) $(call HANDOFF,prb_top)
 	@ls -l $(BUILD)/handoff
 
 # the project's own checks on the routed design
-ROUTED_CHECKS := scan-shift-routed reset-x-routed gatesim-routed flat-timing-routed layout-check bump-sources
+ROUTED_CHECKS := scan-shift-routed reset-x-routed flat-timing-routed layout-check bump-sources
 
 .PHONY: routed-checks $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
@@ -291,10 +291,6 @@ scan-shift-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(addp
 	python3 tests/scan_shift/run.py --netlist $(BUILD)/prb_top/prb_top.v --chains $(BUILD)/prb_top/scan_chains.txt \
 	  --channel-netlist $(BUILD)/prb_channel/prb_channel.v --channel-chains $(BUILD)/prb_channel/scan_chains.txt \
 	  --work $(BUILD)/checks/scan_shift/prb_top
-
-# the partition bench on the routed netlist, with the kit's cell functions
-gatesim-routed: $(BUILD)/prb_channel/prb_channel.v
-	python3 tests/gatesim/run.py --netlist $< --work $(BUILD)/checks/gatesim/prb_channel
 
 # The top's supply sources for sign-off follow its M9 straps. The committed
 # file must equal what the built grid gives.

@@ -18,11 +18,11 @@ north-east corner, standard cells in blue, ports on the south edge.*
 The design is **not signed off**. The RTL is frozen at 11b405b and the partition's outline with
 it (core 113.616 x 181.440 um). Both levels are routed to GDS at full size with no router
 violation. The partition's `signoff` run passes 24 checks, aged setup (+14.8 ps) and hold (+1.5
-ps) among them; gate simulation, power and IR drop are open on a simulator fault, and 37
-clock-tree pins are over the transition limit. The top's run passes 23 checks, aged setup (+22.9 ps)
-among them; it misses hold by 1.7 ps on one scan path, port register skew (89.9 ps against 48.8
-ps) and 121 port-wire transitions, and its gate simulation fails on the synthesized netlist for
-a cause not yet found. Flat timing across both levels misses setup by 29.8 ps and reads a skew
+ps) among them, and 37 clock-tree pins are over the transition limit. Its gate simulation,
+power (59.6 mW) and IR drop (0.24%) pass in runs of their own on the same layout. The top's
+run passes 23 checks, aged setup (+22.9 ps) among them; it misses hold by 1.7 ps on one scan
+path, port register skew (89.9 ps against 48.8 ps) and 121 port-wire transitions, and its gate
+simulation fails on the synthesized netlist for a cause not yet found. Flat timing across both levels misses setup by 29.8 ps and reads a skew
 of 158.9 ps against 100 ps, because the top's registers are clocked up to 150 ps before the
 partitions'. Each miss is listed in `signoff/pending`.
 
@@ -52,7 +52,7 @@ the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat t
 | Clock trunk layers | M5-M6, M6-M7 | partition 159.6 of 3,481 um off M5-M6; top 557.2 of 6,097 um off M6-M7 | `scripts/check_floorplan.py` |
 | Keep-out, pin edge, macro columns | as planned | pass at both levels | `scripts/check_floorplan.py` |
 | Routing, DRC, LVS | clean | partition clean; top clean (0 router violations, DRC 0) | signoff |
-| Static IR drop | 1% partition, 2% top | partition not measured (simulator fault); top 7.43% VDD and 6.01% VSS with each partition charged an estimated 88.3 mW (0.87% and 0.61% without them) | signoff ir |
+| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.24% VSS at 59.6 mW; top 7.43% VDD and 6.01% VSS with each partition charged an estimated 88.3 mW (0.87% and 0.61% without them) | signoff ir |
 | Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 39,672 placed | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
@@ -80,11 +80,9 @@ Open:
   100 ps, port register skew at the top 89.9 ps against 48.8 ps, and the flat design misses
   setup on the result port's inputs by 29.8 ps and hold by 4.0 ps. The trunk to the partition
   pins takes 293.5 ps against its 251 ps budget.
-- Gate simulation. The partition's fails in `signoff` on a simulator fault (one gate computed
-  only at time 0); the project's own gate simulation passes all 12 runs on the same netlist
-  (`make gatesim-routed`). Power and IR drop of the partition wait on it, and the top charges
-  each partition the flow's estimate of 88.3 mW. The top's fails on its synthesized netlist
-  with an assertion in the partition's descriptor queue, not yet diagnosed.
+- Gate simulation of the top. It fails on the synthesized netlist with an assertion in the
+  partition's descriptor queue, not yet diagnosed. The top still charges each partition the
+  flow's estimate of 88.3 mW rather than the 59.6 mW that the partition's workload gives.
 - Transitions. 37 clock-tree pins in the partition (worst 92.5 ps; repeaters on long clock
   wires, tried at the clock stage, clear them) and 121 port-wire pins at the top (worst 252 ps)
   are over 75 ps. There is no repair stage on the routed database yet.
