@@ -37,8 +37,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +seeds=2",
       "+test=forwarding",
       "+test=banks",
       "+test=descriptors",
@@ -46,7 +45,8 @@
       "+test=stalls",
       "+test=reset",
       "+test=edges",
-      "+test=framing"
+      "+test=framing",
+      "+test=latency"
     ]
   },
   "spec": "doc/plan.rst",

@@ -877,8 +877,8 @@ Run                 Covers
 ``workload``        eight modems over 1,920 subcarriers, R of 1, 2 and 4, symbols as
                     full-rate bursts, the three figures below
 ``backpressure``    random groups with ``point_ready`` random and in bursts
-``random``          random spans, seeds, groups and coefficient tables, run with
-                    ``+seed=1`` and ``+seed=2``
+``random``          random spans, seeds, groups and coefficient tables, for seeds 1 and 2
+                    in one run (``+seed=1 +seeds=2``), with a core reset between them
 ``forwarding``      every first mod 8 and count from 1 to 8, gaps of 0 to 4 cycles
 ``banks``           all 64 combinations of first mod 8 and count mod 8 at R = 2, and again
                     with each group alone, so that its interpolation starts while its last
@@ -893,6 +893,9 @@ Run                 Covers
 ``edges``           spans that wrap past subcarrier 2047, spans of 1 and 1,920,
                     saturation, power settings of 0 and 4,095
 ``framing``         framing errors, bins without a descriptor and between symbols
+``latency``         spans of 1 to 9 bins from subcarrier 0, one group each with as many
+                    modems as the span allows up to eight, each alone with the output
+                    ready, last bin to first point against 17 cycles
 ``prb_top_tb``
 ``workload``        all eight channels at full rate, the three figures below
 ``stress``          groups back to back under back-pressure, data only

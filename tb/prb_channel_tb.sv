@@ -34,7 +34,7 @@ class prb_channel_bench;
   localparam int DESC_WAIT_LIMIT = 16;
 
   localparam int GROUP_CYCLES_LIMIT = 16000;
-  localparam int LATENCY_CYCLES_LIMIT = 22;
+  localparam int LATENCY_CYCLES_LIMIT = 17;
   localparam int SYMBOL_CYCLES_LIMIT = 1920;
 
   localparam logic [31:0] MASK_ALL = 32'hFFFF_FFFF;
@@ -133,6 +133,11 @@ class prb_channel_bench;
 
   function bit chance(int percent);
     return pick(0, 99) < percent;
+  endfunction
+
+  function void reseed(int seed);
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h6A09_E667;
+    if (random_state == 0) random_state = 1;
   endfunction
 
   // bench state
@@ -908,6 +913,34 @@ class prb_channel_bench;
     if (symbol_cycles_max > SYMBOL_CYCLES_LIMIT || symbol_cycles_min != SYMBOL_CYCLES_LIMIT) fail($sformatf("symbol_cycles %0d to %0d, expected %0d", symbol_cycles_min, symbol_cycles_max, SYMBOL_CYCLES_LIMIT));
   endtask
 
+  // spans of 1 to 9 bins, each group alone with the output ready
+  task test_latency();
+    int group;
+    int latency;
+    int latency_max;
+    prb_group g;
+
+    watchdog_cycles = 20000;
+    ready_mode = READY_HIGH;
+    program_table(kernel_table(8));
+    program_seed(12'h3A7);
+
+    latency_max = 0;
+    for (int count = 1; count <= 9; count++) begin
+      program_span(0, count);
+      g = new_group((count < 8) ? count : 8, 8, 0);
+      random_modems(g, 1024, 4095);
+      fill_bins(g, 8192);
+      send_group(g, burst_options(), group);
+      wait_quiet();
+      latency = int'(first_point_cycle[group] - last_bin_cycle[group]);
+      $display("%0d-bin span: first point %0d cycles after the last bin", count, latency);
+      if (latency > latency_max) latency_max = latency;
+    end
+    check_counters("latency");
+    if (latency_max > LATENCY_CYCLES_LIMIT) fail($sformatf("latency_cycles %0d is over %0d for spans of 9 bins or fewer", latency_max, LATENCY_CYCLES_LIMIT));
+  endtask
+
   task test_backpressure();
     int group;
     int spacing;
@@ -942,7 +975,7 @@ class prb_channel_bench;
     stream_options_t options;
     prb_group g;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = cycle + 150000;
     previous_accepted = -1;
     program_table(random_table(-600, 1400));
     for (int k = 0; k < 40; k++) begin
@@ -1676,13 +1709,15 @@ class prb_channel_bench;
 
   task run();
     int seed;
+    int seeds;
     bit known;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h6A09_E667;
-    if (random_state == 0) random_state = 1;
+    seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
+    reseed(seed);
     clear_expectations();
 
     reset_hold = 12;
@@ -1693,7 +1728,19 @@ class prb_channel_bench;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
-      "random": test_random();
+      "random": begin
+        // The seeds share one run to keep the bench within twelve runs. Each further seed restarts
+        // from a core reset with the same stimulus as a run of its own.
+        for (int s = 0; s < seeds; s++) begin
+          if (s > 0) begin
+            reseed(seed + s);
+            ready_run = 0;
+            pulse_reset(12);
+            step(2);
+          end
+          test_random();
+        end
+      end
       "forwarding": test_forwarding();
       "banks": test_banks();
       "descriptors": test_descriptors();
@@ -1702,6 +1749,7 @@ class prb_channel_bench;
       "reset": test_reset();
       "edges": test_edges();
       "framing": test_framing();
+      "latency": test_latency();
       default: known = 1'b0;
     endcase
     if (!known) fail({"unknown test ", test_name});

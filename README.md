@@ -56,7 +56,7 @@ the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat t
 | Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 39,672 placed | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
-| Last bin to first point | at most 22 cycles | 14 partition, 19 block | bench workload |
+| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition, 18 on spans of 9 bins or fewer; 19 block | bench workload, latency |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
 | Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.5%, 99.0% | signoff coverage |
 | Mutants killed | as locked | partition 96.7%, top 96.7% | signoff mutants |
@@ -90,13 +90,14 @@ Open:
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
 - The top has no run with `--record`, so its record check is open.
-- A span of 9 bins or fewer can take one cycle more than the latency figure (Interface
-  specification, Throughput and latency).
+- The partition bench holds every span to 17 cycles from last bin to first point. Its run
+  `latency` misses with 18 cycles on spans of 1, 2 and 6 bins, one cycle more than the
+  partition's share, which the interface specification still allows for spans of 9 bins or
+  fewer (Throughput and latency). While that run fails, no mutant of the partition is judged,
+  because every run must pass with no mutant on.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 - Two mutants survive that no stated behaviour can show: the store's issue-stage bank compare
   and the flag that holds `bin_ready[7]` low after reset.
-- The partition bench holds its latency to the locked 22 cycles rather than the
-  specification's 17 for the partition.
 - `make ci` took 13 minutes on a clean clone of c3275fe through `.ci/run` (10 passed, 0 failed)
   at 8 flow threads, with one flat timing run beside it.
 - The top's hand-off Liberty has slow and fast views only: the top's flow settings name no
@@ -130,4 +131,4 @@ Only `SIGNOFF PASS` from `signoff` is signed off.
     make pictures    # the layout pictures above
 
 `make ci` prints `N passed, M failed` and fails on any failed step. Open items stand in
-`tb/pending` and `signoff/pending` with their figures.
+`signoff/pending` with their figures, the bench's runs among them.
