@@ -883,7 +883,9 @@ Run                 Covers
 ``banks``           all 64 combinations of first mod 8 and count mod 8 at R = 2, and again
                     with each group alone, so that its interpolation starts while its last
                     writes are in flight, first 64 with count 1,915, and spans of
-                    8\ *n* + 3 bins at R of 2 to 8
+                    8\ *n* + 3 bins at R of 2 to 8. Every first mod 8 with counts of 10
+                    to 13 and S of 1 to 8 is also sent twice, each time alone, and its
+                    points must leave at the same cycles after the last bin both times
 ``descriptors``     stray and incomplete descriptors, and every rejected field combination
 ``registers``       reset values, unused bits, SPAN, SEED and coefficients rewritten
                     during a group

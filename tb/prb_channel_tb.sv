@@ -1067,12 +1067,13 @@ class prb_channel_bench;
 
   task test_banks();
     int group;
+    int again;
     int spacing;
     prb_group g;
     stream_options_t options;
     int counts[4] = '{3, 11, 35, 203};
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     program_table(kernel_table(2));
     program_seed(12'h5A3);
     ready_mode = READY_RANDOM;
@@ -1095,6 +1096,29 @@ class prb_channel_bench;
         options = burst_options();
         options.last_symbol_points = points_queued;
         send_group(g, options, group);
+      end
+    end
+
+    // Each group is sent twice, each time alone, so that it runs once on either set. Its points
+    // must leave at the same cycles after its last bin both times.
+    wait_quiet();
+    for (int first_low = 0; first_low < 8; first_low++) begin
+      for (int count = 10; count <= 13; count++) begin
+        program_span(8 * pick(0, 255) + first_low, count);
+        for (spacing = 1; spacing <= 8; spacing++) begin
+          g = new_group(spacing, spacing, 0);
+          for (int m = 0; m < spacing; m++) g.add_modem(m, m, pick(0, 4095));
+          fill_bins(g, 8192);
+          send_group(g, burst_options(), group);
+          wait_quiet();
+          send_group(g, burst_options(), again);
+          wait_quiet();
+          if (first_point_cycle[again] - last_bin_cycle[again] != first_point_cycle[group] - last_bin_cycle[group]
+              || last_point_cycle[again] - last_bin_cycle[again] != last_point_cycle[group] - last_bin_cycle[group])
+            fail($sformatf("span %0d+%0d, S = %0d: first and last point %0d and %0d cycles after the last bin, then %0d and %0d on the repeat",
+                           span_first, count, spacing, first_point_cycle[group] - last_bin_cycle[group], last_point_cycle[group] - last_bin_cycle[group],
+                           first_point_cycle[again] - last_bin_cycle[again], last_point_cycle[again] - last_bin_cycle[again]));
+        end
       end
     end
 
