@@ -22,7 +22,13 @@ gate gets its values at run time, and every run passes on both netlists from all
 
 The ir run failed only on its pending row, under which nothing failed any more. That row and
 the rows for gatesim and power are removed, and with them the project's own gate simulation,
-which stood in for the check while it failed.
+which stood in for the check while it failed. A run of the three checks together after the
+bench gained its latency run gave the same power and drop, and gatesim failed only on that run
+(18 cycles on both netlists, as on the RTL)::
+
+    OPEN  gatesim      22 of 24 items passed, 163 s
+    PASS  power        3 of 3 items passed, 186 s
+    PASS  ir           2 of 2 items passed, 346 s
 
 ================================  ======================  ======================
 Figure                            partition_freeze        this run

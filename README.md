@@ -93,8 +93,8 @@ Open:
 - The partition bench holds every span to 17 cycles from last bin to first point. Its run
   `latency` misses with 18 cycles on spans of 1, 2 and 6 bins, one cycle more than the
   partition's share, which the interface specification still allows for spans of 9 bins or
-  fewer (Throughput and latency). While that run fails, no mutant of the partition is judged,
-  because every run must pass with no mutant on.
+  fewer (Throughput and latency). While that run fails, the partition's coverage and mutants
+  are not judged, because both checks need every run to pass.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 - A mutant of the top survives that no stated behaviour can show: the flag that holds
   `bin_ready[7]` low after reset.
