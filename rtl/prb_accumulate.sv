@@ -16,6 +16,9 @@ module prb_accumulate (
   output logic [63:0]      store_wdata,
   input  logic [63:0]      store_rdata,
   output logic [7:0]       store_busy,
+  output logic [7:0]       store_forward,
+  output logic [7:0]       store_forward_word,
+  output logic [63:0]      store_forward_data,
 
   output logic [1:0]       pend_valid,
   output logic [1:0]       pend_set,
@@ -248,6 +251,18 @@ module prb_accumulate (
       store_busy[ram] = buffer_valid[ram] || write_hit[ram] || (acc_valid && issue_ram == 3'(ram));
     end
   end
+
+  // A bank that is busy only with the add stage's write can serve an interpolator read of
+  // that word from the forwarding history, which holds the written word two cycles later,
+  // when the SRAM's read data would be selected.
+  always_comb begin
+    for (int ram = 0; ram < 8; ram++) begin
+      store_forward[ram] = write_hit[ram] && !buffer_valid[ram] && !(acc_valid && issue_ram == 3'(ram));
+    end
+  end
+
+  assign store_forward_word = add_word;
+  assign store_forward_data = history_0;
 
   // The bins in the issue and add stages and the buffered writes need no entry, because
   // each of them keeps its bank busy in the same cycle.

@@ -134,6 +134,9 @@ module prb_channel #(
   logic [63:0]      store_wdata;
   logic [63:0]      store_rdata;
   logic [7:0]       store_busy;
+  logic [7:0]       store_forward;
+  logic [7:0]       store_forward_word;
+  logic [63:0]      store_forward_data;
   logic [1:0]       pend_valid;
   logic [1:0]       pend_set;
   logic [1:0][9:0]  pend_pair;

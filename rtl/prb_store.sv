@@ -9,6 +9,9 @@ module prb_store (
   input  logic [63:0]      store_wdata,
   output logic [63:0]      store_rdata,
   input  logic [7:0]       store_busy,
+  input  logic [7:0]       store_forward,
+  input  logic [7:0]       store_forward_word,
+  input  logic [63:0]      store_forward_data,
 
   input  logic [1:0]       pend_valid,
   input  logic [1:0]       pend_set,
@@ -32,6 +35,7 @@ module prb_store (
   logic [9:0]       rd_pair;
   logic [7:0]       rd_address;
   logic             rd_pending;
+  logic             rd_forward;
   logic [7:0]       rd_hit;
 
   logic [7:0]       store_select_1;
@@ -42,6 +46,8 @@ module prb_store (
   logic             rd_half_2;
   logic             rd_valid_1;
   logic             rd_valid_2;
+  logic             rd_forward_1;
+  logic             rd_forward_2;
   logic [63:0]      rd_word;
 
   // interpolator interlock
@@ -58,11 +64,13 @@ module prb_store (
     end
   end
 
-  assign rd_grant = rd_req && !store_busy[rd_ram] && !rd_pending;
+  // a read of the word that the add stage writes takes the written word instead of the SRAM
+  assign rd_forward = store_forward[rd_ram] && store_forward_word == rd_address;
+  assign rd_grant = rd_req && (!store_busy[rd_ram] || rd_forward) && !rd_pending;
 
   always_comb begin
     for (int ram = 0; ram < 8; ram++) begin
-      rd_hit[ram] = rd_grant && rd_ram == 3'(ram);
+      rd_hit[ram] = rd_grant && !rd_forward && rd_ram == 3'(ram);
     end
   end
 
@@ -172,6 +180,8 @@ module prb_store (
       rd_valid_1 <= 1'b0;
       rd_valid_2 <= 1'b0;
       rd_valid <= 1'b0;
+      rd_forward_1 <= 1'b0;
+      rd_forward_2 <= 1'b0;
     end else begin
       store_select_1 <= store_ce & ~store_we;
       store_select_2 <= store_select_1;
@@ -180,6 +190,8 @@ module prb_store (
       rd_valid_1 <= rd_grant;
       rd_valid_2 <= rd_valid_1;
       rd_valid <= rd_valid_2;
+      rd_forward_1 <= rd_grant && rd_forward;
+      rd_forward_2 <= rd_forward_1;
     end
   end
 
@@ -195,6 +207,7 @@ module prb_store (
       store_rdata = store_rdata | ({64{store_select_2[ram]}} & ram_rdata[ram]);
       rd_word = rd_word | ({64{rd_select_2[ram]}} & ram_rdata[ram]);
     end
+    rd_word = rd_word | ({64{rd_forward_2}} & store_forward_data);
   end
 
   always_ff @(posedge clk) begin
@@ -225,6 +238,10 @@ module prb_store (
     if (rst_n && rd_waiting) begin
       assert (rd_req && rd_set == rd_waiting_set && rd_index == rd_waiting_index)
         else $error("interpolator read request changed before its grant");
+    end
+    if (rst_n && rd_grant && rd_forward) begin
+      assert (store_we[rd_ram] && store_addr[rd_ram] == rd_address)
+        else $error("read of word %0d is forwarded without its write to bank %0d", rd_address, rd_ram);
     end
   end
 
