@@ -203,7 +203,10 @@ class Schedule:
         busy = [bank for bank, held in enumerate(buffers) if held is not None]
         if position is not None:
             busy.append(bank_of(issue))
+        forward = None
         if stage_3 is not None:
+            if bank_of(stage_3[0]) not in busy:
+                forward = stage_3[0]
             busy.append(bank_of(stage_3[0]))
         for bank, operation in enumerate(new_inputs):
             if operation is not None and bank not in busy:
@@ -213,7 +216,15 @@ class Schedule:
             if (key & SET_B) < finished:
                 continue
             bank = bank_of(key)
-            if bank in busy or key in pending:
+            if key in pending:
+                continue
+            # a bank busy only with the add stage's write of the word forwards that write
+            if key == forward:
+                if new_written[1]:
+                    raise Violation("interpolator read of word %d is forwarded without %d writes"
+                                    % (key & 0x3ff, new_written[1]))
+                continue
+            if bank in busy:
                 continue
             raise Violation("interpolator read of word %d is granted before its last write"
                             % (key & 0x3ff))
