@@ -293,10 +293,8 @@ the group's last bin, with ``res_ready`` (or ``point_ready``) held high:
   accepted in 1,920 cycles,
 * a group of eight modems over 1,920 subcarriers leaves within 16,000 cycles of its last
   bin,
-* for a span of 10 bins or more, the group's first point is transferred at most 22 cycles
-  after its last bin at the block's ports, and at most 17 cycles after it at the partition's
-  ports. A span of 9 bins or fewer can take one cycle more, because the first comb read then
-  waits for the last write of its own word.
+* the group's first point is transferred at most 22 cycles after its last bin at the block's
+  ports, and at most 17 cycles after it at the partition's ports.
 
 Registers
 ---------

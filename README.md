@@ -92,8 +92,6 @@ Open:
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
 - The top has no run with `--record`, so its record check is open.
-- A span of 9 bins or fewer can take one cycle more than the latency figure (Interface
-  specification, Throughput and latency).
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 - Two mutants survive that no stated behaviour can show: the store's issue-stage bank compare
   and the flag that holds `bin_ready[7]` low after reset.
