@@ -171,6 +171,15 @@ word matches a bin in input stages 1 to 3. Data returns in order on ``rd_point``
 ``rd_valid`` exactly three cycles after the grant. The interlock lets the interpolator start on
 a finished set while the set's last writes are still in flight.
 
+A read may also meet the last write of its own word. When the add stage writes the requested
+word and nothing else keeps the bank busy (``store_forward``), the request is granted in that
+cycle and the SRAM is left to the write. The read data is then taken from the first forwarding
+history register, which holds the written word two cycles after the grant, in the cycle in
+which SRAM read data would be selected. No later write of the word can be in flight, because
+the read and data stages are compared, a bin at the accumulator port keeps the bank busy and
+the interpolator holds its request for the input stages. An assertion in ``prb_store`` checks
+that every forwarded read meets the write of its word.
+
 Interpolator
 ~~~~~~~~~~~~
 
@@ -484,26 +493,34 @@ partition and the remaining 5 to the top.
 The interpolator can reach its first point so soon only because it starts on the finished set
 while the set's last writes are in flight, behind the interlock. The first comb points lie at
 the start of the span, written long before the last bin, so the interlock's word compare holds
-them only for spans of a few subcarriers. Its busy banks cost more. A first read waits while its
-bank is busy with the set's last bins, and so can the second read for a first offset of 0. The
-cost was measured by simulating the partition's RTL for FIRST 0 to 7, COUNT 10 to 48 and 1,913
-to 1,920, S of 1 to 8 and every first offset, with every position of the span stored and the
-bins back to back:
+them only for short spans. There the first read can fall on the word of the last bin. It is
+held while that bin is in the read and data stages and is granted in the bin's add stage with
+the forwarded word, so the first point leaves 17 cycles after the last bin. A read that waited
+for the SRAM write would take 18. The busy banks delay more spans, by less. A first read waits
+while its bank is busy with the set's last bins, and so can the second read for a first offset
+of 0. The cost was measured by simulating the partition's RTL for FIRST 0 to 7, COUNT 1 to 48
+and 1,913 to 1,920, and FIRST 2,044 with COUNT 1 to 20, S of 1 to 8 and every first offset,
+with every position of the span stored, one symbol and the bins back to back:
 
 ====================  ================================  ==================================
 COUNT                 Last bin to first point           Worst case
 ====================  ================================  ==================================
-10                    12 to 17 cycles                   FIRST 0, S = 8, first offset 0
-11 to 48              12 to 16 cycles                   FIRST 0, COUNT 43, S = 8, first
+1                     17 cycles                         every case
+2 to 9                12 to 17 cycles                   first comb point in the last bin's
+                                                        word (FIRST 0, COUNT 3, S = 3,
+                                                        first offset 2)
+10 to 48              12 to 16 cycles                   FIRST 0, COUNT 10, S = 8, first
                                                         offset 0
-1,913 to 1,920        12 to 16 cycles, 15 or 16 in 2%   FIRST 0, COUNT 1,915, S = 8, first
-                      of the cases                      offset 0
+1,913 to 1,920        12 to 16 cycles                   FIRST 0, COUNT 1,915, S = 1, first
+                                                        offset 0
 ====================  ================================  ==================================
 
-Random gaps of up to four cycles between the bins of spans of 40 to 48 give the same range. In
-the workload (FIRST 64, COUNT 1,920, S = 8) the figure is 12 to 14 cycles by the first modem's
-offset, and the workload run of the partition's testbench measures 14. The partition's 17
-cycles and the block's 22 therefore hold for every span of 10 bins or more.
+Random gaps of up to four cycles between the bins of spans of 40 to 48 give the same range. A
+span of 49 to 1,912 bins meets the interlock as a span of 41 to 48 with the same FIRST and
+COUNT mod 8 does, because only its last bins are still in flight. In the workload (FIRST 64,
+COUNT 1,920, S = 8) the figure is 12 to 14 cycles by the first modem's offset, and the workload
+run of the partition's testbench measures 14. The partition's 17 cycles and the block's 22
+therefore hold for every span.
 
 The condition on the previous group holds in the field. A probe symbol of a 2K FFT lasts over
 2,048 samples, that is over 20,480 cycles, so the last bin of a group comes at least 20,480
@@ -935,10 +952,11 @@ number of the word's updates that a stored value lacks. The proof fails on a los
 add onto a stale value, on an older word written over a newer one, on a read of a word whose
 write is buffered, on a write of another word while a bank buffers one, on a bank enabled but
 not marked busy, on an interpolator read that the interlock would grant before the word's last
-write, and on a gap of 16 cycles that does not drain the pipeline. With ``--framing`` it adds
-the position restarts of framing errors. Longer spans are left out. The pipeline holds only
-the last few bins, so the ends of a longer span meet it as the ends of a span of 33 to 40 bins
-with the same first and count mod 8 do. The proof passes on all 321 spans, with 531,538 states,
+write, other than one forwarded from the add stage with every update of the word, and on a gap
+of 16 cycles that does not drain the pipeline. With ``--framing`` it adds the position restarts
+of framing errors. Longer spans are left out. The pipeline holds only the last few bins, so
+the ends of a longer span meet it as the ends of a span of 33 to 40 bins with the same first
+and count mod 8 do. The proof passes on all 321 spans, with 531,538 states,
 and with ``--framing`` on 1,921,930 states.
 
 The project's own scripts cover what the sign-off command does not:
