@@ -64,13 +64,14 @@ module prb_store (
     end
   end
 
-  // a read of the word that the add stage writes takes the written word instead of the SRAM
+  // A read of the word that the add stage writes takes the written word instead of the SRAM.
+  // Its bank then carries the write, which has priority for the enable and the address.
   assign rd_forward = store_forward[rd_ram] && store_forward_word == rd_address;
   assign rd_grant = rd_req && (!store_busy[rd_ram] || rd_forward) && !rd_pending;
 
   always_comb begin
     for (int ram = 0; ram < 8; ram++) begin
-      rd_hit[ram] = rd_grant && !rd_forward && rd_ram == 3'(ram);
+      rd_hit[ram] = rd_grant && rd_ram == 3'(ram);
     end
   end
 
@@ -185,7 +186,7 @@ module prb_store (
     end else begin
       store_select_1 <= store_ce & ~store_we;
       store_select_2 <= store_select_1;
-      rd_select_1 <= rd_hit;
+      rd_select_1 <= rd_hit & {8{!rd_forward}};
       rd_select_2 <= rd_select_1;
       rd_valid_1 <= rd_grant;
       rd_valid_2 <= rd_valid_1;
