@@ -95,6 +95,9 @@ Open:
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 - Two mutants survive that no stated behaviour can show: the store's issue-stage bank compare
   and the flag that holds `bin_ready[7]` low after reset.
+- A mutant that turns off the interlock's forward survives at both levels. It costs a span of
+  9 bins or fewer one cycle of latency, and the benches measure the latency of the workload
+  span only.
 - The partition bench holds its latency to the locked 22 cycles rather than the
   specification's 17 for the partition.
 - `make ci` took 13 minutes on a clean clone of c3275fe through `.ci/run` (10 passed, 0 failed)
