@@ -90,14 +90,7 @@ Open:
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
 - The top has no run with `--record`, so its record check is open.
-- The partition bench holds every span to 17 cycles from last bin to first point. Its run
-  `latency` misses with 18 cycles on spans of 1, 2 and 6 bins, one cycle more than the
-  partition's share, which the interface specification still allows for spans of 9 bins or
-  fewer (Throughput and latency). While that run fails, the partition's coverage and mutants
-  are not judged, because both checks need every run to pass.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
-- A mutant of the top survives that no stated behaviour can show: the flag that holds
-  `bin_ready[7]` low after reset.
 - `make ci` took 13 minutes on a clean clone of c3275fe through `.ci/run` (10 passed, 0 failed)
   at 8 flow threads, with one flat timing run beside it.
 - The top's hand-off Liberty has slow and fast views only: the top's flow settings name no
