@@ -101,9 +101,10 @@ if {$mode ne "flow"} {
 }
 
 # asynchronous resets
-# rst_n and reg_rst_n reach only the asynchronous clears of the reset
-# synchronizers in u_reset, whose second stage removes metastability. Bound the
-# assertion to one functional clk period so that every synchronizer clears
+# rst_n and reg_rst_n reach only the asynchronous clears in u_reset: those of
+# the synchronizers, whose second stage removes metastability, and, for rst_n,
+# those of the core reset tree, whose inputs are still low when rst_n rises.
+# Bound the assertion to one functional clk period so that every clear lands
 # within a cycle of the fastest clock.
 set_max_delay -ignore_clock_latency 976.5625 -from [get_ports {rst_n reg_rst_n}]
 # release is synchronized, so hold and removal against the clocks do not apply

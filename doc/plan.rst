@@ -431,10 +431,12 @@ Reset tree
 port: ``rst_n`` into ``clk`` twice (one for the north strip and the tree, one for the west
 edge) and into ``reg_clk``, and ``reg_rst_n`` into ``reg_clk`` and into ``clk``. The core reset
 then passes a root flop, three branch flops (north row, south row and the top's own logic) and
-one leaf flop for each partition, each placed next to the logic that it releases. The top's own
-logic enters reset one edge after ``rst_n`` falls and the partitions three edges after it. Both
-leave reset at the same edge, five ``clk`` edges after ``rst_n`` rises, so the top's reset
-covers every cycle in which a partition is in reset, even for a short pulse.
+one leaf flop for each partition, each placed next to the logic that it releases. ``rst_n``
+clears every tree flop too, so the partitions and the top's own logic enter reset as soon as
+``rst_n`` falls, from power-up on, whatever state the tree's flops start in. Both leave reset at
+the same edge, five ``clk`` edges after ``rst_n`` rises, so the top's reset covers every cycle
+in which a partition is in reset, even for a short pulse. The tree's inputs are still low when
+``rst_n`` rises, so its release needs no recovery timing.
 
 ``bin_ready`` is masked by the west edge's synchronizer, and ``desc_ready`` and ``desc_space``
 by the north strip's, so all three fall as soon as ``rst_n`` falls, ahead of the tree.

@@ -58,27 +58,46 @@ module prb_reset (
   // core reset tree
   // Synthesis would merge the branch and leaf flops, which have equal inputs.
   // Keep holds them apart, so that each is placed next to the logic it releases.
-  always_ff @(posedge clk) begin
-    root_rst_n <= desc_port_rst_n;
+  // rst_n also clears every tree flop, so that the partitions and the top's own
+  // logic are in reset from power-up, not from the third edge. The tree's inputs
+  // are still low when rst_n rises, so its release needs no recovery timing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_rst_n <= 1'b0;
+    end else begin
+      root_rst_n <= desc_port_rst_n;
+    end
   end
 
   for (genvar b = 0; b < 3; b++) begin : g_branch
-    (* keep *) always_ff @(posedge clk) begin
-      branch_rst_n[b] <= root_rst_n;
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        branch_rst_n[b] <= 1'b0;
+      end else begin
+        branch_rst_n[b] <= root_rst_n;
+      end
     end
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_channel
-    (* keep *) always_ff @(posedge clk) begin
-      channel_rst_n[i] <= branch_rst_n[i / 4];
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_rst_n[i] <= 1'b0;
+      end else begin
+        channel_rst_n[i] <= branch_rst_n[i / 4];
+      end
     end
   end
 
-  // The top's own logic enters reset one edge after the synchronizer and leaves
-  // it at the same edge as the partitions. Its reset then covers every cycle in
-  // which a partition is in reset, even for a short pulse on rst_n.
-  always_ff @(posedge clk) begin
-    core_rst_n <= desc_port_rst_n && root_rst_n && branch_rst_n[2];
+  // The top's own logic leaves reset at the same edge as the partitions, so its
+  // reset covers every cycle in which a partition is in reset, even for a short
+  // pulse on rst_n.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= desc_port_rst_n && root_rst_n && branch_rst_n[2];
+    end
   end
 
 endmodule
