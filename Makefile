@@ -313,6 +313,47 @@ flat-timing-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(add
 	  --out $(BUILD)/checks/flat_timing/prb_top --threads $(THREADS) || failed=1; \
 	test $$failed -eq 0
 
+# Aged timing and transitions of both routed levels, each level alone in
+# openroad and the top flat in sta. TIMING_FROM may name a copy of another
+# build, whose layouts TIMING_LAYOUTS then names.
+TIMING_FROM ?= $(BUILD)
+TIMING_LAYOUTS ?= built at $(shell git rev-parse --short=7 HEAD)
+TIMING_DIR := $(BUILD)/timing
+TIMING_SESSIONS := func_aged/slow shift_aged/slow func/fast shift/fast func_aged/fast shift_aged/fast
+TIMING_INPUTS := $(foreach level,prb_channel prb_top,$(addprefix $(TIMING_FROM)/$(level)/,10_final.odb $(level).spef $(level).v flow_vars.tcl)) \
+  $(addprefix $(TIMING_FROM)/prb_channel/prb_channel,_slow.lib _fast.lib)
+
+.PHONY: timing-reports timing-excerpts
+timing-reports: $(TIMING_INPUTS)
+	@rm -rf $(TIMING_DIR)
+	@mkdir -p $(TIMING_DIR)/logs
+	@start=$$(date +%s); failed=0; \
+	for level in prb_channel prb_top; do \
+	  for session in $(TIMING_SESSIONS); do \
+	    mode=$${session%/*}; corner=$${session#*/}; log=$(TIMING_DIR)/logs/$${level}_$${mode}_$$corner.log; \
+	    echo "timing $$level $$mode $$corner"; \
+	    env LEVEL=$$level LEVEL_DIR=$(TIMING_FROM)/$$level FLOW_DIR=flow THREADS=$(THREADS) SDC_FILE=constraints/$$level.sdc \
+	      REPORT_MODE=$$mode VIEW_CORNER=$$corner TIMING_DIR=$(TIMING_DIR) TIMING_LAYOUTS="$(TIMING_LAYOUTS)" \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/timing_report.tcl > $$log 2>&1 \
+	      || { failed=1; tail -n 5 $$log; }; \
+	  done; \
+	done; \
+	echo "timing flat prb_top"; \
+	status=0; \
+	scripts/flat_timing.tcl --netlist $(TIMING_FROM)/prb_top/prb_top.v --spef $(TIMING_FROM)/prb_top/prb_top.spef \
+	  --partition-netlist $(TIMING_FROM)/prb_channel/prb_channel.v --partition-spef $(TIMING_FROM)/prb_channel/prb_channel.spef \
+	  --flow-vars $(TIMING_FROM)/prb_channel/flow_vars.tcl --out $(TIMING_DIR)/flat --threads $(THREADS) \
+	  > $(TIMING_DIR)/logs/flat.log 2>&1 || status=$$?; \
+	test $$status -le 1 || { failed=1; tail -n 5 $(TIMING_DIR)/logs/flat.log; }; \
+	python3 scripts/timing_excerpts.py summary $(TIMING_DIR) || failed=1; \
+	echo "timing reports $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
+# committed excerpts of the reports above, as runs/timing_NAME.rst
+timing-excerpts:
+	@test -n "$(TIMING_NAME)" || { echo "timing-excerpts: set TIMING_NAME"; exit 1; }
+	python3 scripts/timing_excerpts.py cut $(TIMING_DIR) runs/timing_$(TIMING_NAME).rst
+
 reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 	python3 tests/reset_x/run.py --level prb_channel --netlist $(BUILD)/prb_channel/prb_channel.v \
 	  --work $(BUILD)/checks/reset_x/prb_channel
