@@ -27,7 +27,8 @@ function-top:
 schedule-proof:
 	python3 model/accumulate_schedule.py
 
-# the committed derates against the kit, and three inputs it must refuse
+# the committed derates against the kit, and the inputs it must refuse: each
+# tests/cases/aging_*.lib and a data transition above the kit's
 derates:
 	python3 scripts/aging_derates.py --compare constraints/prb_aging.sdc
 

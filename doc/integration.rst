@@ -45,6 +45,36 @@ mean arrival. The chip's tree treats the block's ``clk`` pin as a sink with the 
 insertion delay, which the Liberty model gives, and balances the neighbours' registers to the
 arrival at the block's registers. ``reg_clk`` is balanced the same way for the host.
 
+Derates and transition limits
+-----------------------------
+
+The derates and transition limits of every mode are generated into constraints/prb_aging.sdc
+by scripts/aging_derates.py, which both levels' SDC source. Their values are given in the
+Guastalla-PRB specification (section Clocks and modes), and the hand-off SDC of each mode
+carries them resolved.
+
+The script reads the platform's settings to find the SS and FF Liberty files of the threshold
+voltages that the flow uses, and then those files and the SRAM's one typical view. In each it
+reads the time unit, every ``max_transition`` and ``default_max_transition``, and every OCV
+derate table. It refuses any other derate or margin attribute, because it cannot judge one.
+It writes the transition limits, the OCV derates, the aged derates (applied when
+``SIGNOFF_MODE`` is ``func_aged`` or ``shift_aged``) and the SRAM's derates.
+
+The script only tightens. It refuses a requested value that is looser than what any file
+states (a late derate below a stated late derate, an early derate above a stated early derate,
+or a transition limit above a stated ``max_transition``) and any negative value, so the written
+file is never looser than the kit. The continuous integration step ``derates`` compares the
+committed file with what the installed kit gives, and requires these inputs to be refused:
+
+==========================================  ==============================================
+Input                                       Refused because
+==========================================  ==============================================
+tests/cases/aging_ocv_derate.lib            a late data derate of 1.14 is above 1.05
+tests/cases/aging_clock_derate.lib          a late clock derate of 1.10 is above 1.05
+tests/cases/aging_pin_limit.lib             a pin limit of 60 ps is below the 75 ps limit
+a data transition limit of 400 ps           the kit's cells allow at most 320 ps
+==========================================  ==============================================
+
 Port budgets
 ------------
 
