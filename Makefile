@@ -315,7 +315,8 @@ flat-timing-routed: $(addprefix $(BUILD)/prb_channel/prb_channel,.v .spef) $(add
 
 # Aged timing and transitions of both routed levels, each level alone in
 # openroad and the top flat in sta. TIMING_FROM may name a copy of another
-# build, whose layouts TIMING_LAYOUTS then names.
+# build, whose layouts TIMING_LAYOUTS then names. The reports name the commit
+# at the start, and say so when the scripts or constraints had changes.
 TIMING_FROM ?= $(BUILD)
 TIMING_LAYOUTS ?= built at $(shell git rev-parse --short=7 HEAD)
 TIMING_DIR := $(BUILD)/timing
@@ -328,12 +329,14 @@ timing-reports: $(TIMING_INPUTS)
 	@rm -rf $(TIMING_DIR)
 	@mkdir -p $(TIMING_DIR)/logs
 	@start=$$(date +%s); failed=0; \
+	commit=$$(git rev-parse --short=7 HEAD); \
+	git diff --quiet HEAD -- flow scripts constraints || commit="$$commit with local changes"; \
 	for level in prb_channel prb_top; do \
 	  for session in $(TIMING_SESSIONS); do \
 	    mode=$${session%/*}; corner=$${session#*/}; log=$(TIMING_DIR)/logs/$${level}_$${mode}_$$corner.log; \
 	    echo "timing $$level $$mode $$corner"; \
 	    env LEVEL=$$level LEVEL_DIR=$(TIMING_FROM)/$$level FLOW_DIR=flow THREADS=$(THREADS) SDC_FILE=constraints/$$level.sdc \
-	      REPORT_MODE=$$mode VIEW_CORNER=$$corner TIMING_DIR=$(TIMING_DIR) TIMING_LAYOUTS="$(TIMING_LAYOUTS)" \
+	      REPORT_MODE=$$mode VIEW_CORNER=$$corner TIMING_DIR=$(TIMING_DIR) TIMING_LAYOUTS="$(TIMING_LAYOUTS)" TIMING_COMMIT="$$commit" \
 	      $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/timing_report.tcl > $$log 2>&1 \
 	      || { failed=1; tail -n 5 $$log; }; \
 	  done; \

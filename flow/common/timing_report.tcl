@@ -7,12 +7,7 @@ set corner $::env(VIEW_CORNER)
 set out $::env(TIMING_DIR)/$level
 file mkdir $out
 set name ${mode}_$corner
-# A report from changed scripts or constraints names no commit of its own.
-set commit [exec git rev-parse --short=7 HEAD]
-if { [catch { exec git diff --quiet HEAD -- $::env(FLOW_DIR) constraints }] } {
-  append commit " with local changes"
-}
-set title "$level, $mode at $corner, layouts $::env(TIMING_LAYOUTS), report at $commit"
+set title "$level, $mode at $corner, layouts $::env(TIMING_LAYOUTS), report at $::env(TIMING_COMMIT)"
 
 # transition bounds at SS, ps
 set bounds {data 75 clock 45}
