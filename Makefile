@@ -357,6 +357,17 @@ timing-excerpts:
 	@test -n "$(TIMING_NAME)" || { echo "timing-excerpts: set TIMING_NAME"; exit 1; }
 	python3 scripts/timing_excerpts.py cut $(TIMING_DIR) runs/timing_$(TIMING_NAME).rst
 
+# cells of each level by kind, synthesized and routed
+CENSUS_FROM ?= $(BUILD)
+
+.PHONY: cell-census
+cell-census: $(foreach level,prb_channel prb_top,$(addprefix $(CENSUS_FROM)/$(level)/,1_synth.odb 10_final.odb))
+	@for level in prb_channel prb_top; do \
+	  for stage in 1_synth 10_final; do \
+	    $(OPENROAD) -exit -no_splash -python scripts/cell_census.py $$level $(CENSUS_FROM)/$$level/$$stage.odb || exit 1; \
+	  done; \
+	done
+
 reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 	python3 tests/reset_x/run.py --level prb_channel --netlist $(BUILD)/prb_channel/prb_channel.v \
 	  --work $(BUILD)/checks/reset_x/prb_channel

@@ -831,24 +831,25 @@ reset synchronizers, which have an asynchronous clear, are not scanned.
 ==================  ======  ==========================================  ===============
 Level               Chains  Clock                                       Flops a chain
 ==================  ======  ==========================================  ===============
-``prb_channel``     12      ``clk``                                     about 355
-``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    about 486, 89
+``prb_channel``     12      ``clk``                                     354 to 355
+``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    484 to 485, 85
 ``prb_top`` ports   104     8 x 12 partition chains and the top's 8
 ==================  ======  ==========================================  ===============
 
-Every chain runs on one clock and holds at most 500 flops. A partition has about 4,250 flops at
-TAPS = 3, so its twelve chains hold about 355 each and leave room for ECO flops. The top needs
+Every chain runs on one clock and holds at most 500 flops. A partition has 4,256 flops at
+TAPS = 3, so its twelve chains hold 354 or 355 each and leave room for ECO flops. The top needs
 eight chains because it registers every partition port on its own side too, with flops of each
-partition's own. Its 3,399 flops on ``clk`` fill seven chains of about 486, and its 89 flops on
-``reg_clk`` the eighth.
+partition's own. Its 3,393 scanned flops on ``clk`` fill seven chains of 484 or 485, and its 85
+on ``reg_clk`` the eighth. Its other 10 flops belong to the reset synchronizers.
 
 Size
 ----
 
-A partition was estimated at about 24,000 cells and the top's own logic at about 14,000. The
-interpolator's taps move the size most, so TAPS was left open within 3 to 5 until the first
-synthesis of the full RTL counted the cells. TAPS = 3 comes nearest to the estimate and is the
-value used.
+The first estimate was about 24,000 cells for a partition and 14,000 for the top's own logic,
+so about 8 x 24,000 + 14,000 = 206,000 for the block. It counted the synthesized logic
+alone. The interpolator's taps move the partition's size most, so TAPS was left open within
+3 to 5 until the first synthesis of the full RTL counted the cells. TAPS = 3 comes nearest to
+the estimate and is the value used:
 
 ====  ===================  ======  ===========  ==========================================
 TAPS  Cells per partition  Flops   SLVT share   Run
@@ -858,6 +859,67 @@ TAPS  Cells per partition  Flops   SLVT share   Run
 4     33,972               4,666                yosys synthesis of the partition alone
 5     38,959               5,078                yosys synthesis of the partition alone
 ====  ===================  ======  ===========  ==========================================
+
+The layouts at RTL freeze (the partition built at f9fcd73, the top at be8a970) hold
+8 x 39,672 + 34,879 = 352,255 cells, not counting taps and fill. The partition synthesizes
+larger than estimated, and the flow adds clock trees, hold buffers and repair buffers after
+synthesis. Counted by scripts/cell_census.py on the synthesized and the routed database of
+each level, the cells are:
+
+===========================  ===========  =========  ===========  =========
+Kind                         Partition    Partition  Top          Top
+                             synthesized  routed     synthesized  routed
+===========================  ===========  =========  ===========  =========
+flops                        4,256        4,256      3,488        3,488
+clock gates                  47           47         0            0
+input products               3,036        2,834      0            0
+accumulator adders           2,086        1,876      0            0
+interpolator multiply-add    10,241       9,789      0            0
+other logic                  11,121       9,812      11,552       10,395
+tie cells                    2            1          2            343
+clock tree                   0            955        0            887
+hold buffers                 0            4,060      0            2,099
+repair and port buffers      0            6,042      0            17,667
+total                        30,789       39,672     15,042       34,879
+taps                         0            2,694      0            16,818
+===========================  ===========  =========  ===========  =========
+
+An arithmetic row counts the logic cells whose outputs reach only the registers that hold the
+unit's products and sums: input stage 3 and the accumulator port, the accumulator's and the
+SRAMs' write-data registers, and the interpolator's partial products, products and sum. The
+operand selects in front of them therefore count with them. The multipliers and adders take
+15,363 of the partition's 26,484 synthesized logic cells, and the interpolator's multiply-add
+alone a third of the partition.
+
+Scan adds no cells. Every flop outside the reset synchronizers is swapped for the scan flop of
+the same drive, which raises the flops' area from 1,241.0 to 1,551.3 um\ :sup:`2` in a
+partition and from 1,018.0 to 1,271.5 um\ :sup:`2` at the top, and the chains run from flop to
+flop. The buffers of the scan ports count with the port buffers.
+
+In a partition the flow adds 11,057 cells and removes 2,174 synthesized ones, the buffers
+that synthesis had placed (2,173) and one of its two tie cells. The hold buffers are the
+largest share of what is added (4,060). Of the 6,042 repair and port buffers, 5,047 stand
+before the clock tree. The clock tree holds 955 cells, with the dummy loads that balance it and
+the SRAMs' own clock buffers.
+
+At the top the repair buffers dominate, with 13,519 before the clock tree and 17,667 at the
+end. The top's cells stand only in the spine, the strips and the channels, so its wires
+between the block's edges and the partitions' pins are long, and these buffers repeat them.
+The top also places 343 tie cells beside their loads and removes the 1,157 buffers of its
+synthesis. Fill (324,821 cells in a partition and 1,802,277 at the top) is not counted.
+
+The size of each level, corrected from these counts:
+
+========================  ===========  =========  ===============
+Level                     Synthesized  Routed     Routed and taps
+========================  ===========  =========  ===============
+``prb_channel``           30,789       39,672     42,366
+``prb_top``, own cells    15,042       34,879     51,697
+block                     261,354      352,255    390,625
+========================  ===========  =========  ===============
+
+The standard cells of a partition, without taps, take 5,090.7 um\ :sup:`2` and the top's own
+4,158.6 um\ :sup:`2`.
 
 Verification
 ------------
