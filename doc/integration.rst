@@ -2,10 +2,15 @@ Integration notes
 =================
 
 Guastalla-PRB is delivered as one hard block, ``prb_top``, which contains eight copies of the
-hardened partition ``prb_channel``. It is about 540 x 410 um in the ASAP7 PDK, routes signals
-on M1 to M7 and has its power mesh on M8 and M9. The ports, formats and register map are
-specified in the Interface specification, and the design, its timing and
-its floorplan in the Guastalla-PRB specification.
+hardened partition ``prb_channel``. Its die is 555.552 x 421.740 um in the ASAP7 PDK. It routes
+signals on M1 to M7 and has its power mesh on M8 and M9. The ports, formats and register map
+are specified in the Interface specification, and the design, its timing and its floorplan in
+the Guastalla-PRB specification.
+
+Figures marked *freeze* were measured on the routed layouts of the partition built at f9fcd73
+and the top built at be8a970 (run records Partition at RTL freeze, Top at RTL freeze and Aged
+timing and transitions), which miss some of their timing targets. They are replaced by the
+figures of the signed-off layouts once timing closes.
 
 Views
 -----
@@ -17,33 +22,53 @@ View       Contents
 =========  =====================================================================
 GDS        the layout, the top with its eight partitions
 LEF        abstract with pins, supply pins and obstructions
-Liberty    timing model at the slow (SS) and fast (FF) corners, one file a corner
+Liberty    timing model at the slow (SS) and fast (FF) corners, one file a corner,
+           and for the partition at the typical corner too
 netlist    Verilog netlist after routing
 SPEF       extracted parasitics
-SDC        the constraints, one file for all four modes
+SDC        the constraints, one file for each mode (``func``, ``func_aged``,
+           ``shift`` and ``shift_aged``)
 =========  =====================================================================
 
 Only ``prb_top`` is placed in the chip. The partition's views serve flat timing across the
-hierarchy. The SDC selects its mode from the ``SIGNOFF_MODE`` variable (``func``,
-``func_aged``, ``shift`` or ``shift_aged``) and sources constraints/prb_aging.sdc, which holds
-the derates and transition limits.
+hierarchy. Each hand-off SDC is written by the flow from the project's constraints in its
+mode, with the derates, the transition limits and the port budgets' reference pins resolved,
+so it reads without the project's scripts.
 
 Clocks
 ------
 
-``clk`` (976.5625 ps) enters at the middle of the north edge, and ``reg_clk`` (10 ns) on the
-north edge too. The two are asynchronous, and the block synchronizes every crossing between
-them itself. In scan shift both run at 100 MHz, and both must be pulsed, because chain 103 is
-clocked by ``reg_clk``.
+``clk`` (976.5625 ps) enters at the middle of the north edge, and ``reg_clk`` (10 ns) beside
+it. The two are asynchronous, and the block synchronizes every crossing between them itself.
+In scan shift both run at 100 MHz, and both must be pulsed, because chain 103 is clocked by
+``reg_clk``.
 
 The insertion delay from ``clk`` to the block's registers is at most 600 ps at SS with the aged
 clock derate, and the skew between any two of them at most 100 ps. The port budgets count from
-the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock
-distribution must therefore deliver the clocks of the block's neighbours (the eight
-demodulators, the MAC scheduler, the host and the pre-equalization engine) balanced to that
-mean arrival. The chip's tree treats the block's ``clk`` pin as a sink with the block's
-insertion delay, which the Liberty model gives, and balances the neighbours' registers to the
-arrival at the block's registers. ``reg_clk`` is balanced the same way for the host.
+the mean clock arrival at the top's registers, midway between early and late, not from the
+``clk`` pin. The chip's clock distribution must therefore deliver the clocks of the block's
+neighbours (the eight demodulators, the MAC scheduler, the host and the pre-equalization
+engine) balanced to that mean arrival. The chip's tree treats the block's ``clk`` pin as a sink
+with the block's insertion delay, which the Liberty model gives, and balances the neighbours'
+registers to the mean arrival. ``reg_clk`` is balanced the same way for the host.
+
+Arrivals from the clock pins at SS with the aged clock derate (*freeze*):
+
+=======================================  ===================  ====================
+Point                                    Arrival              Bound
+=======================================  ===================  ====================
+``clk`` pins of the eight partitions     282.8 to 293.5 ps    251 ps, within 27 ps
+registers of the partitions              about 490 to 556 ps  600 ps
+registers of the top                     396.7 to 546.5 ps    600 ps
+registers of the top, mean               414 ps
+port registers, farthest from the mean   89.9 ps              48.8 ps
+registers on ``reg_clk``, from its pin   94.9 to 101.2 ps     600 ps
+=======================================  ===================  ====================
+
+The mean and the port registers' distance from it come from the top's own timing with the
+partitions' Liberty views, the other figures from flat timing with the partitions' netlists.
+Inside a partition the registers are clocked at a mean of 222 ps after its ``clk`` pin, and at
+most 261.0 ps. Closure balances the top's registers to the partitions', which moves the mean.
 
 Derates and transition limits
 -----------------------------
@@ -79,7 +104,8 @@ Port budgets
 ------------
 
 A budget is the time that the chip may take outside the block, counted from the mean clock
-arrival at the block's registers. The minimum outside delay is zero at every port.
+arrival at the top's registers (`Clocks`_). The minimum outside delay is zero at every
+port.
 
 ==============================================  ===========  =======  =====
 Ports                                           Clock        Edge     Budget
@@ -98,23 +124,73 @@ functional modes
 every port, shift modes                         both         any      5 ns
 ==============================================  ===========  =======  =====
 
+In each hand-off SDC the mean arrival is stood for by the clock pin of the register whose
+arrival lies nearest it at every corner, named with ``-reference_pin`` on every port delay. The
+pin differs from mode to mode. In ``func_aged`` (*freeze*) it is
+``g_stream[3].g_bin_spine[0].u_bin_spine.out_data[4]$_DFFE_PP_/CLK`` for the ``clk`` ports and
+``u_regs.port_rdata[28]$_SDFFE_PN0P_/CLK`` for the ``reg_clk`` ports.
+
 Every port is registered next to its pin, and every output comes from a flop. The outputs
 ``bin_ready``, ``desc_ready`` and ``desc_space`` pass an AND with their reset synchronizer on
-the way.
-``rst_n`` and ``reg_rst_n`` reach only the asynchronous clears of the reset synchronizers, and
-their assertion is bounded to one ``clk`` period inside the block.
+the way. ``rst_n`` and ``reg_rst_n`` reach only the asynchronous clears of the reset
+synchronizers, and their assertion is bounded to one ``clk`` period inside the block.
 
-Resets and the scheduler's rules
---------------------------------
+Pin map
+-------
+
+Coordinates are pin centres in um from the die's south-west corner. The pins stand at a pitch
+of 0.384 um, and the abstract gives each pin's rectangle.
+
+=====  ===========================================================  =====  =====  =========================
+Edge   Ports                                                        Layer  Pins   Span
+=====  ===========================================================  =====  =====  =========================
+north  ``desc_valid``, ``desc_ready``, ``desc_data``,               M5     74     x = 248.988 to 277.020
+       ``desc_space``
+north  ``rst_n``, ``clk`` (x = 277.788), ``reg_clk``,                M5     83     x = 277.404 to 308.892
+       ``reg_rst_n``, ``reg_req``, ``reg_wr``, ``reg_ack``,
+       ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+west   ``bin_valid``, ``bin_first``, ``bin_last``, ``bin_data``,    M4     256    y = 156.540 to 254.844
+       ``bin_ready``
+east   ``res_valid``, ``res_ready``, ``res_data``                   M4     258    y = 156.156 to 254.844
+south  ``scan_en`` (x = 270.780), ``scan_in``                       M5     105    x = 4.380 to 539.004
+south  ``scan_out``                                                 M3     104    x = 4.581 to 539.181
+=====  ===========================================================  =====  =====  =========================
+
+Each channel's bin pins lie beside its partition's row, the north row's (channels 0 to 3) above
+the spine's centre line and the south row's below it, and the result pins likewise. On the
+south edge the 48 scan pins of each column's two partitions lie below the west strip for
+column 0, below the channel west of the column for columns 1 and 2, and below the east head
+for column 3. The top's own chains end below the strips and channels that hold their
+registers, with chain 103 and ``scan_en`` below the central channel.
+
+Resets
+------
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released inside the
-block through synchronizers, so the chip may assert and release either at any time, with no
+block through synchronizers. The chip may assert and release either at any time, with no
 relation to the other. ``rst_n`` resets the core alone and ``reg_rst_n`` the register port
 alone, as the interface specification states (section Resets). The core reset reaches the
-logic through a registered tree, so ``clk`` must run while ``rst_n`` is low and afterwards.
-``bin_ready``, ``desc_ready`` and ``desc_space`` fall as soon as ``rst_n`` falls, and
-``res_valid`` within two cycles. The core leaves reset five ``clk`` cycles after ``rst_n``
-rises, and the three rise again only once every partition is out of reset.
+logic through a registered tree, so ``clk`` must run while ``rst_n`` is low and afterwards. The
+sequence after ``rst_n`` falls and rises is:
+
+================================================  ==========================================
+Event                                             When
+================================================  ==========================================
+``bin_ready``, ``desc_ready``, ``desc_space``     as soon as ``rst_n`` falls
+fall
+the top's own logic enters reset                  at the first ``clk`` edge after it falls
+``res_valid`` falls                               within two cycles after it falls
+the partitions enter reset                        at the third ``clk`` edge after it falls
+the top and the partitions leave reset            at the fifth ``clk`` edge after it rises
+``bin_ready[i]`` rises                            once partition *i* is out of reset
+``desc_ready``, ``desc_space`` rise               once every partition is out of reset
+================================================  ==========================================
+
+``reg_ack`` and ``reg_rdata`` fall as soon as ``reg_rst_n`` falls. An access in progress is
+abandoned, and the host starts again with ``reg_req`` low.
+
+Descriptor scheduling
+---------------------
 
 The demodulators need only follow the valid/ready rules. A bin that arrives with no group
 waiting is accepted and dropped, so a demodulator is never held up by a missing descriptor.
@@ -127,10 +203,12 @@ The MAC scheduler must keep three rules:
 * after a core reset it sends no descriptor until the symbols of every group that it had sent
   before the reset have ended.
 
-While the scheduler keeps these rules, ``desc_ready`` stays low for at most 16 consecutive
-cycles while a beat is offered. A scheduler that breaks the first rule stalls the descriptor
-link until that channel releases a queue entry. One that breaks the others loses groups or
-starts a group on the wrong symbols.
+``desc_space[i]`` is high while channel *i* has a free entry in its queue of three. It counts a
+header accepted at the previous edge, and it shows an entry that the partition releases from
+the third cycle after the partition's ``desc_free`` pulse. While the scheduler keeps these
+rules, ``desc_ready`` stays low for at most 16 consecutive cycles while a beat is offered. A
+scheduler that breaks the first rule stalls the descriptor link until that channel releases a
+queue entry. One that breaks the others loses groups or starts a group on the wrong symbols.
 
 The stated throughput and latency hold when a group's predecessor on the same channel has left
 before the group's last bin, which a probe symbol of over 20,480 cycles ensures.
@@ -139,29 +217,56 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal (0.63 V at the
-slow corner). Its supply pins are the top's M9 straps. The block's IR-drop analysis feeds each
-rail from bumps on a 43.2 um grid, the VSS grid offset by half a grid in x and y, each bump a 16 um pad
-over an M9 strap of its rail. The chip must provide bumps at that pitch or closer, landing on
-the straps, because M9 is thin in this kit and a coarser pitch would not hold the block's drop.
+slow corner). Its supply pins are the top's M9 straps, 1.6 um wide, which run from south to
+north across the die:
 
-The static IR-drop limit is 3% per rail inside the block, shared as 1% inside each partition
-and 2% in the top's mesh. The chip's own drop down to the M9 straps comes on top. Each SRAM is
-taken at 3 mW, an estimate.
+=====  ======  =====================  ========================  ========================  =====
+Rail   Straps  Strap centres, x (um)  Bump centres, x (um)      Bump centres, y (um)      Bumps
+=====  ======  =====================  ========================  ========================  =====
+VDD    26      9.68 + 21.6 *k*        9.68 + 43.2 *i*           18.0 + 43.2 *j*,          130
+                                                                *j* = 0 to 9
+VSS    26      6.48 + 21.6 *k*        28.08 + 43.2 *i*          39.6 + 43.2 *j*,          117
+                                                                *j* = 0 to 8
+=====  ======  =====================  ========================  ========================  =====
+
+Here *k* runs from 0 to 25 and *i* from 0 to 12. The block's IR-drop analysis feeds each rail
+from these bumps, each a 16 um pad over an M9 strap of its rail, on a 43.2 um grid with the VSS
+grid about half a grid off in x and y. The chip must provide bumps at that pitch or closer,
+landing on the straps, because M9 is thin in this kit and a coarser pitch would not hold the
+block's drop.
+
+The static IR-drop limit is 3% per rail inside the block, and the chip's own drop down to the
+M9 straps comes on top:
+
+==========================  =========  ==================================================
+Level                       Share      Measured (*freeze*)
+==========================  =========  ==================================================
+``prb_channel``             1%         not yet measured
+``prb_top`` mesh            2%         7.43% on VDD, 6.01% on VSS
+==========================  =========  ==================================================
+
+Each SRAM is taken at 3 mW, an estimate. The top's figure charges each partition 88.3 mW, the
+flow's estimate of the routed partition at the typical corner, which gives 720 mW for the
+block.
 
 Scan
 ----
 
-The block has 104 scan chains of at most 500 flops each, every chain on one clock:
+The block has 104 scan chains of at most 500 flops each, every chain on one clock. Chain
+lengths are those of the *freeze* layouts:
 
-===========================================  ===========  ==================================
-Ports                                        Clock        Chains
-===========================================  ===========  ==================================
-``scan_in[12i+11:12i]``,                     ``clk``      the twelve chains of partition
-``scan_out[12i+11:12i]``                                  *i*, for *i* = 0 to 7
-``scan_in[102:96]``, ``scan_out[102:96]``    ``clk``      the top's own chains
+===========================================  ===========  ===================================
+Ports                                        Clock        Chains and flops
+===========================================  ===========  ===================================
+``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 354
+*i* = 0 to 7, *j* = 0, 3, 6, 9                            flops
+``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 355
+*i* = 0 to 7, the other *j*                               flops
+``scan_in[96]`` to ``scan_in[102]``,         ``clk``      the top's own chains, 484 flops
+``scan_out[96]`` to ``scan_out[102]``                     (chains 96 and 99) or 485
 ``scan_in[103]``, ``scan_out[103]``          ``reg_clk``  the top's chain of register-port
-                                                          flops
-===========================================  ===========  ==================================
+                                                          flops, 85 flops
+===========================================  ===========  ===================================
 
 ``scan_en`` is a static shift enable, high for shift and low for capture, and the chip must
 hold it low in functional operation. Every clock gate takes it on its test enable, so gated
@@ -174,8 +279,24 @@ Keep-out for the process and aging monitor
 ------------------------------------------
 
 Each partition leaves a 12 x 12 um area at the corner of its edge away from the ports, with no
-cells and no signal wires on M1 to M7, for the chip's process and aging monitor. In the north
-row (channels 0 to 3) it is the partition's north-east corner, at the die's north edge. In the
-south row (channels 4 to 7), which is mirrored, it is the partition's south-east corner, at the
-die's south edge. Power straps may cross the area. The top's floorplan report gives each
-partition's origin and orientation.
+cells and no signal wires on M1 to M7, for the chip's process and aging monitor. Power straps
+may cross the area. In the north row (channels 0 to 3) it is the partition's north-east corner,
+on the die's north side. In the south row (channels 4 to 7), which is mirrored, it is the
+partition's south-east corner, on the die's south side. In the die's coordinates:
+
+================  ===========  ====================  ====================
+Instance          Orientation  x (um)                y (um)
+================  ===========  ====================  ====================
+``u_channel0``    R0           120.432 to 132.432    392.460 to 404.460
+``u_channel1``    R0           247.776 to 259.776    392.460 to 404.460
+``u_channel2``    R0           375.120 to 387.120    392.460 to 404.460
+``u_channel3``    R0           502.464 to 514.464    392.460 to 404.460
+``u_channel4``    MX           120.432 to 132.432    7.020 to 19.020
+``u_channel5``    MX           247.776 to 259.776    7.020 to 19.020
+``u_channel6``    MX           375.120 to 387.120    7.020 to 19.020
+``u_channel7``    MX           502.464 to 514.464    7.020 to 19.020
+================  ===========  ====================  ====================
+
+The areas follow from the partitions' origins, which the top's floorplan fixes. The north
+row's areas end 17.28 um inside the die's north edge, beyond the north strip, and the south
+row's begin 7.02 um inside its south edge, beyond the south strip.
