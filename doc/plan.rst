@@ -1017,9 +1017,13 @@ scripts/check_floorplan.py         utilization, aspect, keep-out, pin edges, mac
                                    layers and clock trunk layers of a placed or routed level
 scripts/aging_derates.py           the committed derates against the kit (``--compare``)
 model/accumulate_schedule.py       the accumulator's bank schedule
+scripts/flat_timing.tcl            timing across the hierarchy with the partitions'
+                                   netlists, insertion delay and skew of the clock trees
+flow/common/timing_report.tcl      aged setup at SS, fresh and aged hold at FF, and data and
+                                   clock transitions of each routed level
+scripts/cell_census.py             the cells of a level by kind (`Size`_)
 =================================  ==========================================================
 
-Flat timing across the hierarchy, skew and insertion delay at SS with the aged clock derate,
-and the SLVT share are to be read from the routed databases by scripts that are not written
-yet, since no level has a clock tree or routing. The sign-off is ``signoff``, run on
-signoff/prb_channel.toml and then on signoff/prb_top.toml.
+``make timing-reports`` runs the timing report on both routed levels and the flat timing of
+the top, and writes a summary whose misses fail the target. The sign-off is ``signoff``, run
+on signoff/prb_channel.toml and then on signoff/prb_top.toml.

@@ -6,6 +6,7 @@ Each row is a run of the flow that decided something. Slack is at the SS corner 
 and ideal clocks, as the flow's own report ``reports/6_place_func_aged_slow.rpt`` gives it.
 From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with propagated
 clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
+The timing reports' row gives the worst of both levels, and the data pins over 75 ps at SS.
 
 ===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
@@ -25,6 +26,7 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 `top_clock_trunk`_   11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
 `partition_freeze`_  11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
 `top_freeze`_        11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
+`timing_freeze`_     11b405b      both   timing reports    +14.8     0.0       -1.7       --        --   144 data slews
 ===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -39,3 +41,4 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 .. _top_clock_trunk: top_clock_trunk.rst
 .. _partition_freeze: partition_freeze.rst
 .. _top_freeze: top_freeze.rst
+.. _timing_freeze: timing_freeze.rst

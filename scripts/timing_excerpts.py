@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -174,29 +175,30 @@ def summary(figures):
 
 
 def literal(lines):
-    return ["::", ""] + ["    " + line if line else "" for line in lines] + [""]
+    return [""] + ["    " + line if line else "" for line in lines] + [""]
+
+
+def clock_table(lines):
+    for number, line in enumerate(lines):
+        if re.match(r"^\S+, latest sinks$", line):
+            return lines[:number - 1]
+    raise Incomplete("flat/clock_tree.rpt: no list of latest sinks")
 
 
 def cut(folder, figures, summary_lines):
     made = f"{GENERATOR} at {figures['commit']}"
     layouts = figures["layouts"]
-    text = [
-        f"Aged timing and transitions ({layouts})",
-        "=" * len(f"Aged timing and transitions ({layouts})"),
-        "",
+    title = f"Aged timing and transitions ({layouts})"
+    text = [title, "=" * len(title), ""]
+    text += textwrap.wrap(
         f"Cut by scripts/timing_excerpts.py from the reports of ``make timing-reports``, which {GENERATOR} "
         f"(each level alone, from its routed database) and {FLAT} (the top flat, from the routed netlists) "
-        f"wrote at {figures['commit']} on the layouts of {layouts}. Rerun the cut rather than edit this file.",
-        "",
-        "Summary",
-        "-------",
-        "",
-        "From summary.rpt (scripts/timing_excerpts.py)",
-    ]
+        f"wrote at {figures['commit']} on the layouts of {layouts}. Rerun the cut rather than edit this file.", 96)
+    text += ["", "Summary", "-------", "", "From summary.rpt (scripts/timing_excerpts.py)::"]
     text += literal(summary_lines)
 
     def section(heading, source, lines):
-        text.extend([heading, "-" * len(heading), "", f"From {source}"])
+        text.extend([heading, "-" * len(heading), "", f"From {source}::"])
         text.extend(literal(lines))
 
     for level in LEVELS:
@@ -208,7 +210,7 @@ def cut(folder, figures, summary_lines):
     section("Flat timing of the top", f"flat/summary.rpt ({FLAT} at {figures['commit']})",
             [line for line in figures["flat"]["lines"] if not line.startswith(("netlist", "parasitics"))])
     section("Flat clock tree, func_aged at SS", f"flat/clock_tree.rpt ({FLAT} at {figures['commit']})",
-            figures["flat"]["clock_tree"][:14])
+            clock_table(figures["flat"]["clock_tree"]))
     section("Worst flat setup path, func_aged at SS", f"flat/func_aged_slow_paths.rpt ({FLAT} at {figures['commit']})",
             figures["flat"]["path"])
     for level in LEVELS:

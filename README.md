@@ -18,8 +18,8 @@ north-east corner, standard cells in blue, ports on the south edge.*
 The design is **not signed off**. The RTL is frozen at 11b405b and the partition's outline with
 it (core 113.616 x 181.440 um). Both levels are routed to GDS at full size with no router
 violation. The partition's `signoff` run passes 24 checks, aged setup (+14.8 ps) and hold (+1.5
-ps) among them; gate simulation, power and IR drop are open on a simulator fault, and 37
-clock-tree pins are over the transition limit. The top's run passes 23 checks, aged setup (+22.9 ps)
+ps) among them; gate simulation, power and IR drop are open on a simulator fault, and 23
+data pins and 61 clock pins are over their transition limits. The top's run passes 23 checks, aged setup (+22.9 ps)
 among them; it misses hold by 1.7 ps on one scan path, port register skew (89.9 ps against 48.8
 ps) and 121 port-wire transitions, and its gate simulation fails on the synthesized netlist for
 a cause not yet found. Flat timing across both levels misses setup by 29.8 ps and reads a skew
@@ -43,8 +43,8 @@ the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat t
 |---|---|---|---|
 | Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +14.8 ps; top +22.9 ps; flat -29.8 ps (93 endpoints) | signoff slack |
 | Hold at FF, fresh and aged | >= 0 | partition +5.9 / +1.5 ps; top -1.7 ps on 1 of 7,783 endpoints; flat -4.0 ps | signoff slack |
-| Max transition, data | 75 ps at SS | partition 0 data pins over; top 121 pins over, worst 252 ps (port wires) | signoff electrical |
-| Max transition, clock | 45 ps at SS | partition 37 tree pins over 75 ps, worst 92.5 ps; clock pins 25.9 ps at TT | signoff electrical, clocks |
+| Max transition, data | 75 ps at SS | partition 23 pins over, worst 83.8 ps; top 121 pins over, worst 252.1 ps (port wires) | `make timing-reports` |
+| Max transition, clock | 45 ps at SS | partition 61 clock pins over, worst 92.5 ps; top 17 over, worst 55.1 ps; register clock pins 25.9 ps at TT | `make timing-reports`, signoff clocks |
 | Insertion delay from the top port | 600 ps aged | 555.6 ps aged (partition pins 293.5 ps, over their 251 ps budget) | `scripts/flat_timing.tcl` |
 | Skew | 100 ps aged | 158.9 ps aged; port registers at the top 89.9 ps against 48.8 ps | `scripts/flat_timing.tcl` |
 | SLVT share | at most 28% | partition 7.3%; top 9.1% | `scripts/check_floorplan.py` |
@@ -85,9 +85,12 @@ Open:
   (`make gatesim-routed`). Power and IR drop of the partition wait on it, and the top charges
   each partition the flow's estimate of 88.3 mW. The top's fails on its synthesized netlist
   with an assertion in the partition's descriptor queue, not yet diagnosed.
-- Transitions. 37 clock-tree pins in the partition (worst 92.5 ps; repeaters on long clock
-  wires, tried at the clock stage, clear them) and 121 port-wire pins at the top (worst 252 ps)
-  are over 75 ps. There is no repair stage on the routed database yet.
+- Transitions ([runs/timing_freeze.rst](runs/timing_freeze.rst)). In the partition 23 data
+  pins are over 75 ps (worst 83.8 ps) and 61 clock pins over 45 ps
+  (worst 92.5 ps, inputs of clock buffers on long branch nets; repeaters on long clock wires,
+  tried at the clock stage, take them to 68 ps). At the top 121 port-wire pins are over 75 ps
+  (worst 252.1 ps) and 17 clock pins over 45 ps (worst 55.1 ps). There is no repair stage on
+  the routed database yet.
 - The top misses hold by 1.7 ps on one scan path.
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
@@ -129,6 +132,8 @@ Only `SIGNOFF PASS` from `signoff` is signed off.
     make top         # top to GDS
     make handoff     # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels
     make signoff     # both levels from the committed files, signoff at each, the project's checks
+    make timing-reports   # aged setup, fresh and aged hold, transitions of both routed levels, flat timing
+    make cell-census      # cells of each level by kind, synthesized and routed
     make pictures    # the layout pictures above
 
 `make ci` prints `N passed, M failed` and fails on any failed step. Open items stand in
