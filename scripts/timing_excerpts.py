@@ -7,7 +7,6 @@ import sys
 import textwrap
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["prb_channel", "prb_top"]
 SETUP = ["func_aged", "shift_aged"]
 HOLD = ["func", "shift", "func_aged", "shift_aged"]
