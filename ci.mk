@@ -27,8 +27,9 @@ function-top:
 schedule-proof:
 	python3 model/accumulate_schedule.py
 
-# the committed derates against the kit, and the inputs it must refuse: each
-# tests/cases/aging_*.lib and a data transition above the kit's
+# the committed derates against the kit, the inputs it must refuse (each
+# tests/cases/aging_*.lib and a data transition above the kit's), and the
+# looser libraries that must leave the file as it is (tests/cases/kit_looser_*.lib)
 derates:
 	python3 scripts/aging_derates.py --compare constraints/prb_aging.sdc
 

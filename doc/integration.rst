@@ -88,16 +88,24 @@ It writes the transition limits, the OCV derates, the aged derates (applied when
 The script only tightens. It refuses a requested value that is looser than what any file
 states (a late derate below a stated late derate, an early derate above a stated early derate,
 or a transition limit above a stated ``max_transition``) and any negative value, so the written
-file is never looser than the kit. The continuous integration step ``derates`` compares the
-committed file with what the installed kit gives, and requires these inputs to be refused:
+file is never looser than the kit. It takes no value from the kit either, so a kit value that
+is looser than a requested one leaves the written file as it is. The continuous integration
+step ``derates`` compares the committed file with what the installed kit gives, and then tries
+these inputs:
 
 ==========================================  ==============================================
-Input                                       Refused because
+Input                                       Expected
 ==========================================  ==============================================
-tests/cases/aging_ocv_derate.lib            a late data derate of 1.14 is above 1.05
-tests/cases/aging_clock_derate.lib          a late clock derate of 1.10 is above 1.05
-tests/cases/aging_pin_limit.lib             a pin limit of 60 ps is below the 75 ps limit
-a data transition limit of 400 ps           the kit's cells allow at most 320 ps
+tests/cases/aging_ocv_derate.lib            refused, a late data derate of 1.14 is above
+                                            1.05
+tests/cases/aging_clock_derate.lib          refused, a late clock derate of 1.10 is above
+                                            1.05
+tests/cases/aging_pin_limit.lib             refused, a pin limit of 60 ps is below the
+                                            75 ps limit
+a data transition limit of 400 ps           refused, the kit's cells allow at most 320 ps
+tests/cases/kit_looser_limits.lib           the same file, although the library allows
+                                            500 ps, a late derate of 1.03 and an early
+                                            derate of 0.97
 ==========================================  ==============================================
 
 Port budgets

@@ -165,6 +165,23 @@ def judge(libraries, derates, arguments):
                                   f"({factor['place']}) in {library.path}")
 
 
+def looser_values(library, derates, arguments):
+    found = []
+    ours = max(arguments.data_transition, arguments.clock_transition)
+    for limit, place in library.limits:
+        if limit > ours:
+            found.append(f"max_transition {limit:g} ps ({place}) above {ours:g} ps")
+    late = {"clock": min(derates["late"], derates["aged_clock"]), "data": min(derates["late"], derates["aged_data"])}
+    for factor in library.derates:
+        paths = ["clock", "data"] if factor["path"] == "clock_and_data" else [factor["path"]]
+        for path in paths:
+            if factor["type"] == "late" and max(factor["values"]) < late[path]:
+                found.append(f"late {path} derate {max(factor['values']):g} below {late[path]:g}")
+            elif factor["type"] == "early" and min(factor["values"]) > derates["early"]:
+                found.append(f"early {path} derate {min(factor['values']):g} above {derates['early']:g}")
+    return found
+
+
 def sdc_text(derates, arguments):
     def number(value):
         return f"{value:g}"
@@ -272,6 +289,20 @@ def compare(arguments):
             print(f"refused as it should be: {reason}")
         else:
             raise Refused(f"{case} was accepted")
+
+    # A library that is looser than the requested values everywhere must leave
+    # the written file as it is, since the script takes no value from the kit.
+    cases = sorted(CASES.glob("kit_looser_*.lib"))
+    if not cases:
+        raise Refused(f"no looser libraries under {CASES}")
+    for case in cases:
+        looser = looser_values(read_liberty(case), requested(arguments), arguments)
+        if not looser:
+            raise Refused(f"{case} states nothing looser than the requested values")
+        derived, _ = derive(arguments, [case])
+        if derived != text:
+            raise Refused(f"{case} changed the derived file")
+        print(f"refused to loosen to {case.relative_to(ROOT)}: {'; '.join(looser)}")
 
     # a limit asked above the kit's own must be refused too
     try:
