@@ -54,16 +54,16 @@ registers to the mean arrival. ``reg_clk`` is balanced the same way for the host
 
 Arrivals from the clock pins at SS with the aged clock derate (*freeze*):
 
-=======================================  ===================  ====================
-Point                                    Arrival              Bound
-=======================================  ===================  ====================
-``clk`` pins of the eight partitions     282.8 to 293.5 ps    251 ps, within 27 ps
-registers of the partitions              about 490 to 556 ps  600 ps
-registers of the top                     396.7 to 546.5 ps    600 ps
+=======================================  =====================  ====================
+Point                                    Arrival                Bound
+=======================================  =====================  ====================
+``clk`` pins of the eight partitions     282.8 to 293.5 ps      251 ps, within 27 ps
+registers of the partitions              about 490 to 556 ps    600 ps
+registers of the top                     396.7 to 546.5 ps      600 ps
 registers of the top, mean               414 ps
-port registers, farthest from the mean   89.9 ps              48.8 ps
-registers on ``reg_clk``, from its pin   94.9 to 101.2 ps     600 ps
-=======================================  ===================  ====================
+port registers, farthest from the mean   504 ps, 89.9 ps off    48.8 ps off
+registers on ``reg_clk``, from its pin   94.9 to 101.2 ps       600 ps
+=======================================  =====================  ====================
 
 The mean and the port registers' distance from it come from the top's own timing with the
 partitions' Liberty views, the other figures from flat timing with the partitions' netlists.
