@@ -7,7 +7,8 @@ clock and power plans, and the design's own hazards. Each row gives the failing 
 severity, the fix now in the specification or the reason
 for none, and the test or run that covers it. Rows R1 to R10 come from the first reading and
 rows S1 to S5 from a second reading of the fixed plan. The case of S5 did not hold, and its row
-gives the reason.
+gives the reason. Rows C1 to C4 come from the routed layouts at RTL freeze, where the flat
+timing, the gate simulation and the IR drop analysis found faults of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,41 @@ gives the reason.
      - The sign-off timing check of the port budgets on the design with its clock tree,
        and an insertion and skew script of the project's own. Neither has run yet, because
        no clock tree is built.
+   * - C1
+     - At freeze the top's register tree was built from the clock port beside the trunk. Its
+       registers were clocked from 397 to 547 ps at SS aged and the partitions' flops from
+       about 480 to 556 ps, so flat skew read 158.9 ps against 100 and flat setup missed by
+       29.8 ps from ``res_ready`` into the packer.
+     - high
+     - One clock structure for the block: an H-shaped trunk of equal stages to the eight
+       partition pins, and the top's registers on branches taken off the trunk beside each
+       column tap, each branch delayed until its registers arrive at the partitions' mean
+       flop arrival (Clock tree in the specification).
+     - ``scripts/flat_timing.tcl`` on the routed netlists of both levels, all four modes at
+       SS and FF (skew, insertion, setup and hold), and the sign-off clocks check at the top.
+   * - C2
+     - Each partition draws about 60 to 90 mW through the top's grid. Charged to the freeze
+       layout, the top read 7.43% VDD and 6.01% VSS against its 2% share, worst at the
+       partitions' centres.
+     - high
+     - The top's grid is sized from the partitions' current (Power in the specification).
+     - The sign-off IR check of the top with each partition charged its workload power.
+   * - C3
+     - The core reset tree's flops in ``prb_reset`` had no reset. From a random or all-ones
+       start the partitions and the top's logic left power-up out of reset for the three
+       edges that ``rst_n`` takes to pass the tree, and the partitions' assertions fired
+       (gate simulation of the top failed every run).
+     - high
+     - ``rst_n`` clears every flop of the core reset tree. The tree's inputs are still low
+       when ``rst_n`` rises, so the release needs no recovery timing.
+     - ``prb_top_tb`` runs ``power_up`` from all ones and from a random start (both fail on
+       the old RTL), and the sign-off gate simulation of the top.
+   * - C4
+     - A span of 9 bins or fewer put the interpolator's first read on the word of the last
+       bin, which waited for that bin's write. The first point then left 18 cycles after the
+       last bin at the partition (23 at the block), against 17 (22).
+     - medium
+     - The interlock forwards the add stage's write data to that read instead of waiting for
+       the SRAM write (Forwarding in the specification).
+     - ``prb_channel_tb`` run ``latency`` (spans of 1 to 9 bins against 17 cycles, fails on
+       the old RTL) and the accumulator schedule proof with forwarded reads.
