@@ -140,7 +140,8 @@ tapcell -distance $tap_distance \
 
 # ports on the south edge
 # West to east: bin, descriptor and reset, clk at the middle, then scan,
-# register and point. Pins sit on every eighth M5 track.
+# register and point. Pins sit on every eighth M5 track. The clk pin is on M6,
+# the top's lower trunk layer, so that the top taps it without dropping to M5.
 set pin_pitch 0.384
 set track_offset 0.012
 set track_pitch 0.048
@@ -160,7 +161,15 @@ for { set i 0 } { $i < 32 } { incr i } { lappend east_ports point_data\[$i\] }
 
 set placed_ports {}
 set clock_x [expr { $track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch }]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+# place_pin takes a pin on a horizontal layer to the west or east edge, so the
+# clk pin is drawn directly, on the M6 column above the middle M5 track.
+set clock_pin [odb::dbBPin_create [$block findBTerm clk]]
+set clock_layer [[ord::get_db_tech] findLayer M6]
+set half_width [expr { [$clock_layer getWidth] / 2 }]
+set clock_center [expr { round($clock_x * $dbu) }]
+odb::dbBox_create $clock_pin $clock_layer [expr { $clock_center - $half_width }] 0 \
+  [expr { $clock_center + $half_width }] [expr { round(0.192 * $dbu) }]
+$clock_pin setPlacementStatus FIRM
 lappend placed_ports clk
 set x $clock_x
 foreach port [lreverse $west_ports] {
