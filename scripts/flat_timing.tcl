@@ -6,7 +6,7 @@ set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 
 # aged clock tree limits and budgets, ps
-set limits {insertion 600 skew 100}
+set limits {insertion 600 skew 100 clock_transition 45}
 set budgets {trunk 251 partition_insertion 294 partition_skew 60 pin_skew 27}
 
 proc fail {message} {
@@ -243,6 +243,56 @@ proc measure_clock_tree {partitions file title} {
     }
   }
 
+  # clock-net transitions
+  # Every pin of the clock network counts, the registers' and macros' clock
+  # pins too. Flat, each partition instance and the top's own pins are judged
+  # apart, and together.
+  set slews {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_hierarchical] || ![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "no transition at clock pin [get_full_name $pin]"
+      continue
+    }
+    lappend slews [list [get_full_name $pin] $slew]
+  }
+  if {![llength $slews]} {
+    fail "no clock pin has a transition"
+  } else {
+    set slews [lsort -real -decreasing -index 1 $slews]
+    set limit [dict get $::limits clock_transition]
+    if {$flat} {
+      set levels [concat $partitions top]
+      foreach level $levels {
+        dict set worst $level {}
+      }
+      foreach pair $slews {
+        set level [lindex [split [lindex $pair 0] /] 0]
+        if {$level ni $partitions} {
+          set level top
+        }
+        if {![llength [dict get $worst $level]]} {
+          dict set worst $level $pair
+        }
+      }
+      foreach level $levels {
+        if {![llength [dict get $worst $level]]} {
+          fail "no clock pin in $level"
+          continue
+        }
+        lassign [dict get $worst $level] pin slew
+        set item [expr {$level eq "top" ? "clock transition, top's own" : "clock transition inside $level"}]
+        check_row rows $item $slew $limit limit $pin
+      }
+      check_row rows "clock transition, flat" [lindex $slews 0 1] $limit limit [lindex $slews 0 0]
+    } else {
+      check_row rows "clock transition" [lindex $slews 0 1] $limit limit [lindex $slews 0 0]
+    }
+  }
+
   set out [open $file w]
   puts $out "clock tree, $title, late arrivals"
   puts $out ""
@@ -260,6 +310,18 @@ proc measure_clock_tree {partitions file title} {
     }
     puts $out "$clock, earliest sinks"
     foreach pair [lrange [lreverse $sorted] 0 9] {
+      puts $out [format "  %8.1f  %s" [lindex $pair 1] [lindex $pair 0]]
+    }
+  }
+  if {[llength $slews]} {
+    set over 0
+    foreach pair $slews {
+      if {[lindex $pair 1] > $limit} {
+        incr over
+      }
+    }
+    puts $out [format "\nclock pins %d, over %g ps %d, worst transitions" [llength $slews] $limit $over]
+    foreach pair [lrange $slews 0 9] {
       puts $out [format "  %8.1f  %s" [lindex $pair 1] [lindex $pair 0]]
     }
   }
@@ -627,6 +689,7 @@ proc self_test {out} {
     "path too long" [list {*}$block --netlist $cases/timing_block_long_path.v --spef $cases/timing_block_long_path.spef] {setup slack -} \
     "hold too short" [list {*}$block --netlist $cases/timing_block_hold.v --spef $cases/timing_block_hold.spef] {hold slack -} \
     "late flop in the partition" [list {*}$block --netlist $cases/timing_block_skew.v --spef $cases/timing_block_skew.spef] {skew inside the partition} \
+    "slow clock wire" [list {*}$block --netlist $cases/timing_block.v --spef $cases/timing_block_clock_wire.spef] {clock transition} \
     "net without parasitics" [list {*}$block --netlist $cases/timing_block.v --spef $cases/timing_block_unannotated.spef] {nets with loads are unannotated} \
     "SDC warning" [list --top timing_block --sdc $cases/timing_case_warning.sdc --flow-vars $libraries --modes func_aged \
       --netlist $cases/timing_block.v --spef $cases/timing_block.spef] {Warning} \

@@ -81,8 +81,9 @@ def top(trunk=0, late_block=0):
     return module("timing_top", ports, wires, body)
 
 
-# One capacitance node a net, joined to every pin by a small resistor.
-def spef(netlist, dropped=()):
+# One capacitance node a net, joined to every pin by a small resistor. A net in
+# wires gets that much more capacitance, in fF, as a long wire would.
+def spef(netlist, dropped=(), wires=None):
     design = re.search(r"module (\w+)", netlist).group(1)
     ports = {name: "I" if direction == "input" else "O"
              for direction, name in re.findall(r"^\s*(input|output) (\w+);", netlist, re.M)}
@@ -103,7 +104,8 @@ def spef(netlist, dropped=()):
         for instance, pin in pins:
             connections.append(f"*I {instance}:{pin} {'O' if pin in OUTPUT_PINS else 'I'}")
             nodes.append(f"{instance}:{pin}")
-        lines += [f"*D_NET {net} 1.0", "*CONN"] + connections + ["*CAP", f"1 {net}:1 1.0", "*RES"]
+        capacitance = 1.0 + (wires or {}).get(net, 0.0)
+        lines += [f"*D_NET {net} {capacitance}", "*CONN"] + connections + ["*CAP", f"1 {net}:1 {capacitance}", "*RES"]
         lines += [f"{index} {net}:1 {node} 0.05" for index, node in enumerate(nodes, 1)]
         lines += ["*END", ""]
     return "\n".join(lines)
@@ -123,3 +125,4 @@ for name, netlist in cases.items():
     (CASES / f"{name}.v").write_text(HEADER + netlist)
     (CASES / f"{name}.spef").write_text(HEADER + spef(netlist))
 (CASES / "timing_block_unannotated.spef").write_text(HEADER + spef(cases["timing_block"], dropped=("mid_d",)))
+(CASES / "timing_block_clock_wire.spef").write_text(HEADER + spef(cases["timing_block"], wires={"clk_root": 60.0}))
