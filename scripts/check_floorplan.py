@@ -449,7 +449,12 @@ def single_output(inst):
 
 
 def trace_clocks(block, level):
-    """Every net of the clock trees, split into trunk and leaves."""
+    """Every net of the clock trees, split into trunk and leaves.
+
+    A leaf net carries the clock pin of a register, an SRAM or a clock gate. The
+    trunk is every other net, from the clock port down to the inputs of the last
+    buffers above the leaves.
+    """
     tree = ClockTree()
     pending = []
     for name in LEVELS[level]["clocks"]:
@@ -483,7 +488,7 @@ def trace_clocks(block, level):
             tree.sinks[kind] += 1
             if kind in ("gate", "repeater") and single_output(inst):
                 pending.append(single_output(inst))
-            leaf |= kind in ("register", "sram")
+            leaf |= kind in ("register", "sram", "gate")
             partition |= kind == "partition"
 
         # A net that reaches a partition's clock pin stays trunk even where it
