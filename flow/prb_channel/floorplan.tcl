@@ -162,13 +162,14 @@ for { set i 0 } { $i < 32 } { incr i } { lappend east_ports point_data\[$i\] }
 set placed_ports {}
 set clock_x [expr { $track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch }]
 # place_pin takes a pin on a horizontal layer to the west or east edge, so the
-# clk pin is drawn directly, on the M6 column above the middle M5 track.
+# clk pin is drawn directly. It lies along the first M6 track, centred on the
+# middle M5 track, because a pin across the track has no access point.
 set clock_pin [odb::dbBPin_create [$block findBTerm clk]]
 set clock_layer [[ord::get_db_tech] findLayer M6]
-set half_width [expr { [$clock_layer getWidth] / 2 }]
 set clock_center [expr { round($clock_x * $dbu) }]
-odb::dbBox_create $clock_pin $clock_layer [expr { $clock_center - $half_width }] 0 \
-  [expr { $clock_center + $half_width }] [expr { round(0.192 * $dbu) }]
+set half_length [expr { round(0.096 * $dbu) }]
+odb::dbBox_create $clock_pin $clock_layer [expr { $clock_center - $half_length }] 0 \
+  [expr { $clock_center + $half_length }] [$clock_layer getWidth]
 $clock_pin setPlacementStatus FIRM
 lappend placed_ports clk
 set x $clock_x
