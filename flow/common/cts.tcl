@@ -5,6 +5,7 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 source $::env(FLOW_DIR)/common/nets.tcl
+source $::env(FLOW_DIR)/common/clock_figures.tcl
 set block [ord::get_db_block]
 
 # Follows clock buffers up to the net that a port, a gate or a macro drives.
@@ -47,6 +48,9 @@ if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
 # clock tree
 # A level's own tree settings come in CTS_ARGS.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+if { [info exists ::env(CLOCK_BUFFERS)] } {
+  set buffers $::env(CLOCK_BUFFERS)
+}
 set options {}
 if { [info exists ::env(CTS_ARGS)] } {
   set options $::env(CTS_ARGS)
@@ -112,6 +116,85 @@ if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
   trunk_after_tree
 }
 
+# repeaters on long clock wires
+# The tree builder repeats no wire below its root, and repair_design leaves
+# clock nets alone, so a long branch reaches the next buffer slow at SS.
+if { [info exists ::env(CLOCK_WIRE_LENGTH)] } {
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+}
+
+# clock buffer sizing
+# The tree builder sizes its buffers for the design's 75 ps limit, and branch
+# nets with many leaf drivers stay over the 45 ps clock limit at SS. Each pass
+# takes the driver of every clock pin over CLOCK_TRANSITION (ps, placement
+# wires) one size up. A driver that can't grow (a BUFx24 or a clock gate) is
+# moved once to the median of its loads, which shortens the longest wire.
+# Passes repeat because a larger buffer loads the net above it.
+if { [info exists ::env(CLOCK_TRANSITION)] } {
+  set drives {4 8 12 16f 24}
+  set centered {}
+  set_propagated_clock [all_clocks]
+  for { set pass 1 } { $pass <= 6 } { incr pass } {
+    estimate_parasitics -placement
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+      if { ![sta::is_clock $pin] || [get_property $pin direction] != "input"
+           || [get_property $pin slew_max] <= $::env(CLOCK_TRANSITION) } {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if { [lsearch -exact $drivers $inst] < 0 } {
+          lappend drivers $inst
+        }
+      }
+    }
+    set changed 0
+    set kept {}
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      set larger ""
+      if { [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt] } {
+        foreach size $drives {
+          if { [string trimright $size f] > $drive } {
+            set larger BUFx${size}_ASAP7_75t_$vt
+            break
+          }
+        }
+      }
+      if { $larger != "" } {
+        replace_cell [$inst getName] $larger
+        incr changed
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$iterm getIoType] == "INPUT" } {
+          lassign [pin_center $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if { [llength $xs] < 2 || [lsearch -exact $centered $inst] >= 0 } {
+        lappend kept "[$inst getName] ($master)"
+        continue
+      }
+      set middle [expr { [llength $xs] / 2 }]
+      $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+      lappend centered $inst
+      incr changed
+    }
+    utl::info FLW 24 "clock buffer sizing pass $pass: [llength $drivers] drivers of slow clock pins, $changed sized or moved"
+    if { [llength $kept] } {
+      utl::info FLW 25 "left as they are: [join [lrange $kept 0 4] {, }]"
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # built tree now gives.
 read_constraints clock_tree_built 1
@@ -120,6 +203,7 @@ estimate_parasitics -placement
 report_clock_skew -setup > $report_dir/cts_skew.rpt
 report_clock_skew -hold >> $report_dir/cts_skew.rpt
 report_clock_min_period >> $report_dir/cts_skew.rpt
+set tree_figures [clock_tree_figures 45]
 
 # repair after the tree
 # The margins cover the step from placement estimates to extracted wires, which
@@ -139,6 +223,10 @@ puts $file "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps
 puts $file "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 puts $file "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 puts $file "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+puts $file "clock tree as built"
+puts $file [join $tree_figures \n]
+puts $file "clock tree after repair"
+puts $file [join [clock_tree_figures 45] \n]
 close $file
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/cts_paths.rpt

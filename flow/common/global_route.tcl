@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/clock_figures.tcl
 load_stage 7_cts
 read_constraints clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -40,6 +41,7 @@ puts $file "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps
 puts $file "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 puts $file "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 puts $file "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+puts $file [join [clock_tree_figures 45] \n]
 close $file
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/global_route_paths.rpt
