@@ -132,7 +132,7 @@ COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
 
 # clock tree and routing settings
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" CLOCK_WIRE_LENGTH=60 CLOCK_TRANSITION=40 HOLD_MARGIN=16 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" CLOCK_WIRE_LENGTH=60 CLOCK_TRANSITION=40 CLOCK_TRUNK_GUIDES=1 HOLD_MARGIN=16 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
 TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
 
 # GDS from the final DEF, with the cells' and macros' layouts merged in. The
@@ -173,7 +173,7 @@ $(eval $(call stage,prb_channel,5_global_place,4_scan,flow/common/global_place.t
 $(eval $(call stage,prb_channel,6_place,5_global_place,flow/common/place.tcl))
 $(eval $(call timing_report,prb_channel,6_place))
 $(eval $(call stage,prb_channel,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl,$(CHANNEL_ROUTE_ENV)))
-$(eval $(call stage,prb_channel,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call stage,prb_channel,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call stage,prb_channel,9_route,8_global_route,flow/common/route.tcl,,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call stage,prb_channel,10_final,9_route,flow/common/final.tcl,,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call gds,prb_channel))
@@ -228,7 +228,7 @@ $(eval $(call stage,prb_top,5_global_place,4_scan,flow/common/global_place.tcl,f
 $(eval $(call stage,prb_top,6_place,5_global_place,flow/common/place.tcl))
 $(eval $(call timing_report,prb_top,6_place))
 $(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl flow/prb_top/clock_trunk.tcl,$(TOP_ROUTE_ENV)))
-$(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,10_final,9_route,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))

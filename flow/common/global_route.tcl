@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/clock_figures.tcl
+source $::env(FLOW_DIR)/common/trunk.tcl
 load_stage 7_cts
 read_constraints clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -32,6 +33,13 @@ check_supplies
 # The check still runs, so that a changed kit shows here.
 check_antennas -report_file $report_dir/global_route_antennas.rpt
 
+# clock trunk on its own layers
+set clock_layers [split $::env(CLOCK_LAYERS) -]
+set trunk_routed [trunk_guide_figures {*}$clock_layers]
+if { [info exists ::env(CLOCK_TRUNK_GUIDES)] } {
+  lift_trunk_guides {*}$clock_layers
+}
+
 estimate_parasitics -global_routing
 check_constrained
 set file [open $report_dir/global_route.rpt w]
@@ -42,6 +50,8 @@ puts $file "total negative setup slack [sta::format_time [sta::total_negative_sl
 puts $file "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 puts $file "total negative hold slack [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 puts $file [join [clock_tree_figures 45] \n]
+puts $file "as routed: $trunk_routed"
+puts $file "for detailed route: [trunk_guide_figures {*}$clock_layers]"
 close $file
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/global_route_paths.rpt
