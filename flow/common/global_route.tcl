@@ -21,7 +21,13 @@ if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text
 # repair with global route parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# A level can ask for setup margin here, for what the hold buffers and the
+# incremental reroute after this repair take back.
+set setup_margin 0
+if { [info exists ::env(SETUP_MARGIN)] } {
+  set setup_margin $::env(SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
