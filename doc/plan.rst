@@ -554,14 +554,25 @@ kit's Liberty files and writes these derates and the transition limits (75 ps on
 any value that would loosen a limit or a derate that the kit states, so it can only tighten,
 and its comparison mode checks the committed file and tries the refused cases in tests/cases.
 
+Hold repair keeps 10 ps of margin at the top and 16 ps in the partition. Hold inside a
+partition reads 4 to 6 ps worse when the chip is timed flat than in the partition alone, and the
+extra 6 ps covers that.
+
 Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the middle of the top's north edge. The top's trunk runs south down the
-central channel on M7 and along the spine on M6 to each partition's ``clk`` pin, which sits at
-the middle of the partition's port edge. Inside the partition the trunk runs on M5 and M6 from
-that pin to the leaf trees. The top's own registers are balanced to the partitions' insertion
-delay, so the registers on both sides of a partition port are clocked together.
+central channel on M7 and along the spine on M6 to each partition's ``clk`` pin, which sits on
+M6 at the middle of the partition's port edge. Inside the partition the trunk runs on M5 and
+M6 from that pin to the leaf trees. The top's own registers are balanced to the partitions'
+insertion delay, so the registers on both sides of a partition port are clocked together.
+
+A clock net is a leaf net if it carries the clock pin of a register, an SRAM or a clock gate.
+Every other net of a tree belongs to the trunk, from the clock port down to the inputs of the
+last buffers above the leaves (the leaf-cluster drivers, the SRAM clock buffers and any
+repeater in front of them). Trunk nets are routed on the level's trunk layers only, apart from
+the via stacks and pin stubs of at most 1.14 um at each cell pin. Leaf nets may use every
+signal layer.
 
 Insertion delay and skew are read at SS from propagated arrivals with the aged late clock
 derate (1.09) on every arrival. The budgets without the derate, and with it, are:
@@ -581,14 +592,25 @@ The aged figures leave 55 ps of insertion and 13 ps of skew against the specific
 limits (derived). Clock nets keep the 45 ps transition limit.
 
 The trees are built by the flow's clock stage with LVT buffers (BUFx4 to BUFx12, a BUFx12 at
-the root), and every clock net of a level is routed on that level's trunk layers: M5 and M6 in
-the partition, M6 and M7 at the top. In the partition the tree builder places a buffer at most
-every 50 um. The tree builder would give the SRAMs a tree of their own, clocked about 100 ps
-ahead of the registers that feed and read them, which costs hold buffers on every SRAM input.
-The clock stage therefore takes the SRAM clock pins off the clock net before the tree is built,
-and afterwards drives each from a BUFx12 of its own, placed beside the nearest leaf driver of
-the register tree and fed from that driver's input, so that the macro's 25 fF pin and its wire
-stay off the registers' leaf.
+the root). The trunk layers are M5 and M6 in the partition and M6 and M7 at the top. The tree
+builder would give the SRAMs a tree of their own, clocked about 100 ps ahead of the registers
+that feed and read them, which costs hold buffers on every SRAM input. The clock stage
+therefore takes the SRAM clock pins off the clock net before the tree is built, and afterwards
+drives each from a BUFx12 of its own, placed beside the nearest leaf driver of the register
+tree and fed from that driver's input, so that the macro's 25 fF pin and its wire stay off the
+registers' leaf.
+
+In the partition the tree builder places a buffer at most every 50 um. It sizes its buffers for
+the 75 ps data limit and repeats no wire below the root, so its branch nets reached their
+buffers at up to 92.7 ps at SS. The clock stage therefore adds repeaters on every clock wire
+longer than 60 um, and then takes the driver of every clock pin over 40 ps (with placement
+wires) one size up, to BUFx24 at most. A driver that cannot grow is moved once to the median
+of its loads. Shorter repeater spacing (40 um) cleared every pin, but only some branches took
+the repeaters, and the spread of register arrivals rose by about 60 ps.
+
+The global router keeps most trunk nets on the clock layers but leaves a few runs on M3 and M4.
+At global route the flow moves every such run of a trunk net up to M6 (east-west) or M5
+(north-south), with via guides at both ends, before detailed routing.
 
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
 leaf wires of almost 400 um and balance the top's registers to it with delay buffers. The top
@@ -702,7 +724,8 @@ floorplan is built from the partition's abstract, so it follows.
 In the R0 orientation the ports are on the south edge, on M5 at every eighth track
 (0.384 um). ``clk`` is at the middle of the edge, the bin, descriptor and reset pins west of
 it, and the scan, register and point pins east of it, toward the packer. The 234 pins take
-about 90 um of the 113.6 um edge.
+about 90 um of the 113.6 um edge. ``clk`` alone is on M6, the top's lower trunk layer, as a
+0.192 um piece of the first M6 track.
 
 The SRAMs fill the north half as four columns of two macros, 84 um high. The macro's pins are
 all on one long edge (M4), and each column is oriented so that its pins face a logic channel:
