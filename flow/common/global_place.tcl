@@ -6,8 +6,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+source $::env(FLOW_DIR)/common/nets.tcl
+
 # port buffers
+# The wire between a port and its buffer is kept from repair, so that no buffer
+# is inserted on it and the port buffer is never removed. Otherwise the placer's
+# timing repair can leave a port driven from far inside the core. The buffers
+# themselves stay free, because the resizer stops (RSZ-3006) on a net that
+# loads a dont_touch cell.
 buffer_ports -inputs -outputs
+keep_port_nets 1
 
 # Routability mode is off where it did not lower the congestion estimate. At the
 # top the partitions' abstracts block M1 to M6, so the estimate counts every tile
@@ -18,7 +26,11 @@ if { $::env(GPL_ROUTABILITY_DRIVEN) } {
 }
 global_placement {*}$placement_args
 
+# The stitch may drive a scan_out port afresh, which odb refuses on a kept net.
+keep_port_nets 0
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+keep_port_nets 1
+place_port_buffers
 
 check_supplies 0
 check_macros
