@@ -175,7 +175,8 @@ $(eval $(call timing_report,prb_channel,6_place))
 $(eval $(call stage,prb_channel,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call stage,prb_channel,8_global_route,7_cts,flow/common/global_route.tcl,,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call stage,prb_channel,9_route,8_global_route,flow/common/route.tcl,,$(CHANNEL_ROUTE_ENV)))
-$(eval $(call stage,prb_channel,10_final,9_route,flow/common/final.tcl,,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call stage,prb_channel,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl,$(CHANNEL_ROUTE_ENV)))
+$(eval $(call stage,prb_channel,10_final,9_eco,flow/common/final.tcl,,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call gds,prb_channel))
 
 # timing views and abstract, one session a corner, since with several corners
@@ -215,6 +216,7 @@ channel-place: $(BUILD)/prb_channel/6_place.odb $(BUILD)/prb_channel/reports/6_p
 channel-cts: $(BUILD)/prb_channel/7_cts.odb
 channel-global-route: $(BUILD)/prb_channel/8_global_route.odb
 channel-route: $(BUILD)/prb_channel/9_route.odb
+channel-eco: $(BUILD)/prb_channel/9_eco.odb
 channel-final: $(BUILD)/prb_channel/10_final.odb $(BUILD)/prb_channel/prb_channel.gds
 abstract: $(CHANNEL_VIEWS)
 channel: channel-final abstract
@@ -230,7 +232,8 @@ $(eval $(call timing_report,prb_top,6_place))
 $(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/prb_top/clock_trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
-$(eval $(call stage,prb_top,10_final,9_route,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl,$(TOP_ROUTE_ENV)))
+$(eval $(call stage,prb_top,10_final,9_eco,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
 $(eval $(call views,prb_top))
 
@@ -244,6 +247,7 @@ top-place: $(BUILD)/prb_top/6_place.odb $(BUILD)/prb_top/reports/6_place_func_ag
 top-cts: $(BUILD)/prb_top/7_cts.odb
 top-global-route: $(BUILD)/prb_top/8_global_route.odb
 top-route: $(BUILD)/prb_top/9_route.odb
+top-eco: $(BUILD)/prb_top/9_eco.odb
 top-final: $(BUILD)/prb_top/10_final.odb $(BUILD)/prb_top/prb_top.gds
 top: top-final
 

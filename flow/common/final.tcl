@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-load_stage 9_route
+load_stage 9_eco
 
 # fill
 # Plain fillers only: decap cells placed after routing can break the spacing

@@ -1,0 +1,286 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+set work_dir $level_dir/eco
+file mkdir $work_dir
+
+# Extraction orders the wires and drops the router's patches from the database,
+# so each database is extracted in a session of its own and only the SPEF is
+# read here.
+proc extract_stage { name } {
+  global level_dir work_dir
+  set spef $work_dir/$name.spef
+  file delete $spef
+  set failed [catch {
+    exec env EXTRACT_DB=$level_dir/$name.odb EXTRACT_SPEF=$spef [info nameofexecutable] \
+      -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/common/extract.tcl \
+      > $work_dir/extract_$name.log 2>@1
+  } message]
+  if { $failed || ![file exists $spef] || [file size $spef] == 0 } {
+    utl::error FLW 70 "extraction of $name failed, see $work_dir/extract_$name.log: $message"
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc pin_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm != "NULL" } {
+    return [$bterm getNet]
+  }
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
+  if { $split < 0 || $inst == "NULL" } {
+    utl::error FLW 71 "no pin $name in the design"
+  }
+  set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
+  if { $iterm == "NULL" } {
+    utl::error FLW 71 "no pin $name in the design"
+  }
+  return [$iterm getNet]
+}
+
+# Transition misses, split into clock and data pins. Every line of the report
+# must be read, and the count must equal the timer's own.
+proc slew_misses { file } {
+  report_check_types -max_slew -violators > $file
+  set clock 0
+  set data 0
+  set worst {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)$} $line -> pin slew] } {
+      close $stream
+      utl::error FLW 72 "unread line in $file: $line"
+    }
+    if { $worst == {} } {
+      set worst "$pin [format %.1f $slew] ps"
+    }
+    set net [pin_net $pin]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      incr clock
+    } else {
+      incr data
+    }
+  }
+  close $stream
+  set count [sta::max_slew_violation_count]
+  if { $clock + $data != $count } {
+    utl::error FLW 73 "$file lists [expr { $clock + $data }] transition misses, the timer counts $count"
+  }
+  return [list $data $clock $worst]
+}
+
+proc timing_summary { phase } {
+  global report_dir
+  lassign [slew_misses $report_dir/eco_${phase}_electrical.rpt] data clock worst
+  return [dict create \
+    setup [sta::format_time [sta::worst_slack_cmd max] 1] \
+    setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    setup_ends [sta::endpoint_violation_count max] \
+    hold [sta::format_time [sta::worst_slack_cmd min] 1] \
+    hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1] \
+    hold_ends [sta::endpoint_violation_count min] \
+    data_slew $data clock_slew $clock worst_slew $worst]
+}
+
+proc write_summary { before after changes } {
+  global report_dir
+  set rows {
+    setup "worst setup slack (ps)" setup_tns "total negative setup slack (ps)"
+    setup_ends "setup endpoints failing" hold "worst hold slack (ps)"
+    hold_tns "total negative hold slack (ps)" hold_ends "hold endpoints failing"
+    data_slew "data pins over the transition limit" clock_slew "clock pins over the transition limit"
+    worst_slew "worst transition" violations "router violations"
+  }
+  set file [open $report_dir/eco.rpt w]
+  puts $file "flow constraints, extracted parasitics, propagated clocks"
+  puts $file [format "%-40s %-30s %s" "" before after]
+  foreach {key title} $rows {
+    puts $file [format "%-40s %-30s %s" $title [dict get $before $key] [dict get $after $key]]
+  }
+  foreach {key value} $changes {
+    puts $file "$key $value"
+  }
+  close $file
+}
+
+proc routed_violations { } {
+  global report_dir
+  set file [open $report_dir/route.rpt]
+  set text [read $file]
+  close $file
+  if { ![regexp -line {^router violations (\d+)$} $text -> count] } {
+    utl::error FLW 74 "no violation count in $report_dir/route.rpt"
+  }
+  return $count
+}
+
+# timing of the routed design
+load_stage 9_route
+extract_stage 9_route
+read_constraints clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+set before [timing_summary before]
+dict set before violations [routed_violations]
+
+# nothing to repair
+# The routed database is passed on unchanged. Its copy gets a new date, so that
+# make finds the stage up to date.
+if { [dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 } {
+  write_summary $before $before {repair none}
+  file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
+  file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
+  file mtime $level_dir/9_eco.odb [clock seconds]
+  exit
+}
+
+# placement and connections before repair
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+# Nets that repair changes get placement estimates, the rest keep the extracted
+# parasitics. Without a source set, the resizer times changed nets with wire
+# load models (EST-0027), and the global router's source stops on nets that it
+# has no route for (RSZ-0074).
+remove_fillers
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_design -slew_margin 20 -cap_margin 10
+if { [sta::worst_slack_cmd max] < 0 } {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+# Hold repair comes last because it keeps setup slack, while setup repair can
+# take away hold slack.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# legalization
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+       && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_legal
+
+# wires to redraw
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] != $now } {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+set new_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] } {
+    incr new_nets
+  }
+  set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
+      set touched 1
+      break
+    }
+  }
+  if { $touched && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+set added [expr { [llength [$block getInsts]] - [dict size $cells_before] }]
+utl::info FLW 75 "[dict size $changed_cells] cells new, resized or moved ($added added), $rerouted wires destroyed"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+check_supplies
+
+# detailed route
+# The router can stop on pins that it finds no access to (DRT-1231), also on
+# nets that were not touched. Their wires are destroyed as well and the router
+# is run again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $level_dir/logs/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set nets {}
+  foreach {match pin} [regexp -all -inline -line {No access point for (\S+) \(} $text] {
+    set net [pin_net $pin]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach {match pin} [regexp -all -inline -line {No access point for PIN/(\S+)\.} $text] {
+    set net [pin_net $pin]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+  if { $attempt >= 3 || [dict size $nets] == 0 } {
+    utl::error FLW 76 "detailed route failed: $message"
+  }
+  utl::warn FLW 77 "detailed route failed ($message), destroying [dict size $nets] more wires"
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted [dict size $nets]
+}
+set violations [detailed_route_num_drvs]
+if { ![design_is_routed] } {
+  utl::error FLW 40 "nets are left unrouted"
+}
+check_antennas -report_file $report_dir/eco_antennas.rpt
+save_stage 9_eco
+
+# timing after repair
+extract_stage 9_eco
+set after [timing_summary after]
+dict set after violations $violations
+write_summary $before $after [list \
+  "cells new, resized or moved" [dict size $changed_cells] "cells added" $added \
+  "nets added" $new_nets "wires redrawn" $rerouted "router attempts" $attempt]
