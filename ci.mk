@@ -35,6 +35,7 @@ checks-self-test:
 	python3 tests/reset_x/run.py --self-test --work $(CI_OUT)/reset_x/self_test
 	python3 tests/scan_shift/run.py --self-test --work $(CI_OUT)/scan_shift/self_test
 	scripts/flat_timing.tcl --self-test --out $(CI_OUT)/flat_timing/self_test
+	tests/eco/self_test.tcl
 
 reset-x:
 	python3 tests/reset_x/run.py --level prb_channel --work $(CI_OUT)/reset_x/prb_channel

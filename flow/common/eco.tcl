@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/eco_reports.tcl
 set work_dir $level_dir/eco
 file mkdir $work_dir
 
@@ -41,22 +42,17 @@ proc pin_net { name } {
   return [$iterm getNet]
 }
 
-# Transition misses, split into clock and data pins. Every line of the report
-# must be read, and the count must equal the timer's own.
+# Transition misses, split into clock and data pins. The count must equal the
+# timer's own.
 proc slew_misses { file } {
   report_check_types -max_slew -violators > $file
+  if { [catch { read_slew_report $file } misses] } {
+    utl::error FLW 72 $misses
+  }
   set clock 0
   set data 0
   set worst {}
-  set stream [open $file]
-  foreach line [split [read $stream] \n] {
-    if { [regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line] } {
-      continue
-    }
-    if { ![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)$} $line -> pin slew] } {
-      close $stream
-      utl::error FLW 72 "unread line in $file: $line"
-    }
+  foreach {pin slew} $misses {
     if { $worst == {} } {
       set worst "$pin [format %.1f $slew] ps"
     }
@@ -67,7 +63,6 @@ proc slew_misses { file } {
       incr data
     }
   }
-  close $stream
   set count [sta::max_slew_violation_count]
   if { $clock + $data != $count } {
     utl::error FLW 73 "$file lists [expr { $clock + $data }] transition misses, the timer counts $count"
@@ -109,17 +104,6 @@ proc write_summary { before after changes } {
   close $file
 }
 
-proc routed_violations { } {
-  global report_dir
-  set file [open $report_dir/route.rpt]
-  set text [read $file]
-  close $file
-  if { ![regexp -line {^router violations (\d+)$} $text -> count] } {
-    utl::error FLW 74 "no violation count in $report_dir/route.rpt"
-  }
-  return $count
-}
-
 # timing of the routed design
 load_stage 9_route
 extract_stage 9_route
@@ -129,7 +113,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
 set before [timing_summary before]
-dict set before violations [routed_violations]
+if { [catch { read_router_violations $report_dir/route.rpt } count] } {
+  utl::error FLW 74 $count
+}
+dict set before violations $count
 
 # nothing to repair
 # The routed database is passed on unchanged. Its copy gets a new date, so that

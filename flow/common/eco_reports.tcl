@@ -1,0 +1,28 @@
+# Pins and transitions from the violators of report_check_types -max_slew. A
+# line that fits none of the report's forms is an error, never skipped.
+proc read_slew_report { file } {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set misses {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)$} $line -> pin slew] } {
+      error "unread line in $file: $line"
+    }
+    lappend misses $pin $slew
+  }
+  return $misses
+}
+
+proc read_router_violations { file } {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^router violations (\d+)$} $text -> count] } {
+    error "no violation count in $file"
+  }
+  return $count
+}
