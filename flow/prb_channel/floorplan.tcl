@@ -162,14 +162,16 @@ for { set i 0 } { $i < 32 } { incr i } { lappend east_ports point_data\[$i\] }
 set placed_ports {}
 set clock_x [expr { $track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch }]
 # place_pin takes a pin on a horizontal layer to the west or east edge, so the
-# clk pin is drawn directly. It lies along the first M6 track, centred on the
-# middle M5 track, because a pin across the track has no access point.
+# clk pin is drawn directly, centred on the middle M5 track. It covers the
+# first two M6 tracks, because a pin across the tracks has no access point and
+# the via down to M5 on the first track would reach past the die.
 set clock_pin [odb::dbBPin_create [$block findBTerm clk]]
 set clock_layer [[ord::get_db_tech] findLayer M6]
 set clock_center [expr { round($clock_x * $dbu) }]
 set half_length [expr { round(0.096 * $dbu) }]
+set clock_top [expr { round(0.080 * $dbu) + [$clock_layer getWidth] / 2 }]
 odb::dbBox_create $clock_pin $clock_layer [expr { $clock_center - $half_length }] 0 \
-  [expr { $clock_center + $half_length }] [$clock_layer getWidth]
+  [expr { $clock_center + $half_length }] $clock_top
 $clock_pin setPlacementStatus FIRM
 lappend placed_ports clk
 set x $clock_x
