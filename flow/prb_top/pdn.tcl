@@ -12,15 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cells take M1 and M2 rails with M5 and M6 straps, as in the
 # partitions. The mesh on M8 and M9 carries the supply over the die, and M7
 # straps join it to the partitions' M6 pins. Vias above M6 need an explicit cut
-# pitch, because the default arrays break the V6 and V8 spacing rules.
+# pitch, because the default arrays break the V6 and V8 spacing rules. M8 and M9
+# straps stay at 2 um, the kit's widest, with 1.24 um between rails.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,9 +30,14 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partition grid
+# The drop analysis draws a partition's current from the middle of each M6 pin
+# (57.672 um from its west edge), so one VSS and VDD pair of M7 straps stands
+# 0.308 um either side of it, and the others follow every 10.8 um.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells prb_channel \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 3.364
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
