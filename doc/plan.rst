@@ -790,31 +790,71 @@ M6 straps 0.288 um wide, both every 5.4 um, and M5 straps every 2.16 um over eac
 cross the macro's horizontal M4 supply pins. The M6 straps are the partition's supply pins.
 
 The top routes signals on M1 to M7. Its own cells have the same rails and M5 and M6 straps as a
-partition. M7 straps 0.544 um wide every 10.8 um join the partitions' M6 pins to the mesh, which
-has straps 1.6 um wide every 21.6 um for each rail on M8 (horizontal) and M9 (vertical). The
-top's supply pins are its M9 straps. The vias above M6 are given an explicit cut pitch, because
-the default arrays break the kit's via spacing rules.
+partition. M7 straps 0.544 um wide join the partitions' M6 pins to the mesh, which has straps
+2 um wide every 6.48 um for each rail on M8 (horizontal) and M9 (vertical), 1.24 um apart. The
+top's supply pins are its M9 straps. Over each partition the M7 straps follow the partition, as
+VSS and VDD pairs 0.072 um apart every 10.8 um, and one pair stands 0.308 um either side of the
+middle of the partition's pins. Elsewhere they stand 0.544 um apart every 10.8 um. The vias
+above M6 are given an explicit cut pitch, because the default arrays break the kit's via spacing
+rules.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
 A partition takes 1% and the top 2%, with 3 mW taken for each SRAM (an estimate, since the
 macro's model has no power data). The SRAMs alone draw 64 x 3 mW = 192 mW, about 0.9 W/mm2
 over the die.
 
-The top's sources are points on its M9 straps at the chip's bump pitch. M9 is thin in this kit
-(0.36 ohm per square by its extraction rules, M8 0.34). A rail's straps of 1.6 um every 21.6 um
-therefore have 0.36 x 21.6 / 1.6 = 4.9 ohm per square along M9 and 4.5 along M8, about 4.7 as a
-mesh. For a mesh of sheet resistance R fed at points on a square grid of pitch *p*, with a
-current density J drawn evenly, the drop at the farthest point is about
-R J *p*\ :sup:`2` (ln(*p* / (pi\ :sup:`1/2` *r*)) - 1/2) / (2 pi), where *r* is the radius over
-which a bump feeds the mesh. The drop grows with the square of the pitch,
-and a single via array (*r* of about 0.4 um) costs more than twice the drop of a feed spread
-along the strap. The bumps therefore stand on a 43.2 um grid for each rail, on every other M9
-strap of the rail, with the VSS grid offset by half a grid in x and y. Each bump is taken as a
-16 um pad over an M9 strap of its rail, fed as three points 6 um apart along it (*r* of about
-3 um). The top's 14 mV (2% of 0.7 V) then holds up to a current density of 6.3 A/mm2, about
-4.4 W/mm2 (derived). At a 50 um pitch with one
-point a bump the limit would be about 1.4 W/mm2, too close to what the SRAMs alone draw. The
-sign-off drop check measures the design's own figure.
+Top grid sizing
+~~~~~~~~~~~~~~~
+
+Each partition is charged 88.3 mW, the flow's estimate on the routed partition at TT, and the
+top's own cells draw 13.6 mW (the sign-off power run), so the top carries 720 mW, or 1.03 A a
+rail at 0.7 V. Of that, 126 mA a rail enters each partition. The top's share of 2% is 14 mV a
+rail. The sign-off analysis takes 0.38 ohm per square on M6, 0.401 on M7 to M9, 8.2 ohm a cut
+on V6 and V7 and 6.3 on V8. The kit limits M7 to 0.544 um (its width table) and M8 and M9 to
+2 um, with 1 um between wide straps.
+
+The drop analysis takes a hardened block's current at the middle of each of its pin shapes,
+with the shapes of a rail joined inside the block. A partition's 34 M6 pins of a rail have
+their middles 57.672 um from its west edge (52.068 um for the two shortened by the monitor
+keep-out), so its 126 mA enters the top's grid along one column, 0.69 mA per um of its
+183.6 um height. The grid is sized for that column, not for an even current density.
+
+The drop on the path from a bump to a pin's middle is budgeted as follows. About a fifth of
+the current enters through the pair of straps 10.8 um away, so the column carries 0.55 mA per
+um (*i*).
+
+=========================  ======================================================  =======
+Part                       Estimate                                                Drop
+=========================  ======================================================  =======
+pin entry                  0.308 um of M6 (0.41 ohm) and a 28-cut V6 array          2.1 mV
+                           (0.29 ohm) on each of 34 pins, 100 mA
+M7 column                  *i* *s*\ :sup:`2` *r* / 8, with *r* = 0.74 ohm/um and   2.1 mV
+                           M8 straps every *s* = 6.48 um
+V7 and V8                  a 182-cut V7 array every 6.48 um, 306-cut V8 arrays      0.3 mV
+mesh to the bumps          *R* *i* *p* / 4 with *R* = 0.401 x 6.48 / 2 = 1.30 ohm   9.2 mV
+                           per square and *p* = 43.2 um, and 1.5 mV of crowding
+                           at the bumps, whose three points feed like a disc of
+                           3.7 um radius
+total                                                                               13.7 mV
+=========================  ======================================================  =======
+
+The M8 pitch follows from the M7 column: 2.5 mV allows *s* of up to 7 um, and 6.48 um (twelve
+rows) gives 2.1 mV. That leaves 9.5 mV for the mesh, whose term is that of a line load midway
+between two columns of bumps, *p* / 2 from each, so it grows linearly with the bump pitch. It
+needs *R* below 1.35 ohm per square, which 2 um straps reach at a pitch of up to 6.7 um. With
+*R* = 1.30 the mesh allows a bump pitch of up to 44.8 um. The bumps therefore stay on a
+43.2 um grid for each rail, with the VSS grid offset by half a grid in x and y. Each bump
+stands on the M9 strap of its rail nearest its grid point and is taken as a 16 um pad over it,
+fed as three points 6 um apart along it. Each of the 34 M6 pins of a rail has a V6 array of 4 x 7 cuts at a 0.078 um cut pitch from every M7 strap of
+its rail that crosses it, 372 arrays a rail in each partition, of which the 34 at the pins'
+middles carry most of the current.
+
+The estimate is an upper bound, because it takes every partition's column midway between
+bump columns. The grid of the frozen layout had M7 straps 0.544 um apart every 10.8 um, placed
+without regard to the partitions, and mesh straps 1.6 um wide every 21.6 um (*R* = 5.4 ohm per
+square). A pin's middle then lay up to 5.4 um of M6 from the nearest via, which alone costs
+about 14 mV, and the mesh term by the same estimate was about 40 mV. The run record "Top
+supply at the partitions' pin middles" gives the analysis before and after.
 
 Scan
 ----
