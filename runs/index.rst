@@ -25,6 +25,7 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 `top_clock_trunk`_   11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
 `partition_freeze`_  11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
 `top_freeze`_        11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
+`top_pin_middles`_   11b405b      top    global route      +1.2      0.0       +10.1      0         --   VDD drop 1.49%
 ===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -39,3 +40,4 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 .. _top_clock_trunk: top_clock_trunk.rst
 .. _partition_freeze: partition_freeze.rst
 .. _top_freeze: top_freeze.rst
+.. _top_pin_middles: top_pin_middles.rst
