@@ -52,7 +52,7 @@ the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat t
 | Clock trunk layers | M5-M6, M6-M7 | partition 159.6 of 3,481 um off M5-M6; top 557.2 of 6,097 um off M6-M7 | `scripts/check_floorplan.py` |
 | Keep-out, pin edge, macro columns | as planned | pass at both levels | `scripts/check_floorplan.py` |
 | Routing, DRC, LVS | clean | partition clean; top clean (0 router violations, DRC 0) | signoff |
-| Static IR drop | 1% partition, 2% top | partition not measured (simulator fault); top 7.43% VDD and 6.01% VSS with each partition charged an estimated 88.3 mW (0.87% and 0.61% without them) | signoff ir |
+| Static IR drop | 1% partition, 2% top | partition 0.45% VDD and 0.50% VSS by the flow's analysis at 89.1 mW (signoff waits on the simulator fault); top 7.43% VDD and 6.01% VSS on the frozen layout with each partition charged 88.3 mW, 1.49% and 1.11% with the present grid rebuilt on that layout | signoff ir |
 | Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 39,672 placed | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
@@ -91,6 +91,9 @@ Open:
 - The top misses hold by 1.7 ps on one scan path.
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
+- The top's power grid was changed after its freeze routing (M7 pairs at the partitions' pin
+  middles, a 2 um mesh every 6.48 um). Its IR drop passes on the frozen layout with the grid
+  rebuilt, but the top has not been routed with that grid.
 - The top has no run with `--record`, so its record check is open.
 - A span of 9 bins or fewer can take one cycle more than the latency figure (Interface
   specification, Throughput and latency).
