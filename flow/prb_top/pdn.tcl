@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partitions. The mesh on M8 and M9 carries the supply over the die, and M7
 # straps join it to the partitions' M6 pins. Vias above M6 need an explicit cut
 # pitch, because the default arrays break the V6 and V8 spacing rules. M8 and M9
-# straps stay at 2 um, the kit's widest, with 1.24 um between rails.
+# straps are 2 um wide, the widest the kit allows, with 1.24 um between rails.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
