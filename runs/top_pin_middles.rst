@@ -101,7 +101,11 @@ setup slack, SS            +0.6 ps     +1.2 ps
 hold slack, FF             +10.2 ps    +10.1 ps
 =========================  ==========  ==========
 
+The kit's DRC deck, run on the grid alone (the floorplan with the partitions as empty cells),
+finds no width or spacing marker on M7 to M9. It marks the cuts of the V7 and V6 arrays inside
+their via cells (490 and 28 markers), as it marks those of the frozen grid (147 and 40), which
+passed the sign-off drc check.
+
 The sign-off figures are from a layout whose signal wires were routed under the old grid and
 were not checked against the new M7 straps, so the routing, drc and lvs checks on a top routed
-with the new grid are still to come. Neither the top's DRC deck nor the router's checker has
-seen the 2 um mesh straps yet.
+with the new grid are still to come.
