@@ -92,6 +92,9 @@ Open:
 - The top misses hold by 1.7 ps on one scan path.
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
+- The top's power grid was changed after its freeze routing (M7 pairs at the partitions' pin
+  middles, a 2 um mesh every 6.48 um). Its IR drop passes on the frozen layout with the grid
+  rebuilt, but the top has not been routed with that grid.
 - The top has no run with `--record`, so its record check is open.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 - `make ci` took 13 minutes on a clean clone of c3275fe through `.ci/run` (10 passed, 0 failed)
