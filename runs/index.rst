@@ -8,9 +8,8 @@ From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with
 clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
 The timing reports' row gives the worst of both levels, and the data pins over 75 ps at SS.
 
-Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
+====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 `trial_placement`_    uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
 `taps`_               d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
