@@ -1,7 +1,7 @@
 Runs
 ====
-
-Each row is a run of the flow that decided something. Slack is at the SS corner in the
+Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
+====
 ``func_aged`` mode (OCV and aged derates, 30 ps setup uncertainty) with placement parasitics
 and ideal clocks, as the flow's own report ``reports/6_place_func_aged_slow.rpt`` gives it.
 From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with propagated
