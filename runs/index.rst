@@ -1,15 +1,16 @@
 Runs
 ====
-Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
-====
+
+Each row is a run of the flow that decided something. Slack is at the SS corner in the
 ``func_aged`` mode (OCV and aged derates, 30 ps setup uncertainty) with placement parasitics
 and ideal clocks, as the flow's own report ``reports/6_place_func_aged_slow.rpt`` gives it.
 From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with propagated
 clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
 The timing reports' row gives the worst of both levels, and the data pins over 75 ps at SS.
 
+Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 `trial_placement`_    uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
 `taps`_               d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
@@ -30,7 +31,6 @@ The timing reports' row gives the worst of both levels, and the data pins over 7
 `timing_freeze`_      11b405b      both   timing reports    +14.8     0.0       -1.7       --        --   144 data slews
 `top_pin_middles`_    11b405b      top    global route      +1.2      0.0       +10.1      0         --   VDD drop 1.49%
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-
 
 .. _trial_placement: trial_placement.rst
 .. _taps: taps.rst
