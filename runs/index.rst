@@ -8,7 +8,6 @@ From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with
 clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
 The timing reports' row gives the worst of both levels, and the data pins over 75 ps at SS.
 
-Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 Run                   RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
 ====================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
