@@ -632,16 +632,30 @@ At global route the flow moves every such run of a trunk net up to M6 (east-west
 (north-south), with via guides at both ends, before detailed routing.
 
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
-leaf wires of almost 400 um and balance the top's registers to it with delay buffers. The top
-therefore builds the trunk itself. Its clock stage takes the partition pins off the net, lets
-the tree builder clock only the top's registers, adds repeaters on that tree's clock wires
-longer than 60 um, and then buffers a path of BUFx24 cells about 100 um apart from the port
-across the north strip, down the central channel to the middle of the spine, and from there in
-four branches along the spine to a tap between each column's two pins. The outer branches have
-two buffers and the inner ones, a third as long, three, so that the taps arrive together. The
-top's registers are not yet balanced to the partitions' insertion delay (the flat timing
-script measures both). Once the trees stand, the constraints are read again, so that the port
-budgets count from the measured mean arrival.
+leaf wires of almost 400 um, and a register tree built from the port beside a separate trunk
+clocked the top's registers from 397 to 547 ps while the partitions' flops saw about 480 to
+556 ps (flat, SS, aged). The top therefore builds one structure for the whole block in its clock
+stage:
+
+* The trunk. A BUFx24 at the port, BUFx24 stages down the central channel to the middle of the
+  spine, then an H along the spine: one stage to the middle of each half and one from there to
+  a tap between each column's two ``clk`` pins. No stage is longer than 80 um, and every
+  partition pin is seven stages and the same wire length from the port.
+* The register branches. The top's registers on ``clk`` are grouped by tile (70 um along the
+  spine by 60 um, tiles of fewer than 16 registers joining the nearest larger one). Beside each
+  column tap a BUFx12 on the tap's own input net starts the branches of the tiles nearest that
+  column. Each branch is a chain of BUFx12 at most 80 um apart to a BUFx12 at the tile's
+  centre, below which the tree builder clocks the tile alone.
+* Balance. Once the trees stand, the clock stage times the block at SS with the aged clock
+  derate and placement wires, and puts BUFx4 delay buffers at the start of each branch until
+  its registers' mean arrival is within half a buffer of the partition pins' arrival plus the
+  partition's mean flop latency (``PARTITION_CLOCK_LATENCY``, 230 ps, from the partition's
+  routed clock tree at SS aged).
+
+Each interface's port registers sit in the tiles next to their pins (the bin ports on the west
+strip, the result port in the east head, the descriptor and register ports in the central
+channel), so each port group is clocked from a short branch of its own. Once the trees stand,
+the constraints are read again, so that the port budgets count from the measured mean arrival.
 
 Clock gates
 ~~~~~~~~~~~
