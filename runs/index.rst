@@ -7,25 +7,27 @@ and ideal clocks, as the flow's own report ``reports/6_place_func_aged_slow.rpt`
 From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with propagated
 clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
 
-===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
-===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-`trial_placement`_   uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
-`taps`_              d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
-`taps`_              88bce40      part.  synthesis         --        --        --         --        --   30,524 cells
-`partition_place`_   d70d180      part.  placement         +3.2      0.0       --         --        --   56.0% utilization
-`partition_place`_   88bce40      part.  placement         -0.9      -1.2      --         --        --   53.3% utilization
-`top_global_place`_  79cc4c9      top    global placement  --        --        --         --        --   15,042 cells
-`top_global_place`_  428530f      top    placement         +13.4     0.0       --         --        --   26,437 cells
-`partition_cts`_     8af207e      part.  global route      -2.1      -3.0      +10.0      0         --   38,492 cells, 56%
-`partition_route`_   11b405b      part.  sign-off run      +6.3      0.0       +1.9       0         0    38,649 cells, 55.6%
-`top_route`_         82ba532      top    GDS               -10.0     -10.0     -1.6       0         0    top and 8 partitions
-`top_supply_rows`_   11b405b      top    placement         +8.5      0.0       --         --        --   VSS estimate 2.1%
-`top_scan_ports`_    11b405b      top    placement         +8.5      0.0       --         --        --   147 slew misses
-`top_clock_trunk`_   11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
-`partition_freeze`_  11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
-`top_freeze`_        11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
-===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+=======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
+=======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+`trial_placement`_       uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
+`taps`_                  d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
+`taps`_                  88bce40      part.  synthesis         --        --        --         --        --   30,524 cells
+`partition_place`_       d70d180      part.  placement         +3.2      0.0       --         --        --   56.0% utilization
+`partition_place`_       88bce40      part.  placement         -0.9      -1.2      --         --        --   53.3% utilization
+`top_global_place`_      79cc4c9      top    global placement  --        --        --         --        --   15,042 cells
+`top_global_place`_      428530f      top    placement         +13.4     0.0       --         --        --   26,437 cells
+`partition_cts`_         8af207e      part.  global route      -2.1      -3.0      +10.0      0         --   38,492 cells, 56%
+`partition_route`_       11b405b      part.  sign-off run      +6.3      0.0       +1.9       0         0    38,649 cells, 55.6%
+`top_route`_             82ba532      top    GDS               -10.0     -10.0     -1.6       0         0    top and 8 partitions
+`top_supply_rows`_       11b405b      top    placement         +8.5      0.0       --         --        --   VSS estimate 2.1%
+`top_scan_ports`_        11b405b      top    placement         +8.5      0.0       --         --        --   147 slew misses
+`top_clock_trunk`_       11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
+`partition_freeze`_      11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
+`top_freeze`_            11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
+`partition_clock_nets`_  11b405b      part.  global route      +3.2      0.0       +15.9      0         --   clock pins 55.2 ps
+`partition_clock_nets`_  11b405b      part.  global route      +4.2      0.0       +16.0      0         --   clock pins 68.7 ps
+=======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
 .. _taps: taps.rst
@@ -39,3 +41,4 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 .. _top_clock_trunk: top_clock_trunk.rst
 .. _partition_freeze: partition_freeze.rst
 .. _top_freeze: top_freeze.rst
+.. _partition_clock_nets: partition_clock_nets.rst
