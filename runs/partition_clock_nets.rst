@@ -27,16 +27,17 @@ repeaters on wires over 60 um                          60.0 ps   55        280.8
 same, drivers sized up to 40 ps, and moved            55.0 ps   7         285.0 / 298.6   52.3
 =====================================================  ========  ========  ==============  ======
 
-On an earlier placement of the same netlist (with the ``clk`` pin across the M6 tracks), with repeaters on wires over 60 um and drivers
-sized up to 40 ps but not moved, the worst pin was 62.6 ps (31 pins over). Repeaters every
-50 um gave 55.1 ps (17 pins) with a spread of 101.3 ps, and every 40 um gave 42.2 ps (no pin
-over 45 ps) with a spread of 133.0 ps, because only the longest branches took repeaters. A
-buffer every 35 um from the tree builder gave 56.9 ps and 103.5 ps, sink clusters of 30 gave
-55.2 ps and 92.8 ps, and BUFx16f and BUFx24 in the tree builder's own list gave 83.8 ps with
-160 pins over. The first run takes the 60 um repeaters with sizing and moves, which kept the spread
-below the freeze's on that placement. The pins left over 45 ps are the inputs of the upper tree's buffers
-(``clkbuf_2_0_0_clk_regs`` to ``clkbuf_5_3_0_clk_regs``), whose drivers are already BUFx24
-and have been moved: their 50 um wires between tree levels set the transition.
+An earlier placement of the same netlist (with the ``clk`` pin across the M6 tracks) tried
+more settings. With repeaters on wires over 60 um and drivers sized up to 40 ps but not moved,
+the worst pin was 62.6 ps (31 pins over). Repeaters every 50 um gave 55.1 ps (17 pins) with a
+spread of 101.3 ps, and every 40 um gave 42.2 ps (no pin over 45 ps) with a spread of
+133.0 ps, because only the longest branches took repeaters. A buffer every 35 um from the tree
+builder gave 56.9 ps and 103.5 ps, sink clusters of 30 gave 55.2 ps and 92.8 ps, and BUFx16f
+and BUFx24 in the tree builder's own list gave 83.8 ps with 160 pins over. The first run takes
+the 60 um repeaters with sizing and moves, which kept the spread below the freeze's on that
+placement. The pins left over 45 ps are the inputs of the upper tree's buffers
+(``clkbuf_2_0_0_clk_regs`` to ``clkbuf_5_3_0_clk_regs``), whose drivers are already BUFx24 and
+have been moved: their 50 um wires between tree levels set the transition.
 
 The trunk's layers. The global router kept most trunk nets on M5-M6 but left runs on M3 and M4
 in three or four nets (94.0 um at freeze, 62.1 um in this run). The same nets came out the same
@@ -66,9 +67,8 @@ Results
 
 Two runs reached global route. The first had the one-track ``clk`` pin, and its detailed route
 stopped on that pin. The second, on the two-track pin, was placed afresh, and its tree came
-out differently: the moves took the four upper buffers (``clkbuf_2_0_0_clk_regs`` to
-``clkbuf_2_3_0_clk_regs``) toward their loads, and the arrivals spread by 101.5 ps at the clock
-stage. The same steps, one at a time, on the second run's placement:
+out differently, with the arrivals spread over 101.5 ps at the clock stage. The same steps, one
+at a time, on the second run's placement:
 
 =====================================================  ========  ========  ==============  ======
 Clock stage                                            Worst     Pins      Register        Spread
