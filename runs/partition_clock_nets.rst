@@ -108,7 +108,8 @@ buffer the repairs at global route left in place.
 
 Open. The second run's detailed route was stopped unfinished, for lack of time. The first run's
 global route database, with its ``clk`` pin redrawn on two tracks, was routed outside the build
-folder, and its first iteration passed the pin. There are no routed or extracted figures yet, so
+folder. Its first iteration passed the pin (8,851 violations), and the run ended on a SIGTERM
+in its second iteration (894 violations at 40%). There are no routed or extracted figures, so
 neither the flat timing script's clock transition and skew nor the floorplan check's trunk
 length on the routed partition has been read, and nothing shows yet whether detailed routing
 keeps to the moved guides. The repeaters' share of the skew needs a repeater step of the
