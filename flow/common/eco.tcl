@@ -160,7 +160,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_design -slew_margin 20 -cap_margin 10
+# No margins here, because the misses are read from extracted parasitics. At the
+# flow's 20% the partition took 35 buffers in 30 nets where 2 buffers cleared
+# every data miss, and setup fell from +14.8 to -31.3 ps once routed.
+repair_design
 if { [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
@@ -236,19 +239,13 @@ for { set attempt 1 } { 1 } { incr attempt } {
     break
   }
   set nets {}
-  foreach {match pin} [regexp -all -inline -line {No access point for (\S+) \(} $text] {
-    set net [pin_net $pin]
+  foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {
+    set net [pin_net [string map {\\ {}} $pin]]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
       dict set nets [$net getName] $net
     }
   }
-  foreach {match pin} [regexp -all -inline -line {No access point for PIN/(\S+)\.} $text] {
-    set net [pin_net $pin]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      dict set nets [$net getName] $net
-    }
-  }
-  if { $attempt >= 3 || [dict size $nets] == 0 } {
+  if { $attempt >= 5 || [dict size $nets] == 0 } {
     utl::error FLW 76 "detailed route failed: $message"
   }
   utl::warn FLW 77 "detailed route failed ($message), destroying [dict size $nets] more wires"
@@ -268,6 +265,8 @@ save_stage 9_eco
 extract_stage 9_eco
 set after [timing_summary after]
 dict set after violations $violations
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/eco_paths.rpt
 write_summary $before $after [list \
   "cells new, resized or moved" [dict size $changed_cells] "cells added" $added \
   "nets added" $new_nets "wires redrawn" $rerouted "router attempts" $attempt]
