@@ -24,22 +24,29 @@ proc extract_stage { name } {
   }
 }
 
+# The timer and the router print names with escaped brackets, as odb keeps them
+# in some instance names and not in others, so both spellings are tried.
 proc pin_net { name } {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  if { $bterm != "NULL" } {
-    return [$bterm getNet]
+  foreach candidate [lsort -unique [list $name [string map {\\ {}} $name]]] {
+    set bterm [$block findBTerm $candidate]
+    if { $bterm != "NULL" } {
+      return [$bterm getNet]
+    }
+    set split [string last / $candidate]
+    if { $split < 0 } {
+      continue
+    }
+    set inst [$block findInst [string range $candidate 0 [expr { $split - 1 }]]]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $candidate [expr { $split + 1 }] end]]
+    if { $iterm != "NULL" } {
+      return [$iterm getNet]
+    }
   }
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
-  if { $split < 0 || $inst == "NULL" } {
-    utl::error FLW 71 "no pin $name in the design"
-  }
-  set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
-  if { $iterm == "NULL" } {
-    utl::error FLW 71 "no pin $name in the design"
-  }
-  return [$iterm getNet]
+  utl::error FLW 71 "no pin $name in the design"
 }
 
 # Transition misses, split into clock and data pins. The count must equal the
@@ -240,7 +247,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   set nets {}
   foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {
-    set net [pin_net [string map {\\ {}} $pin]]
+    set net [pin_net $pin]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
       dict set nets [$net getName] $net
     }
