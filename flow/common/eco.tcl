@@ -124,6 +124,11 @@ if { [catch { read_router_violations $report_dir/route.rpt } count] } {
   utl::error FLW 74 $count
 }
 dict set before violations $count
+set pending {}
+dict for {key value} $before {
+  dict set pending $key --
+}
+write_summary $before $pending {}
 
 # nothing to repair
 # The routed database is passed on unchanged. Its copy gets a new date, so that
