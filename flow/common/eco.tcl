@@ -24,22 +24,29 @@ proc extract_stage { name } {
   }
 }
 
+# The timer and the router print names with escaped brackets, as odb keeps them
+# in some instance names and not in others, so both spellings are tried.
 proc pin_net { name } {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  if { $bterm != "NULL" } {
-    return [$bterm getNet]
+  foreach candidate [lsort -unique [list $name [string map {\\ {}} $name]]] {
+    set bterm [$block findBTerm $candidate]
+    if { $bterm != "NULL" } {
+      return [$bterm getNet]
+    }
+    set split [string last / $candidate]
+    if { $split < 0 } {
+      continue
+    }
+    set inst [$block findInst [string range $candidate 0 [expr { $split - 1 }]]]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $candidate [expr { $split + 1 }] end]]
+    if { $iterm != "NULL" } {
+      return [$iterm getNet]
+    }
   }
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
-  if { $split < 0 || $inst == "NULL" } {
-    utl::error FLW 71 "no pin $name in the design"
-  }
-  set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
-  if { $iterm == "NULL" } {
-    utl::error FLW 71 "no pin $name in the design"
-  }
-  return [$iterm getNet]
+  utl::error FLW 71 "no pin $name in the design"
 }
 
 # Transition misses, split into clock and data pins. The count must equal the
@@ -117,6 +124,11 @@ if { [catch { read_router_violations $report_dir/route.rpt } count] } {
   utl::error FLW 74 $count
 }
 dict set before violations $count
+set pending {}
+dict for {key value} $before {
+  dict set pending $key --
+}
+write_summary $before $pending {}
 
 # nothing to repair
 # The routed database is passed on unchanged. Its copy gets a new date, so that
@@ -160,7 +172,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_design -slew_margin 20 -cap_margin 10
+# No margins here, because the misses are read from extracted parasitics. At the
+# flow's 20% the partition took 35 buffers in 30 nets where 2 buffers cleared
+# every data miss, and setup fell from +14.8 to -31.3 ps once routed.
+repair_design
 if { [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
@@ -236,19 +251,13 @@ for { set attempt 1 } { 1 } { incr attempt } {
     break
   }
   set nets {}
-  foreach {match pin} [regexp -all -inline -line {No access point for (\S+) \(} $text] {
+  foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {
     set net [pin_net $pin]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
       dict set nets [$net getName] $net
     }
   }
-  foreach {match pin} [regexp -all -inline -line {No access point for PIN/(\S+)\.} $text] {
-    set net [pin_net $pin]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      dict set nets [$net getName] $net
-    }
-  }
-  if { $attempt >= 3 || [dict size $nets] == 0 } {
+  if { $attempt >= 5 || [dict size $nets] == 0 } {
     utl::error FLW 76 "detailed route failed: $message"
   }
   utl::warn FLW 77 "detailed route failed ($message), destroying [dict size $nets] more wires"
@@ -268,6 +277,8 @@ save_stage 9_eco
 extract_stage 9_eco
 set after [timing_summary after]
 dict set after violations $violations
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/eco_paths.rpt
 write_summary $before $after [list \
   "cells new, resized or moved" [dict size $changed_cells] "cells added" $added \
   "nets added" $new_nets "wires redrawn" $rerouted "router attempts" $attempt]
