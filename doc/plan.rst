@@ -620,12 +620,13 @@ tree and fed from that driver's input, so that the macro's 25 fF pin and its wir
 registers' leaf.
 
 In the partition the tree builder places a buffer at most every 50 um. It sizes its buffers for
-the 75 ps data limit and repeats no wire below the root, so its branch nets reached their
-buffers at up to 92.7 ps at SS. The clock stage therefore adds repeaters on every clock wire
-longer than 60 um, and then takes the driver of every clock pin over 40 ps (with placement
-wires) one size up, to BUFx24 at most. A driver that cannot grow is moved once to the median
-of its loads. Shorter repeater spacing (40 um) cleared every pin, but only some branches took
-the repeaters, and the spread of register arrivals rose by about 60 ps.
+the 75 ps data limit, so its branch nets reached their buffers at up to 92.7 ps at SS. The clock
+stage takes the driver of every clock pin over 40 ps (with placement wires) one size up, to
+BUFx24 at most, and moves a driver that cannot grow once to the median of its loads. A BUFx24
+at the ``clk`` pin drives the wire to the tree's root buffer, which the tree builder places
+at the middle of the sinks. Repeaters on the long clock wires after the tree was built cleared
+the slow pins too, but only some branches took them, and the spread of register arrivals rose
+from 53 ps to 119 ps at the clock stage.
 
 The global router keeps most trunk nets on the clock layers but leaves a few runs on M3 and M4.
 At global route the flow moves every such run of a trunk net up to M6 (east-west) or M5
