@@ -25,6 +25,9 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 `top_clock_trunk`_   11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
 `partition_freeze`_  11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
 `top_freeze`_        11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
+`routed_repair`_     11b405b      top    placement         +15.2     0.0       --         --        --   0 ports over 75 ps
+`routed_repair`_     11b405b      part.  routed repair     -31.3     -115.2    +10.0      --        0    155 cells added
+`routed_repair`_     11b405b      top    routed repair     --        --        --         --        36   router stopped
 ===================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -39,3 +42,4 @@ Run                  RTL          Level  Stage reached     WNS (ps)  TNS (ps)  H
 .. _top_clock_trunk: top_clock_trunk.rst
 .. _partition_freeze: partition_freeze.rst
 .. _top_freeze: top_freeze.rst
+.. _routed_repair: routed_repair.rst

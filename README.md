@@ -85,9 +85,12 @@ Open:
   (`make gatesim-routed`). Power and IR drop of the partition wait on it, and the top charges
   each partition the flow's estimate of 88.3 mW. The top's fails on its synthesized netlist
   with an assertion in the partition's descriptor queue, not yet diagnosed.
-- Transitions. 37 clock-tree pins in the partition (worst 92.5 ps; repeaters on long clock
-  wires, tried at the clock stage, clear them) and 121 port-wire pins at the top (worst 252 ps)
-  are over 75 ps. There is no repair stage on the routed database yet.
+- Transitions. 14 clock-tree pins and 23 data pins in the partition (worst 92.5 ps; repeaters
+  on long clock wires, tried at the clock stage, clear the clock pins) and 121 data pins at the
+  top (worst 252 ps) are over 75 ps. The repair stage on the routed database (`9_eco`) has
+  run through on the partition only with the flow's margins, which cost 46 ps of setup; at the
+  top its router stopped on 36 violations (run record "Repair on the routed freeze layouts"). The flow now keeps port
+  buffers at their pins, which clears the port misses at the top's placement.
 - The top misses hold by 1.7 ps on one scan path.
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
@@ -112,7 +115,7 @@ Open:
 | `model/` | reference model and the accumulator schedule proof |
 | `tb/` | the two self-checking benches and the simulation models of the SRAM and clock gate |
 | `constraints/` | SDC of both levels for the modes `func`, `func_aged`, `shift`, `shift_aged`, and the generated aging derates |
-| `flow/` | synthesis settings and the Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, fill, views |
+| `flow/` | synthesis settings and the Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, repair on the routed database, fill, views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their bad-input cases |
 | `doc/` | the specification, the interface specification, integration notes and the review table |
