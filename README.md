@@ -88,9 +88,10 @@ Open:
 - Transitions. 14 clock-tree pins and 23 data pins in the partition (worst 92.5 ps; repeaters
   on long clock wires, tried at the clock stage, clear the clock pins) and 121 data pins at the
   top (worst 252 ps) are over 75 ps. The repair stage on the routed database (`9_eco`) has
-  run through on the partition only with the flow's margins, which cost 46 ps of setup; at the
-  top its router stopped on 36 violations (run record "Repair on the routed freeze layouts"). The flow now keeps port
-  buffers at their pins, which clears the port misses at the top's placement.
+  run through on the partition only with the flow's margins, which cost 46 ps of setup. At
+  the top its router stopped on 36 violations (run record "Repair on the routed freeze
+  layouts"). The flow now keeps port buffers at their pins, which clears the port misses at
+  the top's placement.
 - The top misses hold by 1.7 ps on one scan path.
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
