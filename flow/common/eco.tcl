@@ -238,8 +238,9 @@ check_supplies
 
 # detailed route
 # The router can stop on pins that it finds no access to (DRT-1231), also on
-# nets that were not touched. Their wires are destroyed as well and the router
-# is run again.
+# nets that were not touched, and it can leave violations between new wires and
+# old ones that it does not rip up. The wires of the nets named are destroyed as
+# well and the router is run again.
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch {
@@ -247,20 +248,38 @@ for { set attempt 1 } { 1 } { incr attempt } {
       -drc_report_iter_step 5 -verbose 1
   } message]
   set text [utl::teeStringEnd]
-  if { !$failed } {
+  set nets {}
+  if { $failed } {
+    foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {
+      set net [pin_net $pin]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  } elseif { [detailed_route_num_drvs] > 0 } {
+    if { [catch { read_drc_nets $report_dir/eco_drc.rpt } names] } {
+      utl::error FLW 78 $names
+    }
+    foreach name $names {
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        set net [$block findNet $candidate]
+        if { $net != "NULL" && [$net getWire] != "NULL" } {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+    }
+    set message "[detailed_route_num_drvs] violations"
+  } else {
     break
   }
-  set nets {}
-  foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {
-    set net [pin_net $pin]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      dict set nets [$net getName] $net
-    }
-  }
   if { $attempt >= 5 || [dict size $nets] == 0 } {
-    utl::error FLW 76 "detailed route failed: $message"
+    if { $failed } {
+      utl::error FLW 76 "detailed route failed: $message"
+    }
+    break
   }
-  utl::warn FLW 77 "detailed route failed ($message), destroying [dict size $nets] more wires"
+  utl::warn FLW 77 "detailed route left $message, destroying [dict size $nets] more wires"
   foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }

@@ -26,3 +26,28 @@ proc read_router_violations { file } {
   }
   return $count
 }
+
+# Nets named in the router's violation report. A report that lists no
+# violation, read when the router counts some, is an error.
+proc read_drc_nets { file } {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set count 0
+  set names {}
+  foreach line [split $text \n] {
+    if { [regexp {^violation type:} $line] } {
+      incr count
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [split [string trim $sources]] {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          lappend names $name
+        }
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "no violations in $file"
+  }
+  return [lsort -unique $names]
+}
