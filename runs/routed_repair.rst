@@ -55,9 +55,9 @@ are between a net that the round added and an old one::
         srcs: net:net36330 net:net47556
         bbox = (55.8510, 217.3860) - (55.8950, 217.4040) on Layer M2
 
-The router did not clear them in 56 iterations. The next round should destroy the wires of
-every net that the router's report names and route once more, as the stage already does for
-DRT-1231.
+The router did not clear them in 56 iterations. The stage now destroys the wires of every net
+that the router's report names when it ends with violations, and routes once more, as it
+does for DRT-1231. That path has not been run yet.
 
 Partition
 ---------
