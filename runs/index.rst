@@ -31,6 +31,9 @@ Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps
 `top_pin_middles`_       11b405b      top    global route      +1.2      0.0       +10.1      0         --   VDD drop 1.49%
 `partition_clock_nets`_  11b405b      part.  global route      +3.2      0.0       +15.9      0         --   clock pins 55.2 ps
 `partition_clock_nets`_  11b405b      part.  global route      +4.2      0.0       +16.0      0         --   clock pins 68.7 ps
+`routed_repair`_         11b405b      top    placement         +15.2     0.0       --         --        --   0 ports over 75 ps
+`routed_repair`_         11b405b      part.  routed repair     -31.3     -115.2    +10.0      --        0    155 cells added
+`routed_repair`_         11b405b      top    routed repair     --        --        --         --        36   router stopped
 =======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -49,3 +52,4 @@ Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps
 .. _timing_freeze: timing_freeze.rst
 .. _top_pin_middles: top_pin_middles.rst
 .. _partition_clock_nets: partition_clock_nets.rst
+.. _routed_repair: routed_repair.rst

@@ -80,15 +80,18 @@ Open:
   100 ps, port register skew at the top 89.9 ps against 48.8 ps, and the flat design misses
   setup on the result port's inputs by 29.8 ps and hold by 4.0 ps. The trunk to the partition
   pins takes 293.5 ps against its 251 ps budget.
-- Gate simulation of the top. It fails on the synthesized netlist with an assertion in the
-  partition's descriptor queue, not yet diagnosed. The top still charges each partition the
-  flow's estimate of 88.3 mW rather than the 59.6 mW that the partition's workload gives.
-- Transitions ([runs/timing_freeze.rst](runs/timing_freeze.rst)). In the partition 23 data
-  pins are over 75 ps (worst 83.8 ps) and 61 clock pins over 45 ps
-  (worst 92.5 ps, inputs of clock buffers on long branch nets; repeaters on long clock wires,
-  tried at the clock stage, take them to 68 ps). At the top 121 port-wire pins are over 75 ps
-  (worst 252.1 ps) and 17 clock pins over 45 ps (worst 55.1 ps). There is no repair stage on
-  the routed database yet.
+- Gate simulation. The partition's fails in `signoff` on a simulator fault (one gate computed
+  only at time 0); the project's own gate simulation passes all 12 runs on the same netlist
+  (`make gatesim-routed`). Power and IR drop of the partition wait on it, and the top charges
+  each partition the flow's estimate of 88.3 mW. The top's fails on its synthesized netlist
+  with an assertion in the partition's descriptor queue, not yet diagnosed.
+- Transitions. 14 clock-tree pins and 23 data pins in the partition (worst 92.5 ps; repeaters
+  on long clock wires, tried at the clock stage, clear the clock pins) and 121 data pins at the
+  top (worst 252 ps) are over 75 ps. The repair stage on the routed database (`9_eco`) has
+  run through on the partition only with the flow's margins, which cost 46 ps of setup. At
+  the top its router stopped on 36 violations (run record "Repair on the routed freeze
+  layouts"). The flow now keeps port buffers at their pins, which clears the port misses at
+  the top's placement.
 - The top misses hold by 1.7 ps on one scan path.
 - The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
   6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
@@ -110,7 +113,7 @@ Open:
 | `model/` | reference model and the accumulator schedule proof |
 | `tb/` | the two self-checking benches and the simulation models of the SRAM and clock gate |
 | `constraints/` | SDC of both levels for the modes `func`, `func_aged`, `shift`, `shift_aged`, and the generated aging derates |
-| `flow/` | synthesis settings and the Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, fill, views |
+| `flow/` | synthesis settings and the Tcl stages: floorplan, power grid, scan, placement, clock tree, routing, repair on the routed database, fill, views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their bad-input cases |
 | `doc/` | the specification, the interface specification, integration notes and the review table |
