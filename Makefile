@@ -202,7 +202,6 @@ $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/stamps/views.hash
 	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_typical.log
 endef
 
-# The top's flow reads no typical libraries, so it has slow and fast views only.
 $(eval $(call views,prb_channel,typical))
 CHANNEL_VIEWS := $(prb_channel_VIEWS)
 
@@ -235,7 +234,7 @@ $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_
 $(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,10_final,9_eco,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
-$(eval $(call views,prb_top))
+$(eval $(call views,prb_top,typical))
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place
 top-synth: $(BUILD)/prb_top/1_synth.odb

@@ -26,6 +26,7 @@ export ABC_CLOCK_PERIOD_IN_PS ?= 976.5625
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_DIR)/prb_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_DIR)/prb_channel_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CHANNEL_DIR)/prb_channel_typical.lib
 
 # floorplan and placement
 export MIN_ROUTING_LAYER = M2
