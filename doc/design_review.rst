@@ -38,7 +38,7 @@ timing, the gate simulation and the IR drop analysis found faults of the plan.
      - A one-word write buffer for each bank, inside the forwarding compare. The bin stream
        never stalls.
      - ``prb_channel_tb`` run ``banks`` (all 64 combinations of first mod 8 and count mod 8
-       at R = 2, and the case above), and ``prb_top_tb`` run ``spans`` (first mod 8 of 0 to 7
+       at R = 2, and the case above), and ``prb_top_tb`` run ``features`` (first mod 8 of 0 to 7
        with count mod 8 of 2 to 4 on every channel, in both sets).
    * - R3
      - Eight modems, R = 1, symbols back to back. The second group's first point waits for
@@ -207,4 +207,6 @@ timing, the gate simulation and the IR drop analysis found faults of the plan.
      - The interlock forwards the add stage's write data to that read instead of waiting for
        the SRAM write (Forwarding in the specification).
      - ``prb_channel_tb`` run ``latency`` (spans of 1 to 9 bins against 17 cycles, fails on
-       the old RTL) and the accumulator schedule proof with forwarded reads.
+       the old RTL), ``prb_top_tb`` run ``features`` (every group of the short spans on every
+       channel against 22 cycles, fails with the forward turned off) and the accumulator
+       schedule proof with forwarded reads.

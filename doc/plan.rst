@@ -1071,10 +1071,12 @@ Run                 Covers
                     2047, a bank collision at the repetition wrap, saturation, framing
                     faults, every rejected combination, offsets at the end of a short
                     span, bin gaps of 0 to 4 cycles, spans past subcarrier 2047 and out of
-                    range
-``spans``           on every channel at once, every count of 1 to 8 with offsets at the
-                    end of the span, and first mod 8 of 0 to 7 with count mod 8 of 2 to 4
-                    in both sets
+                    range. Then on every channel at once, every count of 1 to 8 with
+                    offsets at the end of the span, and first mod 8 of 0 to 7 with count
+                    mod 8 of 2 to 4 in both sets. Each accepted group of the short spans
+                    has its predecessor's points gone before its last bin and
+                    ``res_ready`` high, and is held to 22 cycles from last bin to first
+                    point
 ``power_up``        both resets falling before the first ``clk`` edge, with every flop
                     that has no reset starting at one and then at random, and a group on
                     every channel after the release

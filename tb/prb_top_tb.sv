@@ -232,6 +232,8 @@ module prb_top_tb;
   longint group_first_point[MAX_GROUPS];
   longint group_last_point[MAX_GROUPS];
   int group_previous[MAX_GROUPS];
+  int group_span[MAX_GROUPS];
+  bit group_ready_held[MAX_GROUPS];
 
   // bin drivers
   bin_beat_t bin_queue[CHANNELS][$];
@@ -286,6 +288,7 @@ module prb_top_tb;
   int last_group[CHANNELS];
   int ready_percent = 100;
   int ready_burst = 0;
+  longint ready_low_cycle = 0;
   bit hold_valid = 1'b0;
   logic [255:0] hold_data = '0;
 
@@ -501,6 +504,8 @@ module prb_top_tb;
     group_last_point[g] = 0;
     group_previous[g] = accepted ? last_group[ch] : -1;
     if (accepted) last_group[ch] = g;
+    group_span[g] = mirror_count[ch];
+    group_ready_held[g] = 1'b0;
 
     // symbols
     length = plan.symbol_length > 0 ? plan.symbol_length : mirror_count[ch];
@@ -736,7 +741,10 @@ module prb_top_tb;
       fail($sformatf("lane %0d group %0d point %0d: expected %s, seen %s", ch, g, group_points_seen[g],
                      point_text(expected), point_text(word)));
     end
-    if (group_points_seen[g] == 0) group_first_point[g] = cycle;
+    if (group_points_seen[g] == 0) begin
+      group_first_point[g] = cycle;
+      group_ready_held[g] = ready_low_cycle < group_last_bin[g];
+    end
     group_points_seen[g]++;
     if (group_points_seen[g] == group_points_total[g]) begin
       group_last_point[g] = cycle;
@@ -841,6 +849,7 @@ module prb_top_tb;
         if (!any_point) fail_often("res_valid empty", "res_valid high with every lane zero");
       end
     end
+    if (!res_ready) ready_low_cycle = cycle;
     hold_valid = !in_reset && !results_quiet && res_valid && !res_ready;
     hold_data = res_data;
 
@@ -2181,10 +2190,50 @@ module prb_top_tb;
     end
   endtask
 
+  // latency of the short spans
+  // The register writes between the groups of a sweep give the previous group's points time
+  // to leave before the next group's last bin. That and res_ready are checked, not assumed.
+  function automatic void check_short_latency(int first_group, int end_group);
+    int latency;
+    int checked[CHANNELS];
+    int worst[CHANNELS];
+    int previous;
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      checked[ch] = 0;
+      worst[ch] = 0;
+    end
+    for (int g = first_group; g < end_group; g++) begin
+      if (!group_accepted[g] || group_void[g]) continue;
+      previous = group_previous[g];
+      if (group_points_seen[g] == 0) begin
+        fail($sformatf("short spans: group %0d of channel %0d delivered no point", g, group_channel[g]));
+        continue;
+      end
+      if (previous >= 0 && group_last_point[previous] >= group_last_bin[g])
+        fail($sformatf("short spans: group %0d of channel %0d ended after the last bin of group %0d", previous, group_channel[g], g));
+      if (!group_ready_held[g])
+        fail($sformatf("short spans: res_ready low between the last bin and the first point of group %0d", g));
+      latency = int'(group_first_point[g] - group_last_bin[g]);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("short spans: channel %0d group %0d (%0d-bin span) delivered its first point %0d cycles after its last bin, over %0d",
+                       group_channel[g], g, group_span[g], latency, LATENCY_LIMIT));
+      checked[group_channel[g]]++;
+      if (latency > worst[group_channel[g]]) worst[group_channel[g]] = latency;
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (checked[ch] == 0) fail($sformatf("short spans: no group of channel %0d was measured", ch));
+      $display("short spans: channel %0d, %0d groups, first point at most %0d cycles after the last bin", ch, checked[ch], worst[ch]);
+    end
+  endfunction
+
   task automatic sweep_spans();
+    int first_group;
+
     for (int ch = 0; ch < CHANNELS; ch++) setup_channel(ch, 0, 1, PHASES);
 
     sweeps_done = 0;
+    first_group = group_submitted;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       fork
         automatic int lane = ch;
@@ -2197,6 +2246,7 @@ module prb_top_tb;
     end
     while (sweeps_done < CHANNELS) @(posedge clk);
     wait_quiet(4000, "short spans");
+    check_short_latency(first_group, group_submitted);
     check_all_counters("short spans");
 
     sweeps_done = 0;

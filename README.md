@@ -56,7 +56,7 @@ the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat t
 | Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 39,672 placed | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
-| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition, 18 on spans of 9 bins or fewer; 19 block | bench workload, latency |
+| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition, 18 on spans of 9 bins or fewer; 19 block, 22 on short spans | bench workload, latency, features |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
 | Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.5%, 99.0% | signoff coverage |
 | Mutants killed | as locked | partition 100% of 30 with the run `latency` left out, since the check needs every run to pass; top 96.7% | signoff mutants |
