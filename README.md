@@ -59,7 +59,7 @@ the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat t
 | Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition, 18 on spans of 9 bins or fewer; 19 block, 22 on short spans | bench workload, latency, features |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
 | Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.5%, 99.0% | signoff coverage |
-| Mutants killed | as locked | partition 100% of 30 with the run `latency` left out, since the check needs every run to pass; top 96.7% | signoff mutants |
+| Mutants killed | as locked | partition 100% of 30 with the run `latency` left out, since the check needs every run to pass; top 30 of 30, and 20 of 20 in control logic | signoff mutants |
 
 ## Closed and open
 
