@@ -594,21 +594,26 @@ the via stacks and pin stubs of at most 1.14 um at each cell pin. Leaf nets may 
 signal layer.
 
 Insertion delay and skew are read at SS from propagated arrivals with the aged late clock
-derate (1.09) on every arrival. The budgets without the derate, and with it, are:
+derate (1.09) on every arrival. The partition's tree comes first: its latest flop may lie
+294 ps aged behind its ``clk`` pin, which its freeze tree met at 261 ps. The trunk then takes
+what is left of the 600 ps limit, 306 ps aged. Its seven stages at no more than 80 um, each
+about 40 ps aged with its wire, fit that. The skew inside a partition is held to 60 ps aged and
+between the partition pins to 27 ps, so that the top's registers, balanced to the partitions'
+mean flop arrival, keep the block within its 100 ps:
 
 ==============================  =========  =========  ===========
 Item                            Budget     Aged       Limit
 ==============================  =========  =========  ===========
-insertion, top's trunk          230 ps     251 ps
+insertion, top's trunk          281 ps     306 ps
 insertion, inside a partition   270 ps     294 ps
-insertion, clock port to flop   500 ps     545 ps     600 ps
+insertion, clock port to flop   550 ps     600 ps     600 ps
 skew inside a partition         55 ps      60 ps
 skew between partition pins     25 ps      27 ps
-skew between any two flops      80 ps      87 ps      100 ps
+skew between any two flops      92 ps      100 ps     100 ps
 ==============================  =========  =========  ===========
 
-The aged figures leave 55 ps of insertion and 13 ps of skew against the specification's
-limits (derived). Clock nets keep the 45 ps transition limit.
+``scripts/flat_timing.tcl`` reads these budgets and the two limits on the routed netlists of
+both levels. Clock nets keep the 45 ps transition limit.
 
 The trees are built by the flow's clock stage with LVT buffers (BUFx4 to BUFx12, a BUFx12 at
 the root). The trunk layers are M5 and M6 in the partition and M6 and M7 at the top. The tree

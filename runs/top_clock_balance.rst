@@ -45,3 +45,42 @@ Branches in the central channel, fed from the column taps, ran 45 ps late over t
 chains; fed from the trunk buffers on the way down they need 10 to 12 delay buffers but land
 on the target. The clock pins left over 45 ps are inputs of the trunk's first stages and of
 leaf buffers in one branch (up to 49 ps).
+
+Routed, on the frozen partition
+-------------------------------
+
+The structure was then taken to GDS on the frozen partition's views, with the top's new grid and
+its port buffers held at their pins (RTL 0b7f5c8 for the top, clock stage at 855f364 with 80 um
+stages), in a scratch build and at four threads. Global route gave -1.7 ps setup and +10.1 ps
+hold with no overflow, and detailed route ended with 0 violations in 58 minutes. The repair
+stage was left out of this run (the routed database went straight to fill and extraction),
+because it had not yet routed a top to completion. ``scripts/flat_timing.tcl`` then read the
+routed top with the frozen partition's netlist and SPEF in all eight instances, in
+``func_aged``::
+
+    insertion clk                             585.2      600 limit pass
+    skew clk                                   92.8      100 limit pass
+    insertion to the partition pins           310.1     251 budget over budget
+    skew between partition pins                12.6      27 budget pass
+    top's own clk registers: 3399, latest 585.2 ps at u_regs.access_wdata[18]$_DFFE_PP_/CLK,
+      earliest 513.5 ps at u_regs.g_channel[1].data[28]$_DFF_P_/CLK
+
+==============================  =============  ===================
+Figure (flat, func_aged)        Freeze         Balanced structure
+==============================  =============  ===================
+setup at SS                     -29.8 ps       +14.8 ps
+hold at FF                      -4.0 ps        -0.8 ps (1 endpoint)
+skew, clk                       158.9 ps       92.8 ps
+insertion, clk                  555.6 ps       585.2 ps
+top's registers                 397-547 ps     514-585 ps
+partition pins                  278-293 ps     298-310 ps
+==============================  =============  ===================
+
+Setup and both clock limits now pass flat. The hold miss at FF (-0.8 ps) and the misses at SS
+(-21.2 ps on 16 endpoints) are all on the descriptor port's inputs into
+``u_desc_route.u_port``, whose registers sit on the central channel's branches, the latest in
+the block: flat timing counts the port budget from the mean arrival over every register of the
+block, partitions included, and those registers are clocked up to 45 ps after it. The
+central channel's branches need a lower target, and the trunk's 310 ps is 4 ps over the budget
+that the specification now derives (306 ps). The partition's own tree was not part of this run:
+its skew inside (66.1 ps) is the frozen tree's.

@@ -7,7 +7,7 @@ set project [file dirname [file dirname $script]]
 
 # aged clock tree limits and budgets, ps
 set limits {insertion 600 skew 100 clock_transition 45}
-set budgets {trunk 251 partition_insertion 294 partition_skew 60 pin_skew 27}
+set budgets {trunk 306 partition_insertion 294 partition_skew 60 pin_skew 27}
 
 proc fail {message} {
   lappend ::failures $message
