@@ -133,8 +133,11 @@ write_summary $before $pending {}
 # nothing to repair
 # The routed database is passed on unchanged. Its copy gets a new date, so that
 # make finds the stage up to date.
-if { [dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 } {
-  write_summary $before $before {repair none}
+# ECO_REPAIR=0 passes the routed database on as it is, for a level whose repair
+# round cannot yet be routed.
+set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 }]
+if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0) } {
+  write_summary $before $before [list repair [expr { $repair_off ? "off" : "none" }]]
   file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
   file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
   file mtime $level_dir/9_eco.odb [clock seconds]
