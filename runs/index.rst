@@ -34,6 +34,9 @@ Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps
 `routed_repair`_         11b405b      top    placement         +15.2     0.0       --         --        --   0 ports over 75 ps
 `routed_repair`_         11b405b      part.  routed repair     -31.3     -115.2    +10.0      --        0    155 cells added
 `routed_repair`_         11b405b      top    routed repair     --        --        --         --        36   router stopped
+`partition_clock_tree`_  a55d355      part.  clock tree        -1.4      -5.0      +14.7      --        --   spread 53.4 ps
+`top_clock_balance`_     0b7f5c8      top    GDS (scratch)     +14.8     0.0       -0.8       0         0    flat skew 92.8 ps
+`partition_forward`_     0b7f5c8      part.  sign-off run      -18.9     -61.4     +5.4       0         0    30,922 cells, 53.1%
 =======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
 
 .. _trial_placement: trial_placement.rst
@@ -53,3 +56,6 @@ Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps
 .. _top_pin_middles: top_pin_middles.rst
 .. _partition_clock_nets: partition_clock_nets.rst
 .. _routed_repair: routed_repair.rst
+.. _partition_clock_tree: partition_clock_tree.rst
+.. _top_clock_balance: top_clock_balance.rst
+.. _partition_forward: partition_forward.rst

@@ -32,4 +32,8 @@ balanced, so they cost spread. Sizing alone gave the smallest spread and left ni
 45 ps, the worst of them the root buffer's input, which the ``clk`` port drove across the
 partition from the pin on the south edge. The flow now sizes without repeaters and puts a
 BUFx24 at the ``clk`` pin (``CLOCK_PORT_BUFFER``), so that the port drives one buffer input.
-The routed figures of this tree are in the next record of the partition.
+
+
+Routed (runs/partition_forward.rst), the tree reads 269.8 ps from the pin to the latest flop and
+53.8 ps of skew inside the partition at SS aged (flat timing script), against 261.0 and 66.1 ps
+at freeze, and its worst clock pin 55.9 ps, the root buffer's input.

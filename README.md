@@ -12,98 +12,105 @@ timing for a fifteen-year service life.
 
 <img src="doc/images/prb_channel.png" width="220" alt="prb_channel after routing">
 
-*`prb_channel` routed (f9fcd73): SRAM columns in the north half, the monitor keep-out at the
-north-east corner, standard cells in blue, ports on the south edge.*
+*`prb_channel` routed from the flow at 49fb4fa: SRAM columns in the north half, the monitor
+keep-out at the north-east corner, standard cells in blue, ports on the south edge.*
 
-The design is **not signed off**. The RTL is frozen at 11b405b and the partition's outline with
-it (core 113.616 x 181.440 um). Both levels are routed to GDS at full size with no router
-violation. The partition's `signoff` run passes 24 checks, aged setup (+14.8 ps) and hold (+1.5
-ps) among them, and 37 clock-tree pins are over the transition limit. Its gate simulation,
-power (59.6 mW) and IR drop (0.24%) pass in runs of their own on the same layout. The top's
-run passes 23 checks, aged setup (+22.9 ps) among them; it misses hold by 1.7 ps on one scan
-path, port register skew (89.9 ps against 48.8 ps) and 121 port-wire transitions, and its gate
-simulation fails on the synthesized netlist for a cause not yet found. Flat timing across both levels misses setup by 29.8 ps and reads a skew
-of 158.9 ps against 100 ps, because the top's registers are clocked up to 150 ps before the
-partitions'. Each miss is listed in `signoff/pending`.
+The design is **not signed off**. Since the RTL freeze (11b405b) two faults found by the
+project's tests changed the RTL: the core reset tree in `prb_reset` had no reset, so the top's
+gate simulation failed from random starts, and a span of 9 bins or fewer left its first point
+18 cycles after its last bin against the partition's 17. Both are fixed (RTL of 0b7f5c8) and
+their failing runs are in the benches. The partition of that RTL is routed to GDS with no
+router violation (flow at 49fb4fa). Its `signoff` run passes 26 checks, gate simulation, power
+(59.7 mW), IR drop (0.29%) and clocks among them, and misses aged setup by 18.9 ps on 5
+endpoints and 43 data transitions, because the repair stage that fixed both on the database
+could not be routed. The top has not been rebuilt on that partition: its sign-off figures are
+still those of the freeze layout (be8a970), and its new clock structure and power grid were
+taken to GDS on the frozen partition in a scratch run (flat setup +14.8 ps, skew 92.8 ps,
+insertion 585.2 ps, against -29.8, 158.9 and 555.6 ps at freeze). Each miss is listed in
+`signoff/pending`.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
-*`prb_top` routed (be8a970): the eight partitions in two rows about the spine, the top's cells
-in the spine, the west strip, the east head and the north strip.*
+*`prb_top` routed with the balanced clock structure and the new grid on the frozen partition
+(scratch run of 855f364, [runs/top_clock_balance.rst](runs/top_clock_balance.rst)): the eight
+partitions in two rows about the spine, the top's cells in the spine, the west strip, the east
+head and the central channel.*
 
 ## Targets and results
 
-Partition figures are from the `signoff` runs on the layout built at f9fcd73
-([runs/partition_freeze.rst](runs/partition_freeze.rst)); top figures from the `signoff` run on
-the layout built at be8a970 ([runs/top_freeze.rst](runs/top_freeze.rst)); flat timing, skew and insertion from
-`scripts/flat_timing.tcl` on both routed netlists; bench, coverage and mutant figures from the
-`signoff` runs of both levels.
+Partition figures are from the `signoff` run on the partition built from the flow at
+49fb4fa with the RTL of 0b7f5c8 ([runs/partition_forward.rst](runs/partition_forward.rst)).
+Top sign-off figures are from the freeze layout (be8a970, [runs/top_freeze.rst](runs/top_freeze.rst)).
+Flat figures marked "balanced" are from `scripts/flat_timing.tcl` on the scratch top of
+[runs/top_clock_balance.rst](runs/top_clock_balance.rst) with the frozen partition's netlist.
+Bench, coverage and mutant figures are from `make ci` on 554bac8.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +14.8 ps; top +22.9 ps; flat -29.8 ps (93 endpoints) | signoff slack |
-| Hold at FF, fresh and aged | >= 0 | partition +5.9 / +1.5 ps; top -1.7 ps on 1 of 7,783 endpoints; flat -4.0 ps | signoff slack |
-| Max transition, data | 75 ps at SS | partition 23 pins over, worst 83.8 ps; top 121 pins over, worst 252.1 ps (port wires) | `make timing-reports` |
-| Max transition, clock | 45 ps at SS | partition 61 clock pins over, worst 92.5 ps; top 17 over, worst 55.1 ps; register clock pins 25.9 ps at TT | `make timing-reports`, signoff clocks |
-| Insertion delay from the top port | 600 ps aged | 555.6 ps aged (partition pins 293.5 ps, over their 251 ps budget) | `scripts/flat_timing.tcl` |
-| Skew | 100 ps aged | 158.9 ps aged; port registers at the top 89.9 ps against 48.8 ps | `scripts/flat_timing.tcl` |
-| SLVT share | at most 28% | partition 7.3%; top 9.1% | `scripts/check_floorplan.py` |
-| Partition aspect and utilization | 1.6, 52% | 1.597, 52.3% routed | `scripts/check_floorplan.py` |
-| Clock trunk layers | M5-M6, M6-M7 | partition 159.6 of 3,481 um off M5-M6; top 557.2 of 6,097 um off M6-M7 | `scripts/check_floorplan.py` |
-| Keep-out, pin edge, macro columns | as planned | pass at both levels | `scripts/check_floorplan.py` |
-| Routing, DRC, LVS | clean | partition clean; top clean (0 router violations, DRC 0) | signoff |
-| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.24% VSS at 59.6 mW; top 7.43% VDD and 6.01% VSS with each partition charged an estimated 88.3 mW (0.87% and 0.61% without them) | signoff ir |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition -18.9 ps on 5 endpoints (`rst_n` into the store); top +22.9 ps (freeze); flat +14.8 ps (balanced) | signoff slack, flat timing |
+| Hold at FF, fresh and aged | >= 0 | partition +5.4 ps aged; top -1.7 ps on 1 of 7,783 endpoints (freeze); flat -0.8 ps on 1 endpoint (balanced) | signoff slack, flat timing |
+| Max transition, data | 75 ps at SS | partition 43 pins over, worst 133.3 ps; top 121 pins over, worst 252.1 ps (freeze; port buffers now stay at their pins, 0 port misses at placement) | signoff electrical |
+| Max transition, clock | 45 ps at SS | partition 55.9 ps at the root buffer's input, register clock pins 44.7 ps at TT; top's own tree 45.9 ps (balanced) | flat timing, signoff clocks |
+| Insertion delay from the top port | 600 ps aged | 585.2 ps (balanced); trunk to the partition pins 310.1 ps against its 306 ps budget | `scripts/flat_timing.tcl` |
+| Skew | 100 ps aged | 92.8 ps (balanced), 158.9 ps at freeze | `scripts/flat_timing.tcl` |
+| SLVT share | at most 28% | partition 8.5%; top 9.1% (freeze) | `scripts/check_floorplan.py` |
+| Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% routed | `scripts/check_floorplan.py` |
+| Clock trunk layers | M5-M6, M6-M7 | partition 72.7 of 3,367 um off M5-M6, in pin approaches of at most 5.9 um on M4; top 557.2 of 6,097 um off M6-M7 (freeze, taps reaching M5 pins; the partition's clk pin is now on M6) | `scripts/check_floorplan.py` |
+| Routing, DRC, LVS | clean | partition clean (0 router violations, DRC, LVS); top clean at freeze | signoff |
+| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.7 mW; top 1.49% VDD and 1.11% VSS with each partition charged 88.3 mW, on the frozen layout with the new grid rebuilt ([runs/top_pin_middles.rst](runs/top_pin_middles.rst)) | signoff ir |
 | Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
-| Partition cells | about 24,000 (TAPS 3 to 5) | 30,789 synthesized, 39,672 placed | signoff size |
+| Partition cells | about 24,000 (TAPS 3 to 5) | 30,922 synthesized, 28,743 without buffers and ties | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
-| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition, 18 on spans of 9 bins or fewer; 19 block, 22 on short spans | bench workload, latency, features |
+| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition workload, at most 17 on spans of 1 to 9 bins; 19 block workload, 22 on short spans | bench workload, `latency`, `features` |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
-| Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.5%, 99.0% | signoff coverage |
-| Mutants killed | as locked | partition 100% of 30 with the run `latency` left out, since the check needs every run to pass; top 30 of 30, and 20 of 20 in control logic | signoff mutants |
+| Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.7%, 99.5% | signoff coverage |
+| Mutants killed | as locked | partition 30 of 30, 20 of 20 in control logic; top 30 of 30, 20 of 20 | signoff mutants |
 
 ## Closed and open
 
-Closed: the specification, interface specification and review table; the reference model;
-the RTL of both levels at full size with `TAPS` 3, frozen at 11b405b; both self-checking
-benches; the accumulator schedule proof; the constraints for all four modes and the aging
-derate script; the flow at both levels from synthesis through scan, clock tree, routing, fill
-and GDS, with the partition's outline fixed, SRAM clocks on buffers of their own, the top's
-own clock trunk to the partitions, scan ports below the corridors and rows clear of the supply
-straps' ends; timing views written one session a corner from the routed partition; the
-hand-off targets (`make handoff`) and `make signoff`; coverage in CI at both levels.
+Closed: the specification, interface specification and review table; the reference model; the
+RTL of both levels at full size with `TAPS` 3; both self-checking benches, race-free at the
+partition's inputs, with a power-up run from all-ones and random starts and short-span latency
+runs at both levels; the accumulator schedule proof with forwarded reads; the constraints for
+all four modes and the aging derate script, with a case that shows it refuses a looser value;
+the flow at both levels from synthesis through scan, clock tree, routing, a repair stage on the
+routed database (not yet usable, see below), fill and GDS; the partition's gate simulation,
+power and IR drop in `signoff`; the top's gate simulation, which passes on the synthesized
+netlist of the current RTL in runs of its own; timing views written one session a corner, with
+a typical view at both levels; the hand-off targets (`make handoff`), the aged timing and
+transition reports (`make timing-reports`) and `make signoff`; coverage and mutants in CI at
+both levels.
 
 Open:
 
-- Clock balance across the hierarchy. The top's own trunk reaches the partition pins within
-  10.7 ps of each other, but the top's registers are clocked from 397 to 547 ps and the
-  partitions' flops near 500 to 556 ps (flat timing, aged SS), so skew is 158.9 ps against
-  100 ps, port register skew at the top 89.9 ps against 48.8 ps, and the flat design misses
-  setup on the result port's inputs by 29.8 ps and hold by 4.0 ps. The trunk to the partition
-  pins takes 293.5 ps against its 251 ps budget.
-- Gate simulation. The partition's fails in `signoff` on a simulator fault (one gate computed
-  only at time 0); the project's own gate simulation passes all 12 runs on the same netlist
-  (`make gatesim-routed`). Power and IR drop of the partition wait on it, and the top charges
-  each partition the flow's estimate of 88.3 mW. The top's fails on its synthesized netlist
-  with an assertion in the partition's descriptor queue, not yet diagnosed.
-- Transitions. 14 clock-tree pins and 23 data pins in the partition (worst 92.5 ps; repeaters
-  on long clock wires, tried at the clock stage, clear the clock pins) and 121 data pins at the
-  top (worst 252 ps) are over 75 ps. The repair stage on the routed database (`9_eco`) has
-  run through on the partition only with the flow's margins, which cost 46 ps of setup. At
-  the top its router stopped on 36 violations (run record "Repair on the routed freeze
-  layouts"). The flow now keeps port buffers at their pins, which clears the port misses at
-  the top's placement.
-- The top misses hold by 1.7 ps on one scan path.
-- The clock trunks leave their layers for 159.6 of 3,481 um in the partition and 557.2 of
-  6,097 um at the top, where the taps reach the partitions' M5 clock pins on M5.
-- The top's power grid was changed after its freeze routing (M7 pairs at the partitions' pin
-  middles, a 2 um mesh every 6.48 um). Its IR drop passes on the frozen layout with the grid
-  rebuilt, but the top has not been routed with that grid.
-- The top has no run with `--record`, so its record check is open.
+- Partition timing. The routed partition misses aged setup by 18.9 ps on 5 endpoints (`rst_n`
+  into the read-select registers that the forward added) and has 43 data pins over 75 ps (worst
+  133.3 ps). The repair stage fixes both on the database, but its reroute stops on a pin without
+  an access point (`u_cfg.coef_active[36]/D`), so it is off for the partition
+  ([runs/partition_forward.rst](runs/partition_forward.rst)).
+- Partition clock transitions. The root buffer's input reads 55.9 ps against 45 ps at SS, driven
+  from the `clk` pin across the partition. The tree is within its skew (53.8 ps) and insertion
+  (269.8 ps) budgets.
+- The top is not rebuilt on the partition of the current RTL. Its sign-off figures are the
+  freeze layout's: hold -1.7 ps on one scan path, port register skew 89.9 ps against 48.8 ps,
+  121 port-wire transitions over 75 ps (worst 252.1 ps), and no `--record` run.
+- Top clock balance. On the frozen partition the balanced structure passes flat setup, skew and
+  insertion, but the descriptor port's registers in the central channel are clocked up to 45 ps
+  after the block's mean, so flat hold misses by 0.8 ps at FF and by 21.2 ps at SS on those
+  inputs, and the trunk takes 310.1 ps against its 306 ps budget. The top balances to
+  `PARTITION_CLOCK_LATENCY` = 230 ps, the frozen partition's figure; the current partition's
+  tree needs its own.
+- Clock transitions against 45 ps at SS: the top's own tree reaches 45.9 ps on one branch
+  (balanced run), and the partition as listed above.
+- The top's repair stage has not yet routed a top to completion: on the freeze layout its
+  reroute stopped on 36 router violations ([runs/routed_repair.rst](runs/routed_repair.rst)).
+  The balanced scratch run went from detailed route straight to fill.
+- The top's new grid passes IR drop on the frozen layout with the grid rebuilt on it, but no top
+  has been routed with it through sign-off. Each partition is still charged 88.3 mW, above the
+  59.6 mW that its workload gives.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
-- `make ci` took 13 minutes on a clean clone of c3275fe through `.ci/run` (10 passed, 0 failed)
-  at 8 flow threads, with one flat timing run beside it.
-- The top's hand-off Liberty has slow and fast views only: the top's flow settings name no
-  typical libraries, and adding them reruns the top's flow.
+- `make ci` took 14 minutes on a clean clone of 554bac8 through `.ci/run` (10 passed, 0
+  failed) at 8 flow threads, beside a layout run.
 
 ## Layout of the repository
 
