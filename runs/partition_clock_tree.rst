@@ -30,9 +30,10 @@ buffers every 30 um, sizing                  301.6       88.0     2          85.
 The repeaters go on some branches and not on others, which the tree builder has already
 balanced, so they cost spread. Sizing alone gave the smallest spread and left nine pins over
 45 ps, the worst of them the root buffer's input, which the ``clk`` port drove across the
-partition from the pin on the south edge. The flow now sizes without repeaters and puts a
-BUFx24 at the ``clk`` pin (``CLOCK_PORT_BUFFER``), so that the port drives one buffer input.
-
+partition from the pin on the south edge. A BUFx24 at the ``clk`` pin was tried on the same
+placement: its own input, loaded with the BUFx24's pin, still read 82.4 ps behind the port's
+driver, and the sizing pass, which moved it, raised the spread to 66.3 ps and the median by
+30 ps. The flow now sizes without repeaters or a pin buffer, and those options were removed.
 
 Routed (runs/partition_forward.rst), the tree reads 269.8 ps from the pin to the latest flop and
 53.8 ps of skew inside the partition at SS aged (flat timing script), against 261.0 and 66.1 ps

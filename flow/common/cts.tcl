@@ -48,9 +48,6 @@ if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
 # clock tree
 # A level's own tree settings come in CTS_ARGS.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-if { [info exists ::env(CLOCK_BUFFERS)] } {
-  set buffers $::env(CLOCK_BUFFERS)
-}
 set options {}
 if { [info exists ::env(CTS_ARGS)] } {
   set options $::env(CTS_ARGS)
@@ -111,40 +108,10 @@ foreach {iterm root} $sram_pins {
   utl::info FLW 21 "[[$iterm getInst] getName]/clk on [$buffer getName] beside [$leaf_driver getName], [expr { $best_distance / 1000.0 }] um away"
 }
 
-# clock port buffer
-# The tree builder puts its root buffer at the middle of the sinks, so the
-# port drives the whole wire up to it. A BUFx24 at the pin drives that wire.
-if { [info exists ::env(CLOCK_PORT_BUFFER)] } {
-  set port [$block findBTerm clk]
-  set port_net [$port getNet]
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master clkbuf_port]
-  set net [odb::dbNet_create $block clknet_port]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr { ([$box xMin] + [$box xMax] - [$master getWidth]) / 2 }]
-  set y [expr { max([$box yMin], [$core yMin]) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
 global_connect
 
 if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
   trunk_after_tree
-}
-
-# repeaters on long clock wires
-# The tree builder repeats no wire below its root, and repair_design leaves
-# clock nets alone, so a long branch reaches the next buffer slow at SS.
-if { [info exists ::env(CLOCK_WIRE_LENGTH)] } {
-  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 }
 
 # clock buffer sizing
