@@ -43,7 +43,7 @@ Partition figures are from the `signoff` run on the partition built from the flo
 Top sign-off figures are from the freeze layout (be8a970, [runs/top_freeze.rst](runs/top_freeze.rst)).
 Flat figures marked "balanced" are from `scripts/flat_timing.tcl` on the scratch top of
 [runs/top_clock_balance.rst](runs/top_clock_balance.rst) with the frozen partition's netlist.
-Bench, coverage and mutant figures are from `make ci` on 554bac8.
+Bench, coverage and mutant figures are from `make ci` on 4871fa6.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -109,8 +109,8 @@ Open:
   has been routed with it through sign-off. Each partition is still charged 88.3 mW, above the
   59.6 mW that its workload gives.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
-- `make ci` took 14 minutes on a clean clone of 554bac8 through `.ci/run` (10 passed, 0
-  failed) at 8 flow threads, beside a layout run.
+- `make ci` took 16 minutes on a clean clone of 4871fa6 through `.ci/run` (10 passed, 0
+  failed) at 8 flow threads.
 
 ## Layout of the repository
 
