@@ -68,3 +68,9 @@ reason = "bits 40 to 0 of a descriptor beat are reserved in both beat kinds and 
 what = "unread_input"
 names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no channel register has a bit at 15 to 12 or 31 to 28, since SPAN, SEED and the coefficient words use bits 11:0 and 27:16 at most"
+
+# Each SRAM is charged 3 mW on top of its model's own power, as the
+# specification's IR budget takes. The top charges each partition the power of
+# this run, workload included.
+[power]
+macro_mw.fakeram_256x64 = 3.0

@@ -80,8 +80,3 @@ what = "unread_input"
 names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[8]", "desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]", "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[32]", "desc_data[33]", "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]"]
 reason = "bits 40 to 0 of a descriptor beat are reserved in both beat kinds and ignored, at the top and in the partitions"
 
-# Each partition is charged the flow's estimate on its routed netlist, 88.3 mW
-# at TT with the timer's default activity and SRAMs at 3 mW each. That is above
-# the 59.6 mW that the partition's own power check gives on its workload.
-[power]
-macro_mw.prb_channel = 88.3

@@ -202,6 +202,9 @@ set tree_figures [clock_tree_figures 45]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# Setup repair removes buffers and hold buffers load the nets that they split,
+# which left pins over the transition limit after the first round.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_legal
 check_supplies

@@ -185,17 +185,27 @@ if { [sta::worst_slack_cmd max] < 0 } {
 # Hold repair comes last because it keeps setup slack, while setup repair can
 # take away hold slack.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# hold buffers load the nets that they split
+repair_design
 
 # legalization
-# Only new and resized cells may move.
+# Only new and resized cells may move. They keep a site clear on each side,
+# because a new cell that abuts an old one can take the access points of the
+# old cell's pins, and the router then stops on them (DRT-1231).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
        && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif { ![$inst isFixed] && [[$inst getMaster] isCore] } {
+    lappend moving [sta::find_instance $name]
   }
+}
+if { [llength $moving] } {
+  set_placement_padding -instances $moving -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

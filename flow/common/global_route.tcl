@@ -29,6 +29,8 @@ if { [info exists ::env(SETUP_MARGIN)] } {
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# setup repair removes buffers, and hold buffers load the nets that they split
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -27,8 +27,15 @@ proc load_stage { name } {
   global level_dir
   read_db $level_dir/$name.odb
   source $::env(SET_RC_TCL)
-  # the platform's clock wire estimate is for M1-M2; the trunks run on M5
-  set_wire_rc -clock -layer M5
+  # The platform's clock wire estimate is for M1-M2. Clock nets are routed on
+  # the level's clock layers, so their lower layer gives the estimate: with M5
+  # at the top, whose clock runs on M6-M7, the trunk's arrival was estimated
+  # 45 ps later than routed while the delay-buffer branches kept theirs.
+  set clock_layer M5
+  if { [info exists ::env(CLOCK_LAYERS)] } {
+    set clock_layer [lindex [split $::env(CLOCK_LAYERS) -] 0]
+  }
+  set_wire_rc -clock -layer $clock_layer
 }
 
 # Every warning raised while the constraints are read stops the stage, so that a
