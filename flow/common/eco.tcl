@@ -254,6 +254,7 @@ check_supplies
 # nets that were not touched, and it can leave violations between new wires and
 # old ones that it does not rip up. The wires of the nets named are destroyed as
 # well and the router is run again.
+set no_access {}
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch {
@@ -263,11 +264,26 @@ for { set attempt 1 } { 1 } { incr attempt } {
   set text [utl::teeStringEnd]
   set nets {}
   if { $failed } {
+    set blocked {}
     foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {
+      if { [dict exists $no_access $pin] } {
+        lappend blocked $pin
+      }
+      dict set no_access $pin 1
       set net [pin_net $pin]
       if { $net != "NULL" && [$net getWire] != "NULL" } {
         dict set nets [$net getName] $net
       }
+    }
+    # A pin that has no access again after its net was rerouted stops the
+    # repair. The routed database then goes on as it is, and its misses are
+    # left to sign-off and listed.
+    if { [llength $blocked] } {
+      utl::warn FLW 79 "detailed route stopped again on [join $blocked {, }] without an access point; the routed database is passed on without this repair"
+      write_summary $before $before [list repair "not routed, no access point at [join $blocked {, }] in attempt $attempt"]
+      file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
+      file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
+      exit
     }
   } elseif { [detailed_route_num_drvs] > 0 } {
     if { [catch { read_drc_nets $report_dir/eco_drc.rpt } names] } {
