@@ -114,6 +114,43 @@ if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
   trunk_after_tree
 }
 
+# clock port loads
+# The tree builder puts each root buffer among its sinks, so in the partition
+# the clk pin drove 130 um of wire to its two roots and the first root's input
+# reached 56 ps at SS. Each root goes halfway between the pin and its loads, so
+# that the port's wire and the root's own share the distance.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$inst isFixed] || ![string match BUF* [$master getName]] } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$load getIoType] == "INPUT" } {
+        lassign [pin_center $load] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set middle [expr { [llength $xs] / 2 }]
+    set x [expr { ([$box xMin] + [$box xMax]) / 4 + [lindex [lsort -integer $xs] $middle] / 2 - [$master getWidth] / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 4 + [lindex [lsort -integer $ys] $middle] / 2 - [$master getHeight] / 2 }]
+    set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $inst setLocation $x $y
+    utl::info FLW 26 "[$inst getName] moved to [expr { $x / 1000.0 }] [expr { $y / 1000.0 }], between the [$bterm getName] pin and its loads"
+  }
+}
+
 # clock buffer sizing
 # The tree builder sizes its buffers for the design's 75 ps limit, and branch
 # nets with many leaf drivers stay over the 45 ps clock limit at SS. Each pass
