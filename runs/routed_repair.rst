@@ -92,6 +92,38 @@ cells added                         --              155
 stage time, 4 threads               --              53 min
 ==================================  ==============  ==================
 
+New cells kept apart, and a pass-through for a pin without access
+------------------------------------------------------------------
+
+Legalization now keeps one site clear on each side of every new or resized cell
+(``set_placement_padding -instances``), and the stage runs ``repair_design`` once more after
+hold repair. Both rounds below ran at 07c0d13 from copies of routed databases, at 4 threads
+beside other runs.
+
+The top, from the balanced scratch layout (``top_clock_balance``, frozen partition views):
+19 buffers on 18 transition misses and 43 hold buffers, 61 wires redrawn, and the router
+reached 0 violations in one attempt (419, 98, 2, 2, 0), in 44 minutes::
+
+                                             before                         after
+    worst setup slack (ps)                   24.1                           6.7
+    worst hold slack (ps)                    -13.5                          9.9
+    hold endpoints failing                   10                             0
+    data pins over the transition limit      20                             0
+    worst transition                         wire43678/A 119.1 ps
+    router violations                        0                              0
+
+The partition of the current RTL (``partition_forward``): 15 buffers on 11 transition misses,
+setup repair back to +0.4 ps estimated, no hold buffer, 14 wires destroyed. The router went
+from 469 to 252 violations and then stopped in its third iteration on the same pin as before::
+
+    [ERROR DRT-1231] Pin u_cfg.coef_active\[36\]$_SDFF_PN0_/D does not have access point
+
+The pin's own wire was destroyed and the router's second attempt began again from 721
+violations; it was stopped there. The pin is on an untouched scan flop among old cells, so the
+padding does not reach its cause. When a pin stays without access after its net has been
+rerouted, the stage now passes the routed database on unrepaired, says so in its report
+(``repair not routed``) and leaves the misses to sign-off, where they are listed.
+
 Port buffers at placement
 -------------------------
 
