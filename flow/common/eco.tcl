@@ -124,6 +124,24 @@ if { [catch { read_router_violations $report_dir/route.rpt } count] } {
   utl::error FLW 74 $count
 }
 dict set before violations $count
+# Nets in the router's own violations get new global routes and wires. At the
+# top the trunk guides lifted onto M7 ran three column taps into the M7 supply
+# straps beside the partition pins, and the router left those shorts.
+set violation_nets {}
+if { $count > 0 } {
+  if { [catch { read_drc_nets $report_dir/route_drc.rpt } names] } {
+    utl::error FLW 80 $names
+  }
+  foreach name $names {
+    foreach candidate [lsort -unique [list $name [string map {\\ {}} $name]]] {
+      set net [[ord::get_db_block] findNet $candidate]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set violation_nets [$net getName] 1
+        break
+      }
+    }
+  }
+}
 set pending {}
 dict for {key value} $before {
   dict set pending $key --
@@ -136,7 +154,8 @@ write_summary $before $pending {}
 # ECO_REPAIR=0 passes the routed database on as it is, for a level whose repair
 # round cannot yet be routed.
 set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 }]
-if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0) } {
+if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0
+                      && [dict get $before violations] == 0) } {
   write_summary $before $before [list repair [expr { $repair_off ? "off" : "none" }]]
   file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
   file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
@@ -232,7 +251,8 @@ foreach net [$block getNets] {
   if { ![dict exists $pins_before $name] } {
     incr new_nets
   }
-  set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] }]
+  set touched [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net]
+                       || [dict exists $violation_nets $name] }]
   foreach iterm [$net getITerms] {
     if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
       set touched 1
@@ -309,9 +329,11 @@ for { set attempt 1 } { 1 } { incr attempt } {
     break
   }
   utl::warn FLW 77 "detailed route left $message, destroying [dict size $nets] more wires"
+  global_route -start_incremental
   foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
+  global_route -end_incremental
   incr rerouted [dict size $nets]
 }
 set violations [detailed_route_num_drvs]
