@@ -23,10 +23,16 @@ The ports, formats, arithmetic, registers and resets are specified in the interf
 specification, and this document does not repeat them. It gives the
 structure behind them, the timing and the physical plan.
 
-The RTL is frozen at commit 11b405b, with ``TAPS`` = 3, and so is the partition's outline
-(a core of 113.616 x 181.440 um, a die of 115.344 x 183.600 um, derived under Floorplan). A
-later change to the RTL is made as an ECO: a patch that the build applies to a copy, with a
-sign-off configuration of its own.
+The RTL was frozen at commit 11b405b, with ``TAPS`` = 3, and so was the partition's outline
+(a core of 113.616 x 181.440 um, a die of 115.344 x 183.600 um, derived under Floorplan). Two
+faults that the benches found after the freeze changed the RTL at 0b7f5c8: the core reset
+tree had no reset of its own, and a short span missed the partition's latency (design review,
+cases C3 and C4). A later change to the RTL is made as an ECO: a patch that the build applies to
+a copy, with a sign-off configuration of its own.
+
+Release 1.0 is commit 7b06a02, built by ``make signoff`` from an empty build folder. It is not
+signed off; its verdicts and the misses left open stand in the README and in the run record
+Release 1.0.
 
 Partition prb_channel
 ---------------------

@@ -8,36 +8,41 @@ From the clock tree on, slack is the flow's own at SS (setup) and FF (hold) with
 clocks, and in the routed rows with extracted parasitics. DRC is the detailed router's count.
 The timing reports' row gives the worst of both levels, and the data pins over 75 ps at SS.
 
-=======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
-=======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
-`trial_placement`_       uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
-`taps`_                  d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
-`taps`_                  88bce40      part.  synthesis         --        --        --         --        --   30,524 cells
-`partition_place`_       d70d180      part.  placement         +3.2      0.0       --         --        --   56.0% utilization
-`partition_place`_       88bce40      part.  placement         -0.9      -1.2      --         --        --   53.3% utilization
-`top_global_place`_      79cc4c9      top    global placement  --        --        --         --        --   15,042 cells
-`top_global_place`_      428530f      top    placement         +13.4     0.0       --         --        --   26,437 cells
-`partition_cts`_         8af207e      part.  global route      -2.1      -3.0      +10.0      0         --   38,492 cells, 56%
-`partition_route`_       11b405b      part.  sign-off run      +6.3      0.0       +1.9       0         0    38,649 cells, 55.6%
-`top_route`_             82ba532      top    GDS               -10.0     -10.0     -1.6       0         0    top and 8 partitions
-`top_supply_rows`_       11b405b      top    placement         +8.5      0.0       --         --        --   VSS estimate 2.1%
-`top_scan_ports`_        11b405b      top    placement         +8.5      0.0       --         --        --   147 slew misses
-`top_clock_trunk`_       11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
-`partition_freeze`_      11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
-`top_freeze`_            11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
-`partition_gatesim`_     11b405b      part.  gatesim, power    --        --        --         --        --   59.6 mW, 0.24% drop
-`timing_freeze`_         11b405b      both   timing reports    +14.8     0.0       -1.7       --        --   144 data slews
-`top_pin_middles`_       11b405b      top    global route      +1.2      0.0       +10.1      0         --   VDD drop 1.49%
-`partition_clock_nets`_  11b405b      part.  global route      +3.2      0.0       +15.9      0         --   clock pins 55.2 ps
-`partition_clock_nets`_  11b405b      part.  global route      +4.2      0.0       +16.0      0         --   clock pins 68.7 ps
-`routed_repair`_         11b405b      top    placement         +15.2     0.0       --         --        --   0 ports over 75 ps
-`routed_repair`_         11b405b      part.  routed repair     -31.3     -115.2    +10.0      --        0    155 cells added
-`routed_repair`_         11b405b      top    routed repair     --        --        --         --        36   router stopped
-`partition_clock_tree`_  a55d355      part.  clock tree        -1.4      -5.0      +14.7      --        --   spread 53.4 ps
-`top_clock_balance`_     0b7f5c8      top    GDS (scratch)     +14.8     0.0       -0.8       0         0    flat skew 92.8 ps
-`partition_forward`_     0b7f5c8      part.  sign-off run      -18.9     -61.4     +5.4       0         0    30,922 cells, 53.1%
-=======================  ===========  =====  ================  ========  ========  =========  ========  ===  ====================
+=========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
+Run                        RTL          Level  Stage reached     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Size
+=========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
+`trial_placement`_         uncommitted  part.  placement         -134.5    -9,108.5  --         --        --   24,939 cells
+`taps`_                    d70d180      part.  synthesis         --        --        --         --        --   35,309 cells
+`taps`_                    88bce40      part.  synthesis         --        --        --         --        --   30,524 cells
+`partition_place`_         d70d180      part.  placement         +3.2      0.0       --         --        --   56.0% utilization
+`partition_place`_         88bce40      part.  placement         -0.9      -1.2      --         --        --   53.3% utilization
+`top_global_place`_        79cc4c9      top    global placement  --        --        --         --        --   15,042 cells
+`top_global_place`_        428530f      top    placement         +13.4     0.0       --         --        --   26,437 cells
+`partition_cts`_           8af207e      part.  global route      -2.1      -3.0      +10.0      0         --   38,492 cells, 56%
+`partition_route`_         11b405b      part.  sign-off run      +6.3      0.0       +1.9       0         0    38,649 cells, 55.6%
+`top_route`_               82ba532      top    GDS               -10.0     -10.0     -1.6       0         0    top and 8 partitions
+`top_supply_rows`_         11b405b      top    placement         +8.5      0.0       --         --        --   VSS estimate 2.1%
+`top_scan_ports`_          11b405b      top    placement         +8.5      0.0       --         --        --   147 slew misses
+`top_clock_trunk`_         11b405b      top    global route      +0.5      0.0       +2.2       0         --   pins 320-335 ps
+`partition_freeze`_        11b405b      part.  sign-off run      +14.8     0.0       +1.5       0         0    39,672 cells, 52.3%
+`top_freeze`_              11b405b      top    sign-off run      +22.9     0.0       -1.7       0         0    34,879 cells
+`partition_gatesim`_       11b405b      part.  gatesim, power    --        --        --         --        --   59.6 mW, 0.24% drop
+`timing_freeze`_           11b405b      both   timing reports    +14.8     0.0       -1.7       --        --   144 data slews
+`top_pin_middles`_         11b405b      top    global route      +1.2      0.0       +10.1      0         --   VDD drop 1.49%
+`partition_clock_nets`_    11b405b      part.  global route      +3.2      0.0       +15.9      0         --   clock pins 55.2 ps
+`partition_clock_nets`_    11b405b      part.  global route      +4.2      0.0       +16.0      0         --   clock pins 68.7 ps
+`routed_repair`_           11b405b      top    placement         +15.2     0.0       --         --        --   0 ports over 75 ps
+`routed_repair`_           11b405b      part.  routed repair     -31.3     -115.2    +10.0      --        0    155 cells added
+`routed_repair`_           11b405b      top    routed repair     --        --        --         --        36   router stopped
+`partition_clock_tree`_    a55d355      part.  clock tree        -1.4      -5.0      +14.7      --        --   spread 53.4 ps
+`top_clock_balance`_       0b7f5c8      top    GDS (scratch)     +14.8     0.0       -0.8       0         0    flat skew 92.8 ps
+`partition_forward`_       0b7f5c8      part.  sign-off run      -18.9     -61.4     +5.4       0         0    30,922 cells, 53.1%
+`routed_repair`_           0b7f5c8      top    routed repair     +6.7      0.0       +9.9       --        0    62 cells added
+`routed_repair`_           0b7f5c8      part.  routed repair     --        --        --         --        --   router stopped, DRT-1231
+`partition_repair_order`_  0b7f5c8      part.  global route      -27.1     -377.6    +10.4      0         --   4 transition misses
+`partition_repair_order`_  0b7f5c8      part.  clock tree        -1.4      -4.9      +14.3      --        --   roots halfway, 53.0 ps
+`partition_repair_order`_  0b7f5c8      part.  sign-off run      +11.0     0.0       +2.4       0         0    30,922 cells, 0 slews
+=========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
 .. _taps: taps.rst
@@ -59,3 +64,4 @@ Run                      RTL          Level  Stage reached     WNS (ps)  TNS (ps
 .. _partition_clock_tree: partition_clock_tree.rst
 .. _top_clock_balance: top_clock_balance.rst
 .. _partition_forward: partition_forward.rst
+.. _partition_repair_order: partition_repair_order.rst

@@ -61,3 +61,20 @@ pin is the far load of a BUFx8 leaf net whose eight sinks span 33 um; the others
 buffer inputs on a BUFx24 net 72 um tall (``clknet_2_3_0_clk_regs``, 52.4 ps). The clock stage
 sizes drivers against 40 ps with placement wires on M5, which do not count the via stacks of
 the routed leaves.
+
+Clock transitions after routing
+-------------------------------
+
+Two changes were tried from the release build's databases at 4 threads, and neither is in the
+flow.
+
+Sizing the tree's drivers again at global route, against 45 ps with global-route parasitics
+and without moving them, took ``clkbuf_leaf_81_clk_regs`` from BUFx8 to BUFx24 and still left
+its far load over the limit, because the leaf's wire, not its driver, sets that transition.
+The stage then stopped on the resized cells::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+A sink cluster diameter of 20 um (``-sink_clustering_max_diameter 20``) built a tree of 5,078
+clock pins in place of 6,316 with a spread of 42.5 ps in place of 53.0 ps, but at global route
+219 clock pins read over 45 ps against 23, worst 66.9 ps at a level-2 input. Neither was routed.
