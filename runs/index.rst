@@ -42,6 +42,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `partition_repair_order`_  0b7f5c8      part.  global route      -27.1     -377.6    +10.4      0         --   4 transition misses
 `partition_repair_order`_  0b7f5c8      part.  clock tree        -1.4      -4.9      +14.3      --        --   roots halfway, 53.0 ps
 `partition_repair_order`_  0b7f5c8      part.  sign-off run      +11.0     0.0       +2.4       0         0    30,922 cells, 0 slews
+`release_1_0`_             0b7f5c8      top    detailed route    +0.2      0.0       +10.1      0         3    3 shorts on M7
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -65,3 +66,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_clock_balance: top_clock_balance.rst
 .. _partition_forward: partition_forward.rst
 .. _partition_repair_order: partition_repair_order.rst
+.. _release_1_0: release_1_0.rst

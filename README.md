@@ -12,105 +12,78 @@ timing for a fifteen-year service life.
 
 <img src="doc/images/prb_channel.png" width="220" alt="prb_channel after routing">
 
-*`prb_channel` routed from the flow at 49fb4fa: SRAM columns in the north half, the monitor
-keep-out at the north-east corner, standard cells in blue, ports on the south edge.*
+*`prb_channel` of release 1.0 (7b06a02): SRAM columns in the north half, the monitor keep-out
+at the north-east corner, standard cells in blue, ports on the south edge.*
 
-The design is **not signed off**. Since the RTL freeze (11b405b) two faults found by the
-project's tests changed the RTL: the core reset tree in `prb_reset` had no reset, so the top's
-gate simulation failed from random starts, and a span of 9 bins or fewer left its first point
-18 cycles after its last bin against the partition's 17. Both are fixed (RTL of 0b7f5c8) and
-their failing runs are in the benches. The partition of that RTL is routed to GDS with no
-router violation (flow at 49fb4fa). Its `signoff` run passes 26 checks, gate simulation, power
-(59.7 mW), IR drop (0.29%) and clocks among them, and misses aged setup by 18.9 ps on 5
-endpoints and 43 data transitions, because the repair stage that fixed both on the database
-could not be routed. The top has not been rebuilt on that partition: its sign-off figures are
-still those of the freeze layout (be8a970), and its new clock structure and power grid were
-taken to GDS on the frozen partition in a scratch run (flat setup +14.8 ps, skew 92.8 ps,
-insertion 585.2 ps, against -29.8, 158.9 and 555.6 ps at freeze). Each miss is listed in
-`signoff/pending`.
-
-<img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
-
-*`prb_top` routed with the balanced clock structure and the new grid on the frozen partition
-(scratch run of 855f364, [runs/top_clock_balance.rst](runs/top_clock_balance.rst)): the eight
-partitions in two rows about the spine, the top's cells in the spine, the west strip, the east
-head and the central channel.*
+The design is **not signed off**. Release 1.0 is commit 7b06a02, built by `make signoff` from
+an empty build folder at 8 threads ([runs/release_1_0.rst](runs/release_1_0.rst)). The
+partition of that build is routed with no router violation and meets aged setup (+11.0 ps)
+and hold (+2.4 ps) in every mode, every data transition (worst 74.7 ps) and IR drop (0.29%), but
+one register clock pin reads 52.2 ps at TT against 45 ps, so its `signoff` run is OPEN, not
+PASS. The top of the same build left three column taps of its clock trunk shorted to M7
+supply straps after detailed route, and its repair stage was still rerouting when these
+figures were taken. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Partition figures are from the `signoff` run on the partition built from the flow at
-49fb4fa with the RTL of 0b7f5c8 ([runs/partition_forward.rst](runs/partition_forward.rst)).
-Top sign-off figures are from the freeze layout (be8a970, [runs/top_freeze.rst](runs/top_freeze.rst)).
-Flat figures marked "balanced" are from `scripts/flat_timing.tcl` on the scratch top of
-[runs/top_clock_balance.rst](runs/top_clock_balance.rst) with the frozen partition's netlist.
-Bench, coverage and mutant figures are from `make ci` on 4871fa6.
+Partition figures are from the `signoff` run with `--record` on the partition of release 1.0
+([runs/partition_repair_order.rst](runs/partition_repair_order.rst)); flat partition figures
+from `scripts/flat_timing.tcl` on the same layout. Top figures are the flow's own reports of
+release 1.0 up to detailed route. Bench, coverage and mutant figures are from that partition
+run; `make ci` passed on e778d02 (10 steps, 16 minutes).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition -18.9 ps on 5 endpoints (`rst_n` into the store); top +22.9 ps (freeze); flat +14.8 ps (balanced) | signoff slack, flat timing |
-| Hold at FF, fresh and aged | >= 0 | partition +5.4 ps aged; top -1.7 ps on 1 of 7,783 endpoints (freeze); flat -0.8 ps on 1 endpoint (balanced) | signoff slack, flat timing |
-| Max transition, data | 75 ps at SS | partition 43 pins over, worst 133.3 ps; top 121 pins over, worst 252.1 ps (freeze; port buffers now stay at their pins, 0 port misses at placement) | signoff electrical |
-| Max transition, clock | 45 ps at SS | partition 55.9 ps at the root buffer's input, register clock pins 44.7 ps at TT; top's own tree 45.9 ps (balanced) | flat timing, signoff clocks |
-| Insertion delay from the top port | 600 ps aged | 585.2 ps (balanced); trunk to the partition pins 310.1 ps against its 306 ps budget | `scripts/flat_timing.tcl` |
-| Skew | 100 ps aged | 92.8 ps (balanced), 158.9 ps at freeze | `scripts/flat_timing.tcl` |
-| SLVT share | at most 28% | partition 8.5%; top 9.1% (freeze) | `scripts/check_floorplan.py` |
-| Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% routed | `scripts/check_floorplan.py` |
-| Clock trunk layers | M5-M6, M6-M7 | partition 72.7 of 3,367 um off M5-M6, in pin approaches of at most 5.9 um on M4; top 557.2 of 6,097 um off M6-M7 (freeze, taps reaching M5 pins; the partition's clk pin is now on M6) | `scripts/check_floorplan.py` |
-| Routing, DRC, LVS | clean | partition clean (0 router violations, DRC, LVS); top clean at freeze | signoff |
-| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.7 mW; top 1.49% VDD and 1.11% VSS with each partition charged 88.3 mW, on the frozen layout with the new grid rebuilt ([runs/top_pin_middles.rst](runs/top_pin_middles.rst)) | signoff ir |
-| Scan chains | at most 500 flops | 12 chains of 354 to 355; top 104 chains of 85 to 485 | `scripts/check_floorplan.py` |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +0.2 ps at global route | signoff slack, flow |
+| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top +10.1 ps at global route | signoff slack, flow |
+| Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps | signoff electrical |
+| Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`) | flat timing, signoff clocks |
+| Insertion delay from the top port | 600 ps aged | partition alone 260.4 ps against its 294 ps budget; top not yet measured | `scripts/flat_timing.tcl` |
+| Skew | 100 ps aged | partition alone 52.7 ps against its 60 ps budget; port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
+| SLVT share | at most 28% | partition 8.8% | `scripts/check_floorplan.py` |
+| Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% | `scripts/check_floorplan.py` |
+| Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4 | `scripts/check_floorplan.py` |
+| Routing, DRC, LVS | clean | partition clean; top 3 shorts after detailed route | signoff, flow |
+| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.8 mW, SRAMs charged 3 mW each on top of their model | signoff ir |
+| Scan chains | at most 500 flops | partition 12 chains of 354 to 355 | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,922 synthesized, 28,743 without buffers and ties | signoff size |
-| Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
-| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition workload, at most 17 on spans of 1 to 9 bins; 19 block workload, 22 on short spans | bench workload, `latency`, `features` |
+| Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition | bench workload |
+| Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition workload, at most 17 on spans of 1 to 9 bins | bench workload, `latency` |
 | One 1,920-bin symbol | 1,920 cycles | 1,920 | bench workload |
-| Coverage, lines and branches | 90% | partition 99.3%, 98.7%; top 99.7%, 99.5% | signoff coverage |
-| Mutants killed | as locked | partition 30 of 30, 20 of 20 in control logic; top 30 of 30, 20 of 20 | signoff mutants |
+| Coverage, lines and branches | 90% | partition 99.3%, 98.7% | signoff coverage |
+| Mutants killed | as locked | partition 30 of 30, 20 of 20 in control logic | signoff mutants |
 
 ## Closed and open
 
 Closed: the specification, interface specification and review table; the reference model; the
-RTL of both levels at full size with `TAPS` 3; both self-checking benches, race-free at the
-partition's inputs, with a power-up run from all-ones and random starts and short-span latency
-runs at both levels; the accumulator schedule proof with forwarded reads; the constraints for
-all four modes and the aging derate script, with a case that shows it refuses a looser value;
-the flow at both levels from synthesis through scan, clock tree, routing, a repair stage on the
-routed database (not yet usable, see below), fill and GDS; the partition's gate simulation,
-power and IR drop in `signoff`; the top's gate simulation, which passes on the synthesized
-netlist of the current RTL in runs of its own; timing views written one session a corner, with
-a typical view at both levels; the hand-off targets (`make handoff`), the aged timing and
-transition reports (`make timing-reports`) and `make signoff`; coverage and mutants in CI at
-both levels.
+RTL of both levels at full size with `TAPS` 3; both self-checking benches with power-up and
+short-span runs; the accumulator schedule proof; the constraints for all four modes and the
+aging derate script, with a case that shows it refuses a looser value; the flow at both levels
+from synthesis through scan, clock tree, routing, a repair stage on the routed database, fill,
+GDS and timing views written one session a corner; `make handoff`, `make timing-reports` and
+`make signoff`. The partition meets every target but the clock transition and the trunk
+layers.
 
 Open:
 
-- Partition timing. The routed partition misses aged setup by 18.9 ps on 5 endpoints (`rst_n`
-  into the read-select registers that the forward added) and has 43 data pins over 75 ps (worst
-  133.3 ps). The repair stage fixes both on the database, but its reroute stops on a pin without
-  an access point (`u_cfg.coef_active[36]/D`), so it is off for the partition
-  ([runs/partition_forward.rst](runs/partition_forward.rst)).
-- Partition clock transitions. The root buffer's input reads 55.9 ps against 45 ps at SS, driven
-  from the `clk` pin across the partition. The tree is within its skew (53.8 ps) and insertion
-  (269.8 ps) budgets.
-- The top is not rebuilt on the partition of the current RTL. Its sign-off figures are the
-  freeze layout's: hold -1.7 ps on one scan path, port register skew 89.9 ps against 48.8 ps,
-  121 port-wire transitions over 75 ps (worst 252.1 ps), and no `--record` run.
-- Top clock balance. On the frozen partition the balanced structure passes flat setup, skew and
-  insertion, but the descriptor port's registers in the central channel are clocked up to 45 ps
-  after the block's mean, so flat hold misses by 0.8 ps at FF and by 21.2 ps at SS on those
-  inputs, and the trunk takes 310.1 ps against its 306 ps budget. The top balances to
-  `PARTITION_CLOCK_LATENCY` = 230 ps, the frozen partition's figure; the current partition's
-  tree needs its own.
-- Clock transitions against 45 ps at SS: the top's own tree reaches 45.9 ps on one branch
-  (balanced run), and the partition as listed above.
-- The top's repair stage has not yet routed a top to completion: on the freeze layout its
-  reroute stopped on 36 router violations ([runs/routed_repair.rst](runs/routed_repair.rst)).
-  The balanced scratch run went from detailed route straight to fill.
-- The top's new grid passes IR drop on the frozen layout with the grid rebuilt on it, but no top
-  has been routed with it through sign-off. Each partition is still charged 88.3 mW, above the
-  59.6 mW that its workload gives.
+- Partition clock transitions. One leaf of the register tree (`clkbuf_leaf_81_clk_regs`, eight
+  sinks over 33 um) reads 59.4 ps at its far load at SS aged, and five level-5 inputs of one
+  BUFx24 net 72 um tall read 46 to 52 ps. The clock stage sizes drivers against placement
+  wires, which leave out the routed leaves' via stacks. Two tries (sizing again at global route,
+  a 20 um sink cluster) did not help ([runs/partition_repair_order.rst](runs/partition_repair_order.rst)).
+- Partition trunk layers: 81.5 um of trunk on M4 in pin approaches of at most 7.3 um.
+- Top routing. The trunk guides lifted onto M7 ran three column taps into the M7 supply straps
+  at the partition pins, and detailed route left those shorts. The repair stage gives such nets
+  new global routes, but its reroute then stopped on a scan enable pin without an access point
+  (DRT-1231), and its second attempt was still running.
+- The top's sign-off figures of this build, flat timing across the hierarchy, the hand-off views
+  and the timing reports of both routed levels were not yet made when these figures were taken.
+- The repair stage on the partition stops on a pin without access
+  (`u_cfg.coef_active[36]/D`) on the layout of `partition_forward`; the release partition needed
+  no repair.
+- `PARTITION_CLOCK_LATENCY` is 240 ps from the partition before its clock roots moved; that
+  partition's mean register latency is now 229.2 ps.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
-- `make ci` took 16 minutes on a clean clone of 4871fa6 through `.ci/run` (10 passed, 0
-  failed) at 8 flow threads.
 
 ## Layout of the repository
 
