@@ -132,9 +132,18 @@ foreach bterm [$block getBTerms] {
     if { [$inst isFixed] || ![string match BUF* [$master getName]] } {
       continue
     }
-    lassign [load_median $inst] load_x load_y
-    set x [expr { ([$box xMin] + [$box xMax]) / 4 + $load_x / 2 - [$master getWidth] / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 4 + $load_y / 2 - [$master getHeight] / 2 }]
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$load getIoType] == "INPUT" } {
+        lassign [pin_center $load] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set middle [expr { [llength $xs] / 2 }]
+    set x [expr { ([$box xMin] + [$box xMax]) / 4 + [lindex [lsort -integer $xs] $middle] / 2 - [$master getWidth] / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 4 + [lindex [lsort -integer $ys] $middle] / 2 - [$master getHeight] / 2 }]
     set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
     set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
     $inst setLocation $x $y
@@ -186,12 +195,21 @@ if { [info exists ::env(CLOCK_TRANSITION)] } {
         incr changed
         continue
       }
-      lassign [load_median $inst] load_x load_y loads
-      if { $loads < 2 || [lsearch -exact $centered $inst] >= 0 } {
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$iterm getIoType] == "INPUT" } {
+          lassign [pin_center $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if { [llength $xs] < 2 || [lsearch -exact $centered $inst] >= 0 } {
         lappend kept "[$inst getName] ($master)"
         continue
       }
-      $inst setLocation $load_x $load_y
+      set middle [expr { [llength $xs] / 2 }]
+      $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
       lappend centered $inst
       incr changed
     }

@@ -12,21 +12,6 @@ proc pin_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# median of the input pins on the net that an instance's Y drives, and their count
-proc load_median { inst } {
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { [$iterm getIoType] == "INPUT" } {
-      lassign [pin_center $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set middle [expr { [llength $xs] / 2 }]
-  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] [llength $xs]]
-}
-
 # Buffers that stand alone between a signal port and the logic, from
 # buffer_ports or the scan stitch.
 proc port_buffers { } {
