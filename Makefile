@@ -231,7 +231,10 @@ $(eval $(call timing_report,prb_top,6_place))
 $(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl flow/prb_top/clock_trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
-$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl,$(TOP_ROUTE_ENV)))
+# The top's repair round does not route: the lifted trunk guides leave M7 shorts
+# that the router keeps, and the reroute stops on scan enable pins without
+# access (runs/release_1_0.rst). The routed database goes on unrepaired.
+$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl,$(TOP_ROUTE_ENV) ECO_REPAIR=0))
 $(eval $(call stage,prb_top,10_final,9_eco,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
 $(eval $(call views,prb_top,typical))
