@@ -12,31 +12,32 @@ timing for a fifteen-year service life.
 
 <img src="doc/images/prb_channel.png" width="220" alt="prb_channel after routing">
 
-*`prb_channel` of release 1.0 (7b06a02): SRAM columns in the north half, the monitor keep-out
+*`prb_channel` of release 1.0 (83bef53): SRAM columns in the north half, the monitor keep-out
 at the north-east corner, standard cells in blue, ports on the south edge.*
 
-The design is **not signed off**. Release 1.0 is commit 7b06a02, built by `make signoff` from
+The design is **not signed off**. Release 1.0 is commit 83bef53, built by `make signoff` from
 an empty build folder at 8 threads ([runs/release_1_0.rst](runs/release_1_0.rst)). The
 partition of that build is routed with no router violation and meets aged setup (+11.0 ps)
 and hold (+2.4 ps) in every mode, every data transition (worst 74.7 ps) and IR drop (0.29%), but
 one register clock pin reads 52.2 ps at TT against 45 ps, so its `signoff` run is OPEN, not
 PASS. The top of the same build left three column taps of its clock trunk shorted to M7
-supply straps after detailed route, and its repair stage was still rerouting when these
-figures were taken. Each miss is listed in `signoff/pending`.
+supply straps after detailed route. Its repair round could not be routed, so the top goes on
+unrepaired, with hold -6.8 ps on 4 endpoints and 42 data pins over 75 ps by the flow's own
+timing. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Partition figures are from the `signoff` run with `--record` on the partition of release 1.0
 ([runs/partition_repair_order.rst](runs/partition_repair_order.rst)); flat partition figures
 from `scripts/flat_timing.tcl` on the same layout. Top figures are the flow's own reports of
-release 1.0 up to detailed route. Bench, coverage and mutant figures are from that partition
+release 1.0 after detailed route, with extracted parasitics. Bench, coverage and mutant figures are from that partition
 run; `make ci` passed on e778d02 (10 steps, 16 minutes).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +0.2 ps at global route | signoff slack, flow |
-| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top +10.1 ps at global route | signoff slack, flow |
-| Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps | signoff electrical |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +14.3 ps routed | signoff slack, flow |
+| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top -6.8 ps on 4 endpoints routed | signoff slack, flow |
+| Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps; top 42 pins over, worst 107.1 ps routed | signoff electrical, flow |
 | Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`) | flat timing, signoff clocks |
 | Insertion delay from the top port | 600 ps aged | partition alone 260.4 ps against its 294 ps budget; top not yet measured | `scripts/flat_timing.tcl` |
 | Skew | 100 ps aged | partition alone 52.7 ps against its 60 ps budget; port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
@@ -74,8 +75,10 @@ Open:
 - Partition trunk layers: 81.5 um of trunk on M4 in pin approaches of at most 7.3 um.
 - Top routing. The trunk guides lifted onto M7 ran three column taps into the M7 supply straps
   at the partition pins, and detailed route left those shorts. The repair stage gives such nets
-  new global routes, but its reroute then stopped on a scan enable pin without an access point
-  (DRT-1231), and its second attempt was still running.
+  new global routes, but they stay on M7 there: its router stopped on a scan enable pin without
+  an access point (DRT-1231), and its next attempts stayed at 6 violations on M7. The top's
+  repair stage is therefore off (`ECO_REPAIR=0`), and the top keeps hold -6.8 ps on 4 endpoints
+  and 42 data pins over 75 ps (worst 107.1 ps) that the round had fixed on the database.
 - The top's sign-off figures of this build, flat timing across the hierarchy, the hand-off views
   and the timing reports of both routed levels were not yet made when these figures were taken.
 - The repair stage on the partition stops on a pin without access
