@@ -25,6 +25,11 @@ supply straps after detailed route. Its repair round could not be routed, so the
 unrepaired, with hold -6.8 ps on 4 endpoints and 42 data pins over 75 ps by the flow's own
 timing. Each miss is listed in `signoff/pending`.
 
+<img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
+
+*`prb_top` of release 1.0: the eight partitions in two rows about the spine, the top's cells in
+the spine, the west strip, the east head and the central channel.*
+
 ## Targets and results
 
 Partition figures are from the `signoff` run with `--record` on the partition of release 1.0
@@ -35,18 +40,18 @@ run; `make ci` passed on e778d02 (10 steps, 16 minutes).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +14.3 ps routed | signoff slack, flow |
-| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top -6.8 ps on 4 endpoints routed | signoff slack, flow |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +14.3 ps routed; flat +2.3 ps | signoff slack, flow, flat timing |
+| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top -6.8 ps on 4 endpoints routed; flat +6.1 ps at FF in `func`, and at SS -26.8 ps in `func_aged` on 21 descriptor port inputs | signoff slack, flow, flat timing |
 | Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps; top 42 pins over, worst 107.1 ps routed | signoff electrical, flow |
-| Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`) | flat timing, signoff clocks |
-| Insertion delay from the top port | 600 ps aged | partition alone 260.4 ps against its 294 ps budget; top not yet measured | `scripts/flat_timing.tcl` |
-| Skew | 100 ps aged | partition alone 52.7 ps against its 60 ps budget; port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
-| SLVT share | at most 28% | partition 8.8% | `scripts/check_floorplan.py` |
+| Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`); top's own tree 50.0 ps (`clkbuf_leaf_1_clkbranch10_tile_net/A`) | flat timing, signoff clocks |
+| Insertion delay from the top port | 600 ps aged | 555.4 ps flat; trunk to the partition pins 292.6 ps against its 306 ps budget, inside a partition 244.1 ps against 294 | `scripts/flat_timing.tcl` |
+| Skew | 100 ps aged | 75.9 ps flat; 4.4 ps between partition pins, 52.7 ps inside a partition; partition port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
+| SLVT share | at most 28% | partition 8.8%; top 9.9% | `scripts/check_floorplan.py` |
 | Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% | `scripts/check_floorplan.py` |
-| Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4 | `scripts/check_floorplan.py` |
+| Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4; top 97.7 um off M6-M7 in 50 pieces, at most 13.0 um on M5 (557.2 um at freeze) | `scripts/check_floorplan.py` |
 | Routing, DRC, LVS | clean | partition clean; top 3 shorts after detailed route | signoff, flow |
 | Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.8 mW, SRAMs charged 3 mW each on top of their model | signoff ir |
-| Scan chains | at most 500 flops | partition 12 chains of 354 to 355 | `scripts/check_floorplan.py` |
+| Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of at most 483 own flops | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,922 synthesized, 28,743 without buffers and ties | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition | bench workload |
 | Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition workload, at most 17 on spans of 1 to 9 bins | bench workload, `latency` |
@@ -72,15 +77,20 @@ Open:
   BUFx24 net 72 um tall read 46 to 52 ps. The clock stage sizes drivers against placement
   wires, which leave out the routed leaves' via stacks. Two tries (sizing again at global route,
   a 20 um sink cluster) did not help ([runs/partition_repair_order.rst](runs/partition_repair_order.rst)).
-- Partition trunk layers: 81.5 um of trunk on M4 in pin approaches of at most 7.3 um.
+- Trunk layers: the partition has 81.5 um of trunk on M4 in pin approaches of at most 7.3 um,
+  the top 97.7 um on M5 in 50 pieces of at most 13.0 um.
 - Top routing. The trunk guides lifted onto M7 ran three column taps into the M7 supply straps
   at the partition pins, and detailed route left those shorts. The repair stage gives such nets
   new global routes, but they stay on M7 there: its router stopped on a scan enable pin without
   an access point (DRT-1231), and its next attempts stayed at 6 violations on M7. The top's
   repair stage is therefore off (`ECO_REPAIR=0`), and the top keeps hold -6.8 ps on 4 endpoints
   and 42 data pins over 75 ps (worst 107.1 ps) that the round had fixed on the database.
-- The top's sign-off figures of this build, flat timing across the hierarchy, the hand-off views
-  and the timing reports of both routed levels were not yet made when these figures were taken.
+- Flat hold at SS. The descriptor port's registers (`u_desc_route.u_port`) are clocked 129 ps
+  after the arrival that the flat port budgets count from, so their inputs miss hold by up to
+  26.8 ps in `func_aged` and 31.7 ps in `shift_aged` at SS; flat hold at FF in `func` passes
+  (+6.1 ps).
+- The top's sign-off run of this build and the timing reports of both routed levels were still
+  running when these figures were taken.
 - The repair stage on the partition stops on a pin without access
   (`u_cfg.coef_active[36]/D`) on the layout of `partition_forward`; the release partition needed
   no repair.
