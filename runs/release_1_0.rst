@@ -49,7 +49,11 @@ run with ``--record`` on this layout::
 
 Slack and electrical failed there only because their pending rows, written for the earlier
 layout, had nothing left under them; the rows were removed at 5a3bb56. Clocks is the one real
-miss, and it has its row now.
+miss, and it has its row now. The sign-off step of ``make signoff`` at 83bef53 then gave::
+
+    OPEN  clocks       16 of 20 items passed, 383 s
+    SIGNOFF OPEN prb_channel (not signed off): 28 passed; open: clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults
 
 Top
 ---
