@@ -52,23 +52,23 @@ engine) balanced to that mean arrival. The chip's tree treats the block's ``clk`
 with the block's insertion delay, which the Liberty model gives, and balances the neighbours'
 registers to the mean arrival. ``reg_clk`` is balanced the same way for the host.
 
-Arrivals from the clock pins at SS with the aged clock derate (*freeze*):
+Arrivals from the clock pins at SS with the aged clock derate, flat timing of release 1.0:
 
 =======================================  =====================  ====================
 Point                                    Arrival                Bound
 =======================================  =====================  ====================
-``clk`` pins of the eight partitions     282.8 to 293.5 ps      251 ps, within 27 ps
-registers of the partitions              about 490 to 556 ps    600 ps
-registers of the top                     396.7 to 546.5 ps      600 ps
-registers of the top, mean               414 ps
-port registers, farthest from the mean   504 ps, 89.9 ps off    48.8 ps off
-registers on ``reg_clk``, from its pin   94.9 to 101.2 ps       600 ps
+``clk`` pins of the eight partitions     288.2 to 292.6 ps      306 ps, within 27 ps
+registers of the partitions              479.6 to about 537 ps  600 ps
+registers of the top                     486.7 to 555.4 ps      600 ps
+registers on ``reg_clk``, from its pin   84.6 to 94.7 ps        600 ps
 =======================================  =====================  ====================
 
-The mean and the port registers' distance from it come from the top's own timing with the
-partitions' Liberty views, the other figures from flat timing with the partitions' netlists.
-Inside a partition the registers are clocked at a mean of 222 ps after its ``clk`` pin, and at
-most 261.0 ps. Closure balances the top's registers to the partitions', which moves the mean.
+The skew over every ``clk`` register of the block is 75.9 ps. Inside a partition the registers
+are clocked at a mean of 229.2 ps after its ``clk`` pin, and at most 244.1 ps (260.4 ps with
+the sign-off driver on the partition's own pin). The top's register branches are aimed at the
+partition pins' arrival plus 240 ps. The port registers' distance from the mean, which the
+chip's neighbours see, has not yet been read on the release top; on the freeze layout it was
+89.9 ps against 48.8 ps.
 
 Derates and transition limits
 -----------------------------
@@ -247,15 +247,15 @@ The static IR-drop limit is 3% per rail inside the block, and the chip's own dro
 M9 straps comes on top:
 
 ==========================  =========  ==================================================
-Level                       Share      Measured (*freeze*)
+Level                       Share      Measured
 ==========================  =========  ==================================================
-``prb_channel``             1%         not yet measured
-``prb_top`` mesh            2%         7.43% on VDD, 6.01% on VSS
+``prb_channel``             1%         0.18% on VDD, 0.29% on VSS (release 1.0)
+``prb_top`` mesh            2%         7.43% on VDD, 6.01% on VSS (*freeze*, old grid)
 ==========================  =========  ==================================================
 
-Each SRAM is taken at 3 mW, an estimate. The top's figure charges each partition 88.3 mW, the
-flow's estimate of the routed partition at the typical corner, which gives 720 mW for the
-block.
+Each SRAM is charged 3 mW on top of its model's own power, an estimate. A partition then takes
+59.8 mW on its workload at the typical corner, and the top charges each partition that figure
+of the partition's own sign-off run.
 
 Scan
 ----
