@@ -133,7 +133,7 @@ COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
 # clock tree and routing settings
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" CLOCK_TRANSITION=40 CLOCK_TRUNK_GUIDES=1 HOLD_MARGIN=16 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
-TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl CLOCK_TRUNK_GUIDES=1 PARTITION_CLOCK_LATENCY=240 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl CLOCK_TRUNK_GUIDES=1 PARTITION_CLOCK_LATENCY=229 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
 
 # GDS from the final DEF, with the cells' and macros' layouts merged in. The
 # technology file's LEF paths count from the DEF's folder, so it is written
@@ -175,7 +175,7 @@ $(eval $(call timing_report,prb_channel,6_place))
 $(eval $(call stage,prb_channel,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call stage,prb_channel,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl,$(CHANNEL_ROUTE_ENV) SETUP_MARGIN=20))
 $(eval $(call stage,prb_channel,9_route,8_global_route,flow/common/route.tcl,,$(CHANNEL_ROUTE_ENV)))
-$(eval $(call stage,prb_channel,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl,$(CHANNEL_ROUTE_ENV) HOLD_MARGIN=4))
+$(eval $(call stage,prb_channel,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl flow/common/nets.tcl,$(CHANNEL_ROUTE_ENV) HOLD_MARGIN=4))
 $(eval $(call stage,prb_channel,10_final,9_eco,flow/common/final.tcl,,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call gds,prb_channel))
 
@@ -231,10 +231,7 @@ $(eval $(call timing_report,prb_top,6_place))
 $(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl flow/prb_top/clock_trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
-# The top's repair round does not route: the lifted trunk guides leave M7 shorts
-# that the router keeps, and the reroute stops on scan enable pins without
-# access (runs/release_1_0.rst). The routed database goes on unrepaired.
-$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl,$(TOP_ROUTE_ENV) ECO_REPAIR=0))
+$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl flow/common/nets.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,10_final,9_eco,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
 $(eval $(call views,prb_top,typical))

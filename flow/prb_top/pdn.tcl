@@ -32,10 +32,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # partition grid
 # The drop analysis draws a partition's current from the middle of each M6 pin
 # (57.672 um from its west edge), so one VSS and VDD pair of M7 straps stands
-# 0.308 um either side of it, and the others follow every 10.8 um.
+# 0.872 um either side of it, and the others follow every 10.8 um. The pair
+# leaves 1.2 um between its straps for the partition's clk pin, which lies
+# 0.072 um west of that middle. With the straps 0.072 um apart the pin lay under
+# them, and the trunk taps that reached it on M7 shorted to VSS.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells prb_channel \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 3.364
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 1.2 -pitch 10.8 -offset 2.8
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
