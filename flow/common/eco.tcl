@@ -78,9 +78,33 @@ proc slew_misses { file } {
   return [list $data $clock $worst]
 }
 
+# Clock pins over CLOCK_TRANSITION at the slow corner. The timer's limit check
+# lists none of them, although the constraints set a clock-path limit, so the
+# transitions are read pin by pin.
+proc clock_slews { } {
+  set slews {}
+  foreach pin [get_pins -hierarchical *] {
+    if { ![sta::is_clock $pin] || [get_property $pin direction] != "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > $::env(CLOCK_TRANSITION) } {
+      lappend slews [get_full_name $pin] $slew
+    }
+  }
+  return $slews
+}
+
 proc timing_summary { phase } {
   global report_dir
   lassign [slew_misses $report_dir/eco_${phase}_electrical.rpt] data clock worst
+  set slow_clock [clock_slews]
+  set file [open $report_dir/eco_${phase}_clock_slews.rpt w]
+  foreach {pin slew} $slow_clock {
+    puts $file "$pin [format %.1f $slew]"
+  }
+  close $file
+  set clock [expr { [llength $slow_clock] / 2 }]
   return [dict create \
     setup [sta::format_time [sta::worst_slack_cmd max] 1] \
     setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1] \
@@ -97,7 +121,7 @@ proc write_summary { before after changes } {
     setup "worst setup slack (ps)" setup_tns "total negative setup slack (ps)"
     setup_ends "setup endpoints failing" hold "worst hold slack (ps)"
     hold_tns "total negative hold slack (ps)" hold_ends "hold endpoints failing"
-    data_slew "data pins over the transition limit" clock_slew "clock pins over the transition limit"
+    data_slew "data pins over the transition limit" clock_slew "clock pins over CLOCK_TRANSITION"
     worst_slew "worst transition" violations "router violations"
   }
   set file [open $report_dir/eco.rpt w]
@@ -205,7 +229,7 @@ est::set_parasitics_src placement
 # BUFx24 gets a twin on its input net that takes the half of its loads on the
 # far side of their median.
 set clock_drivers {}
-foreach {pin slew} [read_slew_report $report_dir/eco_before_electrical.rpt] {
+foreach {pin slew} [concat [read_slew_report $report_dir/eco_before_electrical.rpt] [clock_slews]] {
   set net [pin_net $pin]
   if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
     continue
@@ -223,6 +247,11 @@ dict for {name net} $clock_drivers {
   set master [[$inst getMaster] getName]
   if { ![regexp {^BUFx(\d+f?)_ASAP7_75t_(L|R|SL)$} $master -> drive vt] } {
     utl::warn FLW 81 "clock driver $name ($master) is not a buffer and is left as it is"
+    continue
+  }
+  # the top's trunk stages are matched in drive and wire length
+  if { [string match clktrunk_* $name] } {
+    utl::warn FLW 84 "trunk buffer $name ($master) drives a slow clock pin and is left as it is"
     continue
   }
   set index [lsearch -exact $drives $drive]
