@@ -89,7 +89,7 @@ proc clock_slews { } {
     }
     set slew [get_property $pin slew_max]
     if { $slew > $::env(CLOCK_TRANSITION) } {
-      lappend slews [get_full_name $pin] $slew
+      lappend slews $pin $slew
     }
   }
   return $slews
@@ -101,7 +101,7 @@ proc timing_summary { phase } {
   set slow_clock [clock_slews]
   set file [open $report_dir/eco_${phase}_clock_slews.rpt w]
   foreach {pin slew} $slow_clock {
-    puts $file "$pin [format %.1f $slew]"
+    puts $file "[get_full_name $pin] [format %.1f $slew]"
   }
   close $file
   set clock [expr { [llength $slow_clock] / 2 }]
@@ -229,14 +229,11 @@ est::set_parasitics_src placement
 # BUFx24 gets a twin on its input net that takes the half of its loads on the
 # far side of their median.
 set clock_drivers {}
-foreach {pin slew} [concat [read_slew_report $report_dir/eco_before_electrical.rpt] [clock_slews]] {
-  set net [pin_net $pin]
-  if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
-    continue
-  }
-  set driver [net_driver $net]
-  if { $driver != "NULL" } {
-    dict set clock_drivers [[$driver getInst] getName] $net
+foreach {pin slew} [clock_slews] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set net [[$inst findITerm [lindex [split [get_full_name $driver] /] end]] getNet]
+    dict set clock_drivers [$inst getName] $net
   }
 }
 set sized_clock 0
