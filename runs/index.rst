@@ -43,6 +43,9 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `partition_repair_order`_  0b7f5c8      part.  clock tree        -1.4      -4.9      +14.3      --        --   roots halfway, 53.0 ps
 `partition_repair_order`_  0b7f5c8      part.  sign-off run      +11.0     0.0       +2.4       0         0    30,922 cells, 0 slews
 `release_1_0`_             0b7f5c8      top    detailed route    +0.2      0.0       +10.1      0         3    3 shorts on M7
+`release_1_0`_             83bef53      both   sign-off run      +11.0     0.0       -6.9       0         3    top FAIL, part. OPEN
+`partition_clock_eco`_     2cd0bc4      part.  repair stage      -6.2      -10.0     -3.5       --        0    13 clock pins over 40 ps
+`top_strap_gap`_           2cd0bc4      top    detailed route    -1.3      -1.3      +10.0      0         0    M7 shorts cleared
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -67,3 +70,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _partition_forward: partition_forward.rst
 .. _partition_repair_order: partition_repair_order.rst
 .. _release_1_0: release_1_0.rst
+.. _partition_clock_eco: partition_clock_eco.rst
+.. _top_strap_gap: top_strap_gap.rst

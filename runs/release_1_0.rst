@@ -89,3 +89,53 @@ with extracted parasitics::
     data pins over the transition limit      42
     worst transition                         wire36284/A 107.1 ps
     router violations                        3
+
+One run from an empty build folder
+----------------------------------
+
+``make signoff THREADS=8`` was then run once more at 83bef53, in a clean clone with an empty
+build folder, with nothing restarted. Both levels came out as before: the partition's flow
+figures, its repair stage (nothing to repair) and its sign-off run equal those above, and the
+top again left the same three M7 shorts after detailed route. Stage times on this machine,
+which ran a second build beside it: partition synthesis 121 s, global route 547 s, detailed
+route 2,593 s; top clock stage 678 s, global route 2,013 s, detailed route 3,426 s, final
+788 s. The sign-off runs ended::
+
+    SIGNOFF OPEN prb_channel (not signed off): 28 passed; open: clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+    SIGNOFF FAIL prb_top (not signed off): 20 passed; failed: crossings, ir, drc, lvs, clocks;
+    open: routing, slack, electrical, levels, record; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The top's verdict, check by check:
+
+============  =========================================================================
+Check         Result
+============  =========================================================================
+clocks, ir    pass on the layout; they fail only because their pending rows
+              (``prb_top:clocks:*``, ``prb_top:ir``) had nothing under them, and the
+              rows are removed
+lvs, drc      the three M7 shorts: ``VSS to clktrunk_column0_1_net to
+              clktrunk_column1_1_net to clktrunk_column2_1_net``, and four
+              ``M7.AUX.3`` (M7 may not bend) markers at the same taps, (74.69, 190.62)
+              and (329.41, 190.55) among them
+crossings     ``reset/rst_n``: the first stage of the core reset synchronizer
+              (``u_reset.core_rst_n``) feeds more than the second stage,
+              ``g_stream[0].bin_up`` and the point spine's ``out_valid`` among others;
+              not yet diagnosed
+routing       the same three shorts
+slack         hold -6.9 ps at SS aged (``desc_data[61]`` to
+              ``u_desc_route.u_port.g_skid.skid_data[20]``), 4 of 7,770 endpoints;
+              -0.3 ps at FF aged on 1 endpoint; setup passes
+electrical    42 data pins over 75 ps at SS, worst ``wire36284/A`` 107.1 ps
+levels        the partition is OPEN
+record        no top row in runs/signoff.csv
+============  =========================================================================
+
+Power reads 491 mW for the block, with each partition at the 59.76 mW of its own run. The
+project's routed checks that finished before the session ended: scan shift PASS at both levels
+(12 chains of 354 to 355 flops, 104 chains of 85 to 483 flops), four-state reset PASS at both
+levels (361 and 1,810 cycles). ``scripts/flat_timing.tcl`` failed the partition alone in
+``func_aged`` at SS (the clock transition) and the top flat in ``func``, ``func_aged`` and
+``shift`` at SS (hold on the descriptor port's inputs, as above); its last runs and the layout
+check and bump sources were not read.

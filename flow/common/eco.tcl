@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/eco_reports.tcl
-source $::env(FLOW_DIR)/common/nets.tcl
 set work_dir $level_dir/eco
 file mkdir $work_dir
 
@@ -78,33 +77,9 @@ proc slew_misses { file } {
   return [list $data $clock $worst]
 }
 
-# Clock pins over CLOCK_TRANSITION at the slow corner. The timer's limit check
-# lists none of them, although the constraints set a clock-path limit, so the
-# transitions are read pin by pin.
-proc clock_slews { } {
-  set slews {}
-  foreach pin [get_pins -hierarchical *] {
-    if { ![sta::is_clock $pin] || [get_property $pin direction] != "input" } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew > $::env(CLOCK_TRANSITION) } {
-      lappend slews $pin $slew
-    }
-  }
-  return $slews
-}
-
 proc timing_summary { phase } {
   global report_dir
   lassign [slew_misses $report_dir/eco_${phase}_electrical.rpt] data clock worst
-  set slow_clock [clock_slews]
-  set file [open $report_dir/eco_${phase}_clock_slews.rpt w]
-  foreach {pin slew} $slow_clock {
-    puts $file "[get_full_name $pin] [format %.1f $slew]"
-  }
-  close $file
-  set clock [expr { [llength $slow_clock] / 2 }]
   return [dict create \
     setup [sta::format_time [sta::worst_slack_cmd max] 1] \
     setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1] \
@@ -121,7 +96,7 @@ proc write_summary { before after changes } {
     setup "worst setup slack (ps)" setup_tns "total negative setup slack (ps)"
     setup_ends "setup endpoints failing" hold "worst hold slack (ps)"
     hold_tns "total negative hold slack (ps)" hold_ends "hold endpoints failing"
-    data_slew "data pins over the transition limit" clock_slew "clock pins over CLOCK_TRANSITION"
+    data_slew "data pins over the transition limit" clock_slew "clock pins over the transition limit"
     worst_slew "worst transition" violations "router violations"
   }
   set file [open $report_dir/eco.rpt w]
@@ -179,8 +154,7 @@ write_summary $before $pending {}
 # ECO_REPAIR=0 passes the routed database on as it is, for a level whose repair
 # round cannot yet be routed.
 set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 }]
-if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before clock_slew] == 0
-                      && [dict get $before setup] >= 0 && [dict get $before hold] >= 0
+if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0
                       && [dict get $before violations] == 0) } {
   write_summary $before $before [list repair [expr { $repair_off ? "off" : "none" }]]
   file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
@@ -220,82 +194,6 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
-
-# clock drivers
-# The clock stage sizes the tree against placement wires, which leave out the
-# via stacks of the routed leaves, so a few routed clock pins stay over the
-# limit at SS. Each driver of such a pin goes two sizes up, because the changed
-# net is then timed with placement wires again. A driver that is already a
-# BUFx24 gets a twin on its input net that takes the half of its loads on the
-# far side of their median.
-set clock_drivers {}
-foreach {pin slew} [clock_slews] {
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set net [[$inst findITerm [lindex [split [get_full_name $driver] /] end]] getNet]
-    dict set clock_drivers [$inst getName] $net
-  }
-}
-set sized_clock 0
-set twinned_clock 0
-set drives {4 8 12 16f 24}
-dict for {name net} $clock_drivers {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if { ![regexp {^BUFx(\d+f?)_ASAP7_75t_(L|R|SL)$} $master -> drive vt] } {
-    utl::warn FLW 81 "clock driver $name ($master) is not a buffer and is left as it is"
-    continue
-  }
-  # the top's trunk stages are matched in drive and wire length
-  if { [string match clktrunk_* $name] } {
-    utl::warn FLW 84 "trunk buffer $name ($master) drives a slow clock pin and is left as it is"
-    continue
-  }
-  set index [lsearch -exact $drives $drive]
-  if { $index >= 0 && $index < [llength $drives] - 1 } {
-    set larger [lindex $drives [expr { min($index + 2, [llength $drives] - 1) }]]
-    replace_cell $name BUFx${larger}_ASAP7_75t_$vt
-    incr sized_clock
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "INPUT" } {
-      lappend loads [list $iterm {*}[pin_center $iterm]]
-    }
-  }
-  if { [llength $loads] < 2 } {
-    utl::warn FLW 82 "clock driver $name ($master) has one load and is left as it is"
-    continue
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr { [llength $loads] / 2 }]
-  lassign [$inst getLocation] x y
-  set far [lrange $loads $half end]
-  if { $axis == 1 ? $x > [lindex $loads $half 1] : $y > [lindex $loads $half 2] } {
-    set far [lrange $loads 0 [expr { $half - 1 }]]
-  }
-  set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
-  set twin_net [odb::dbNet_create $block [$net getName]_twin]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  foreach load $far {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  set middle [expr { [llength $far] / 2 }]
-  $twin setLocation [lindex [lsort -integer [lmap load $far { lindex $load 1 }]] $middle] \
-    [lindex [lsort -integer [lmap load $far { lindex $load 2 }]] $middle]
-  $twin setPlacementStatus PLACED
-  incr twinned_clock
-}
-global_connect
-utl::info FLW 83 "[dict size $clock_drivers] drivers of slow clock pins, $sized_clock sized up, $twinned_clock twinned"
 # No margins here, because the misses are read from extracted parasitics. At the
 # flow's 20% the partition took 35 buffers in 30 nets where 2 buffers cleared
 # every data miss, and setup fell from +14.8 to -31.3 ps once routed.
@@ -452,6 +350,5 @@ dict set after violations $violations
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/eco_paths.rpt
 write_summary $before $after [list \
-  "clock drivers sized up" $sized_clock "clock drivers twinned" $twinned_clock \
   "cells new, resized or moved" [dict size $changed_cells] "cells added" $added \
   "nets added" $new_nets "wires redrawn" $rerouted "router attempts" $attempt]

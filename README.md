@@ -21,9 +21,14 @@ partition of that build is routed with no router violation and meets aged setup 
 and hold (+2.4 ps) in every mode, every data transition (worst 74.7 ps) and IR drop (0.29%), but
 one register clock pin reads 52.2 ps at TT against 45 ps, so its `signoff` run is OPEN, not
 PASS. The top of the same build left three column taps of its clock trunk shorted to M7
-supply straps after detailed route. Its repair round could not be routed, so the top goes on
-unrepaired, with hold -6.8 ps on 4 endpoints and 42 data pins over 75 ps by the flow's own
-timing. Each miss is listed in `signoff/pending`.
+supply straps after detailed route, and its repair stage was off. Run once more from an empty
+build folder at the same commit, the partition's `signoff` run is again OPEN (clocks only) and
+the top's is FAIL: the shorts (lvs, drc, routing), hold -6.9 ps on 4 endpoints, 42 data pins
+over 75 ps and a reset crossing not yet diagnosed, while its clocks and IR drop pass
+([runs/release_1_0.rst](runs/release_1_0.rst)). Since the release, the top's grid leaves room
+for the trunk at each partition clk pin, and a top routed with it has no router violation
+([runs/top_strap_gap.rst](runs/top_strap_gap.rst)); that top has not yet been repaired or
+signed off. Each miss is listed in `signoff/pending`.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
@@ -79,8 +84,10 @@ Open:
   a 20 um sink cluster) did not help ([runs/partition_repair_order.rst](runs/partition_repair_order.rst)).
 - Trunk layers: the partition has 81.5 um of trunk on M4 in pin approaches of at most 7.3 um,
   the top 97.7 um on M5 in 50 pieces of at most 13.0 um.
-- Top routing. The trunk guides lifted onto M7 ran three column taps into the M7 supply straps
-  at the partition pins, and detailed route left those shorts. The repair stage gives such nets
+- Top routing (release 1.0). The trunk guides lifted onto M7 ran three column taps into the M7
+  supply straps at the partition pins, and detailed route left those shorts. The top's grid
+  now leaves 1.2 um between those straps and the repair stage is on again; that top routed
+  clean but is not yet signed off. The repair stage gives such nets
   new global routes, but they stay on M7 there: its router stopped on a scan enable pin without
   an access point (DRT-1231), and its next attempts stayed at 6 violations on M7. The top's
   repair stage is therefore off (`ECO_REPAIR=0`), and the top keeps hold -6.8 ps on 4 endpoints
@@ -89,13 +96,20 @@ Open:
   after the arrival that the flat port budgets count from, so their inputs miss hold by up to
   26.8 ps in `func_aged` and 31.7 ps in `shift_aged` at SS; flat hold at FF in `func` passes
   (+6.1 ps).
-- The top's sign-off run of this build and the timing reports of both routed levels were still
-  running when these figures were taken.
+- The top's `signoff` run of release 1.0 fails `crossings` on the core reset synchronizer
+  (`u_reset.core_rst_n`), whose first stage feeds more than its second stage. Not yet
+  diagnosed.
+- The repair stage's count of clock pins over the limit reads 0, because the timer's limit
+  check lists no clock pin; clock transitions are read from `scripts/flat_timing.tcl` and
+  `signoff`. A third attempt at the partition's clock transitions, sizing and twinning the
+  drivers on the routed database, made them worse and cost setup and hold
+  ([runs/partition_clock_eco.rst](runs/partition_clock_eco.rst)), and is not kept.
+- The timing reports of both routed levels of release 1.0 were not rerun on this machine.
 - The repair stage on the partition stops on a pin without access
   (`u_cfg.coef_active[36]/D`) on the layout of `partition_forward`; the release partition needed
   no repair.
-- `PARTITION_CLOCK_LATENCY` is 240 ps from the partition before its clock roots moved; that
-  partition's mean register latency is now 229.2 ps.
+- `PARTITION_CLOCK_LATENCY` was 240 ps in release 1.0 and is now the partition's measured mean
+  register latency, 229 ps; no routed top with it has been judged.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 
 ## Layout of the repository
