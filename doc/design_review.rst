@@ -210,3 +210,16 @@ timing, the gate simulation and the IR drop analysis found faults of the plan.
        the old RTL), ``prb_top_tb`` run ``features`` (every group of the short spans on every
        channel against 22 cycles, fails with the forward turned off) and the accumulator
        schedule proof with forwarded reads.
+
+   * - C5
+     - With ``rst_n`` clearing the tree flops (C3), the flop that resets the top's own logic
+       took the AND of three tree stages. The raw reset then reached a register whose input
+       is logic rather than a register of its own clock, which the crossing rules read as
+       the first stage of a synchronizer with over 200 loads.
+     - medium
+     - That flop takes the north-row branch flop alone. The AND added nothing once every
+       tree flop is cleared by ``rst_n``, because the branch flop is the last of the three
+       to rise.
+     - The sign-off crossing check of the top (failed on the layout of release 1.0, passes
+       on the netlist synthesized from the new RTL), and ``prb_top_tb`` runs ``power_up``,
+       ``core_reset`` and ``traffic_reset``.

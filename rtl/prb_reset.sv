@@ -89,14 +89,14 @@ module prb_reset (
     end
   end
 
-  // The top's own logic leaves reset at the same edge as the partitions, so its
-  // reset covers every cycle in which a partition is in reset, even for a short
-  // pulse on rst_n.
+  // The top's own logic leaves reset at the same edge as the partitions. Its
+  // input comes straight from a branch flop, so the raw rst_n reaches only
+  // register-to-register stages of the tree.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_rst_n <= 1'b0;
     end else begin
-      core_rst_n <= desc_port_rst_n && root_rst_n && branch_rst_n[2];
+      core_rst_n <= branch_rst_n[2];
     end
   end
 
