@@ -223,6 +223,68 @@ if { [info exists ::env(CLOCK_TRANSITION)] } {
   }
 }
 
+# leaf outliers
+# The clusterer can leave a register far from its leaf driver. One 29 um away
+# on the release partition took that leaf's routed wire to 52 ps at TT, over
+# the 45 ps clock limit. Such a register moves to the nearest leaf of the same
+# tree, if one is nearer by LEAF_MARGIN or more.
+if { [info exists ::env(LEAF_REACH)] } {
+  set reach [expr { round($::env(LEAF_REACH) * 1000) }]
+  set margin [expr { round($::env(LEAF_MARGIN) * 1000) }]
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [[$iterm getInst] isCore] && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] } {
+      lappend leaves [list $net [tree_root $net] {*}[pin_center $driver] $sinks]
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net root x y sinks
+    foreach sink $sinks {
+      lassign [pin_center $sink] sink_x sink_y
+      set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+      if { $distance <= $reach } {
+        continue
+      }
+      set best NULL
+      set best_distance [expr { $distance - $margin }]
+      foreach other $leaves {
+        lassign $other other_net other_root other_x other_y
+        if { $other_net == $net || $other_root != $root } {
+          continue
+        }
+        set other_distance [expr { abs($sink_x - $other_x) + abs($sink_y - $other_y) }]
+        if { $other_distance < $best_distance } {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if { $best == "NULL" } {
+        utl::warn FLW 27 "[[$sink getInst] getName] is [expr { $distance / 1000.0 }] um from its leaf driver, with no nearer leaf"
+        continue
+      }
+      $sink disconnect
+      $sink connect $best
+      incr moved
+      utl::info FLW 28 "[[$sink getInst] getName] moved from [$net getName] ([expr { $distance / 1000.0 }] um) to [$best getName] ([expr { $best_distance / 1000.0 }] um)"
+    }
+  }
+  utl::info FLW 29 "$moved registers moved to a nearer leaf"
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # built tree now gives.
 read_constraints clock_tree_built 1
@@ -245,7 +307,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 # takes back within the hold margin.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-detailed_placement
+legalize_with_port_buffers
 check_legal
 check_supplies
 estimate_parasitics -placement

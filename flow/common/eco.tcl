@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/eco_reports.tcl
+source $::env(FLOW_DIR)/common/nets.tcl
 set work_dir $level_dir/eco
 file mkdir $work_dir
 
@@ -226,7 +227,7 @@ foreach inst [$block getInsts] {
 if { [llength $moving] } {
   set_placement_padding -instances $moving -left 1 -right 1
 }
-detailed_placement
+legalize_with_port_buffers
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

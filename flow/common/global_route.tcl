@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/clock_figures.tcl
 source $::env(FLOW_DIR)/common/trunk.tcl
+source $::env(FLOW_DIR)/common/nets.tcl
 load_stage 7_cts
 read_constraints clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -35,7 +36,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 global_route -start_incremental
-detailed_placement
+legalize_with_port_buffers
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_legal
 check_supplies

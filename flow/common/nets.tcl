@@ -35,6 +35,24 @@ proc keep_port_nets { keep } {
   }
 }
 
+# Port buffers are FIRM at their pins from placement on. Repair can make one
+# wider, so that it overlaps a neighbour, and only the legalizer can clear
+# that: they are released around each legalization, which moves only cells
+# that are not legal.
+proc legalize_with_port_buffers { } {
+  set buffers {}
+  foreach {inst bterm} [port_buffers] {
+    if { [$inst getPlacementStatus] == "FIRM" } {
+      $inst setPlacementStatus PLACED
+      lappend buffers $inst
+    }
+  }
+  detailed_placement
+  foreach inst $buffers {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Puts each port buffer at its pin, inside the core, for the legalizer to place.
 proc place_port_buffers { } {
   set core [[ord::get_db_block] getCoreArea]
