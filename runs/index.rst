@@ -46,6 +46,9 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `release_1_0`_             83bef53      both   sign-off run      +11.0     0.0       -6.9       0         3    top FAIL, part. OPEN
 `partition_clock_eco`_     2cd0bc4      part.  repair stage      -6.2      -10.0     -3.5       --        0    13 clock pins over 40 ps
 `top_strap_gap`_           2cd0bc4      top    detailed route    -1.3      -1.3      +10.0      0         0    M7 shorts cleared
+`partition_leaf_reach`_    2b6fcdb      part.  sign-off checks   +0.9      0.0       +5.8       0         0    clocks pass, 61.6 ps SS
+`partition_leaf_reach`_    uncommitted  part.  detailed route    --        --        --         0         459  wide trunk, stopped
+`top_reset_leaf`_          2b6fcdb      top    sign-off run      +5.0      0.0       +9.3       0         0    0 slews, crossings pass
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -72,3 +75,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _release_1_0: release_1_0.rst
 .. _partition_clock_eco: partition_clock_eco.rst
 .. _top_strap_gap: top_strap_gap.rst
+.. _partition_leaf_reach: partition_leaf_reach.rst
+.. _top_reset_leaf: top_reset_leaf.rst

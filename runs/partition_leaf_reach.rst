@@ -46,5 +46,18 @@ inputs that were already there. Setup margin fell to +0.9 ps from a different ro
 same netlist, so the figure is close to the limit.
 
 The move is kept in the flow (``LEAF_REACH`` 20 and ``LEAF_MARGIN`` 5 for the partition). The
-SS transitions of the trunk nets are the next cause, and a wide rule for them is tried in
-the following section.
+SS transitions of the trunk nets are the next cause.
+
+Wide trunk rule
+---------------
+
+The same clock stage was routed again with every trunk net (142 nets with no register, SRAM or
+gate clock pin) on a non-default rule of twice the width and spacing on M5 and M6, set by
+``create_ndr`` in a copy of the global route stage ahead of global routing, which halves the
+trunk's wire resistance. At global route the worst clock pin fell from 90.8 to 54.5 ps and the
+pins over 45 ps from 23 to 11, with no overflow and setup +16.4 ps. Detailed routing did not
+converge: its passes left 11,645, 3,968, 3,683, 1,360, 802 and 459 violations over more than
+two hours at five threads, where the partition without the rule is at one violation after its
+fourth pass. The run was stopped there. The rule's double spacing takes tracks from the M5-M6
+signal routes around the trunk, and a rule on the level-0 and level-2 nets alone, or wider
+wires without the extra spacing, is the next attempt. The rule is not in the flow.

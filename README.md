@@ -16,19 +16,24 @@ timing for a fifteen-year service life.
 at the north-east corner, standard cells in blue, ports on the south edge.*
 
 The design is **not signed off**. Release 1.0 is commit 83bef53, built by `make signoff` from
-an empty build folder at 8 threads ([runs/release_1_0.rst](runs/release_1_0.rst)). The
-partition of that build is routed with no router violation and meets aged setup (+11.0 ps)
-and hold (+2.4 ps) in every mode, every data transition (worst 74.7 ps) and IR drop (0.29%), but
-one register clock pin reads 52.2 ps at TT against 45 ps, so its `signoff` run is OPEN, not
-PASS. The top of the same build left three column taps of its clock trunk shorted to M7
-supply straps after detailed route, and its repair stage was off. Run once more from an empty
-build folder at the same commit, the partition's `signoff` run is again OPEN (clocks only) and
-the top's is FAIL: the shorts (lvs, drc, routing), hold -6.9 ps on 4 endpoints, 42 data pins
-over 75 ps and a reset crossing not yet diagnosed, while its clocks and IR drop pass
-([runs/release_1_0.rst](runs/release_1_0.rst)). Since the release, the top's grid leaves room
-for the trunk at each partition clk pin, and a top routed with it has no router violation
-([runs/top_strap_gap.rst](runs/top_strap_gap.rst)); that top has not yet been repaired or
-signed off. Each miss is listed in `signoff/pending`.
+an empty build folder at 8 threads ([runs/release_1_0.rst](runs/release_1_0.rst)). Its
+partition's `signoff` run is OPEN, not PASS, on one register clock pin of 52.2 ps at TT
+against 45 ps, and its top's run FAIL (three M7 shorts at the clock trunk's column taps, hold
+-6.9 ps, 42 data pins over 75 ps, a reset crossing).
+
+Since the release, the top's grid leaves room for the trunk at each partition clk pin, the
+reset leaf of the top's own logic takes a branch flop alone (the crossing failure), port
+buffers are released around each legalization, and the repair stage is on. A top rebuilt
+with these at 2b6fcdb on the release partition routed with no violation and reads +5.0 ps
+setup, +9.3 ps hold and no data pin over 75 ps in the flow
+([runs/top_reset_leaf.rst](runs/top_reset_leaf.rst)). Its `signoff` run passed every check of
+the layout that it reported, but read the pending list as it stood before this top was
+built, so electrical, slack and drc failed only with "nothing fails under the pending row";
+those rows are now removed, and no `signoff` run of this top with the current list exists.
+The partition rebuilt from its clock stage with registers moved off far leaves passes
+`signoff`'s clocks, slack and electrical checks
+([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst)), but no top has been built
+on it. Each miss is listed in `signoff/pending`.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
@@ -39,22 +44,24 @@ the spine, the west strip, the east head and the central channel.*
 
 Partition figures are from the `signoff` run with `--record` on the partition of release 1.0
 ([runs/partition_repair_order.rst](runs/partition_repair_order.rst)); flat partition figures
-from `scripts/flat_timing.tcl` on the same layout. Top figures are the flow's own reports of
-release 1.0 after detailed route, with extracted parasitics. Bench, coverage and mutant figures are from that partition
+from `scripts/flat_timing.tcl` on the same layout. Top and flat figures are from the top rebuilt
+at 2b6fcdb on the release partition ([runs/top_reset_leaf.rst](runs/top_reset_leaf.rst)): the
+flow's final report with extracted parasitics and `scripts/flat_timing.tcl` on its routed
+netlists. Bench, coverage and mutant figures are from that partition
 run; `make ci` passed on e778d02 (10 steps, 16 minutes).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +14.3 ps routed; flat +2.3 ps | signoff slack, flow, flat timing |
-| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top -6.8 ps on 4 endpoints routed; flat +6.1 ps at FF in `func`, and at SS -26.8 ps in `func_aged` on 21 descriptor port inputs | signoff slack, flow, flat timing |
-| Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps; top 42 pins over, worst 107.1 ps routed | signoff electrical, flow |
-| Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`); top's own tree 50.0 ps (`clkbuf_leaf_1_clkbranch10_tile_net/A`) | flat timing, signoff clocks |
-| Insertion delay from the top port | 600 ps aged | 555.4 ps flat; trunk to the partition pins 292.6 ps against its 306 ps budget, inside a partition 244.1 ps against 294 | `scripts/flat_timing.tcl` |
-| Skew | 100 ps aged | 75.9 ps flat; 4.4 ps between partition pins, 52.7 ps inside a partition; partition port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +5.0 ps routed; flat -8.6 ps in `func_aged` on 3 scan input paths into partitions 1 and 7, +40.9 ps in `func` | signoff slack, flow, flat timing |
+| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top +9.3 ps routed; flat passes at FF in all four modes, and at SS misses by 3.8 ps in `func_aged` and 7.8 ps in `shift_aged` on descriptor port inputs | signoff slack, flow, flat timing |
+| Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps; top 0 pins over routed | signoff electrical, flow |
+| Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`); top's own tree 46.9 ps (`clkbuf_leaf_51_clkbranch10_tile_net/A`) | flat timing, signoff clocks |
+| Insertion delay from the top port | 600 ps aged | 549.6 ps flat; trunk to the partition pins 302.6 ps against its 306 ps budget, inside a partition 244.1 ps against 294 | `scripts/flat_timing.tcl` |
+| Skew | 100 ps aged | 66.0 ps flat; 10.5 ps between partition pins, 52.7 ps inside a partition; partition port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
 | SLVT share | at most 28% | partition 8.8%; top 9.9% | `scripts/check_floorplan.py` |
 | Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% | `scripts/check_floorplan.py` |
-| Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4; top 97.7 um off M6-M7 in 50 pieces, at most 13.0 um on M5 (557.2 um at freeze) | `scripts/check_floorplan.py` |
-| Routing, DRC, LVS | clean | partition clean; top 3 shorts after detailed route | signoff, flow |
+| Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4; top 228.4 um off M6-M7 in 118 pieces, at most 14.4 um on M5 (97.7 um at release 1.0) | `scripts/check_floorplan.py` |
+| Routing, DRC, LVS | clean | partition clean; top 0 router violations, and signoff's drc check of it passed its judged rules | signoff, flow |
 | Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.8 mW, SRAMs charged 3 mW each on top of their model | signoff ir |
 | Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of at most 483 own flops | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,922 synthesized, 28,743 without buffers and ties | signoff size |
@@ -77,39 +84,35 @@ layers.
 
 Open:
 
-- Partition clock transitions. One leaf of the register tree (`clkbuf_leaf_81_clk_regs`, eight
-  sinks over 33 um) reads 59.4 ps at its far load at SS aged, and five level-5 inputs of one
-  BUFx24 net 72 um tall read 46 to 52 ps. The clock stage sizes drivers against placement
-  wires, which leave out the routed leaves' via stacks. Two tries (sizing again at global route,
-  a 20 um sink cluster) did not help ([runs/partition_repair_order.rst](runs/partition_repair_order.rst)).
-- Trunk layers: the partition has 81.5 um of trunk on M4 in pin approaches of at most 7.3 um,
-  the top 97.7 um on M5 in 50 pieces of at most 13.0 um.
-- Top routing (release 1.0). The trunk guides lifted onto M7 ran three column taps into the M7
-  supply straps at the partition pins, and detailed route left those shorts. The top's grid
-  now leaves 1.2 um between those straps and the repair stage is on again; that top routed
-  clean but is not yet signed off. The repair stage gives such nets
-  new global routes, but they stay on M7 there: its router stopped on a scan enable pin without
-  an access point (DRT-1231), and its next attempts stayed at 6 violations on M7. The top's
-  repair stage is therefore off (`ECO_REPAIR=0`), and the top keeps hold -6.8 ps on 4 endpoints
-  and 42 data pins over 75 ps (worst 107.1 ps) that the round had fixed on the database.
-- Flat hold at SS. The descriptor port's registers (`u_desc_route.u_port`) are clocked 129 ps
-  after the arrival that the flat port budgets count from, so their inputs miss hold by up to
-  26.8 ps in `func_aged` and 31.7 ps in `shift_aged` at SS; flat hold at FF in `func` passes
-  (+6.1 ps).
-- The top's `signoff` run of release 1.0 fails `crossings` on the core reset synchronizer
-  (`u_reset.core_rst_n`), whose first stage feeds more than its second stage. Not yet
-  diagnosed.
+- Partition clock transitions. On the release layout one leaf register 28.8 um from its driver
+  reads 52.2 ps at TT (59.4 ps at SS), and level-2 inputs of the register tree read 46 to
+  52 ps at SS. The clock stage now moves such registers to a nearer leaf, and a partition
+  rebuilt with it passes `signoff`'s clocks check, but there a detoured level-0 net reads
+  61.6 ps at SS ([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst)). A wide rule
+  on every trunk net cut the global-route figure to 54.5 ps but did not converge in detailed
+  routing. Earlier tries (sizing at global route, a 20 um sink cluster, sizing and twinning on
+  the routed database) are in [runs/partition_repair_order.rst](runs/partition_repair_order.rst)
+  and [runs/partition_clock_eco.rst](runs/partition_clock_eco.rst).
+- The partition of the build folder is still the release partition, so the top's `levels`
+  check stays open until a top is built on the partition with the leaf move.
+- Trunk layers: the release partition has 81.5 um of trunk on M4 in pin approaches of at most
+  7.3 um. The rebuilt top has 228.4 um off M6-M7 in 118 pieces, at most 14.4 um on M5 and
+  12.1 um on M3 (97.7 um in 50 pieces at release 1.0).
+- Flat timing of the rebuilt top at SS: in `func_aged` setup -8.6 ps on three paths from
+  `scan_in` ports to the first scan flops in partitions 1 and 7 and hold -3.8 ps on two
+  descriptor port inputs (`desc_data[61]`, `desc_valid`), in `shift_aged` hold -7.8 ps on six
+  descriptor port inputs. The runs without aging and every run at FF pass.
+- The top has had no `signoff` run with `--record`, and its one run of the rebuilt layout read
+  a pending list with rows for misses that the layout no longer has.
 - The repair stage's count of clock pins over the limit reads 0, because the timer's limit
   check lists no clock pin; clock transitions are read from `scripts/flat_timing.tcl` and
-  `signoff`. A third attempt at the partition's clock transitions, sizing and twinning the
-  drivers on the routed database, made them worse and cost setup and hold
-  ([runs/partition_clock_eco.rst](runs/partition_clock_eco.rst)), and is not kept.
-- The timing reports of both routed levels of release 1.0 were not rerun on this machine.
+  `signoff`.
+- The timing reports of the routed levels were not rerun on this machine.
 - The repair stage on the partition stops on a pin without access
   (`u_cfg.coef_active[36]/D`) on the layout of `partition_forward`; the release partition needed
   no repair.
-- `PARTITION_CLOCK_LATENCY` was 240 ps in release 1.0 and is now the partition's measured mean
-  register latency, 229 ps; no routed top with it has been judged.
+- The accumulator schedule proof has a wall-clock limit of 55 s a case, and it failed once
+  with "time limit reached" while a top sign-off run loaded the machine.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
 
 ## Layout of the repository
