@@ -37,7 +37,7 @@ on it. Each miss is listed in `signoff/pending`.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
-*`prb_top` of release 1.0: the eight partitions in two rows about the spine, the top's cells in
+*`prb_top` rebuilt at 2b6fcdb on the release partition: the eight partitions in two rows about the spine, the top's cells in
 the spine, the west strip, the east head and the central channel.*
 
 ## Targets and results
