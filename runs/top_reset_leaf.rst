@@ -55,3 +55,51 @@ because the clock stage's script had changed. ``-o`` does not pass to the sub-ma
 once the top had finished, and it was stopped at global route. The partition's routed database,
 netlist, parasitics and views stayed those of release 1.0. Sign-off and the routed checks were
 then run one by one, with ``make -o`` on the partition's stages from the clock tree on.
+
+Sign-off
+--------
+
+``signoff run signoff/prb_top.toml -j 15`` started on this layout as soon as its GDS was
+written, before the pending rows of the release top's routing, lvs, drc, slack, electrical
+and crossings misses were removed, and it reads that list when it starts. The lines of the
+checks that finished in its first twenty minutes were lost from its log, and its report had
+not been written when this record was made. The lines that were read:
+
+===============  ======  ==============================================================
+Check            Status  Line
+===============  ======  ==============================================================
+placement        PASS    4 of 4 items
+parasitics       PASS    3 of 3 items
+electrical       FAIL    nothing fails under the pending row prb_top:electrical:*
+slack            FAIL    nothing fails under the pending row prb_top:slack:*
+corners          PASS    17 of 17 items
+drc              FAIL    nothing fails under the pending row prb_top:drc:* (482 of 2,408
+                         windows, 466,761 markers in 19 rules that stock blocks break)
+power            PASS    each partition charged the 59.76 mW of its own run
+lvs              FAIL    nothing fails under the pending row prb_top:lvs:*
+crossings        PASS    8 of 8 items
+grid             PASS    7 of 7 items
+macros           PASS    7 of 7 items
+exceptions       PASS    3 of 3 items
+clocks           PASS    32 of 32 items
+constrained      PASS    33 of 33 items
+sdc              PASS    43 of 43 items
+ir               PASS    2 of 2 items
+===============  ======  ==============================================================
+
+So electrical, slack, drc and lvs found no miss on this layout, and the crossing, clock and IR
+checks pass. The routing check was still running two hours and forty minutes in; one of its
+tiles had reported a corner spacing marker on M2 at (11.29, 182.95) um, on net ``_05616_`` at
+``g_stream[4].u_bin_channel.out_data[25]`` in the west strip, which the flow's router did not
+report. Its verdict, and those of ``levels`` and ``record`` (both under pending rows), are not
+known here.
+
+The project's own checks on the same layouts: scan shift PASS (12 partition chains of 354 to
+355 flops, 104 top chains of 85 to 483), four-state reset PASS at both levels, bump sources
+PASS. ``scripts/flat_timing.tcl`` passes the partition in seven of eight runs (func_aged at SS
+fails only on the release leaf's clock pin) and the top in six of eight: at SS in func_aged
+setup -8.6 ps on three ``scan_in`` paths into partitions 1 and 7 and hold -3.8 ps on two
+descriptor port inputs, in shift_aged hold -7.8 ps on six descriptor port inputs. Insertion
+549.6 ps, skew 66.0 ps, trunk to the partition pins 302.6 ps against 306 ps. The layout check
+passes every item but the clock trunk's layers: 228.4 um of the top's trunk lies off M6-M7 in
+118 pieces, at most 14.4 um on M5.
