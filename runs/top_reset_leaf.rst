@@ -88,10 +88,12 @@ ir               PASS    2 of 2 items
 ===============  ======  ==============================================================
 
 So electrical, slack, drc and lvs found no miss on this layout, and the crossing, clock and IR
-checks pass. The routing check was still running two hours and forty minutes in; one of its
-tiles had reported a corner spacing marker on M2 at (11.29, 182.95) um, on net ``_05616_`` at
-``g_stream[4].u_bin_channel.out_data[25]`` in the west strip, which the flow's router did not
-report. Its verdict, and those of ``levels`` and ``record`` (both under pending rows), are not
+checks pass. The routing check was still running three hours in. Its first pass over six strips of the
+die had reported 29 markers that the flow's router did not report: 16 Lef58EolKeepOut,
+6 Min Width, 3 Metal Spacing, 2 Lef58SpacingEndOfLine and 2 Corner Spacing, 24 of them on M3,
+the first on M2 at (11.29, 182.95) um on net ``_05616_`` at
+``g_stream[4].u_bin_channel.out_data[25]`` in the west strip. It had then started a second
+tiling. Its verdict, and those of ``levels`` and ``record`` (both under pending rows), are not
 known here.
 
 The project's own checks on the same layouts: scan shift PASS (12 partition chains of 354 to

@@ -29,8 +29,8 @@ setup, +9.3 ps hold and no data pin over 75 ps in the flow
 ([runs/top_reset_leaf.rst](runs/top_reset_leaf.rst)). Its `signoff` run read the pending
 list as it stood before this top was built, so electrical, slack, drc and lvs failed only with
 "nothing fails under the pending row"; crossings, clocks, grid, IR and the timing constraint
-checks passed. Its routing check had found one corner spacing marker on M2 and not finished
-when the figures were taken, and the run's report is not recorded. The stale rows are removed.
+checks passed. Its routing check had reported 29 markers (24 on M3) in its first pass and not
+finished when the figures were taken, and the run's report is not recorded. The stale rows are removed.
 The partition rebuilt from its clock stage with registers moved off far leaves passes
 `signoff`'s clocks, slack and electrical checks
 ([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst)), but no top has been built
@@ -62,7 +62,7 @@ run; `make ci` passed on e778d02 (10 steps, 16 minutes).
 | SLVT share | at most 28% | partition 8.8%; top 9.9% | `scripts/check_floorplan.py` |
 | Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% | `scripts/check_floorplan.py` |
 | Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4; top 228.4 um off M6-M7 in 118 pieces, at most 14.4 um on M5 (97.7 um at release 1.0) | `scripts/check_floorplan.py` |
-| Routing, DRC, LVS | clean | partition clean; top 0 router violations in the flow, signoff's drc and lvs found no miss, its routing check one corner spacing marker on M2 (run unfinished) | signoff, flow |
+| Routing, DRC, LVS | clean | partition clean; top 0 router violations in the flow, signoff's drc and lvs found no miss, its routing check 29 markers in its first pass, 24 on M3 (run unfinished) | signoff, flow |
 | Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.8 mW, SRAMs charged 3 mW each on top of their model | signoff ir |
 | Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of at most 483 own flops | `scripts/check_floorplan.py` |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,922 synthesized, 28,743 without buffers and ties | signoff size |
@@ -103,8 +103,8 @@ Open:
   `scan_in` ports to the first scan flops in partitions 1 and 7 and hold -3.8 ps on two
   descriptor port inputs (`desc_data[61]`, `desc_valid`), in `shift_aged` hold -7.8 ps on six
   descriptor port inputs. The runs without aging and every run at FF pass.
-- Top routing: `signoff`'s routing check reported a corner spacing marker on M2 at
-  (11.29, 182.95) um (net `_05616_`, west strip) that the flow's router did not report.
+- Top routing: `signoff`'s routing check reported 29 markers in its first pass (16
+  Lef58EolKeepOut, 6 Min Width, 24 of them on M3) that the flow's router did not report.
 - The top has had no `signoff` run with `--record`, and its one run of the rebuilt layout read
   a pending list with rows for misses that the layout no longer has.
 - The repair stage's count of clock pins over the limit reads 0, because the timer's limit
