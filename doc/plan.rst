@@ -662,8 +662,9 @@ stage:
 * Balance. Once the trees stand, the clock stage times the block at SS with the aged clock
   derate and placement wires, and puts BUFx4 delay buffers at the start of each branch until
   its registers' mean arrival is within half a buffer of the partition pins' arrival plus the
-  partition's mean flop latency (``PARTITION_CLOCK_LATENCY``, 230 ps, from the partition's
-  routed clock tree at SS aged).
+  partition's mean flop latency (``PARTITION_CLOCK_LATENCY``, 235 ps, the mean late arrival
+  at the partition's 4,266 register clock pins, routed, extracted, SS with the aged clock
+  derate).
 
 Each interface's port registers sit in the tiles next to their pins (the bin ports on the west
 strip, the result port in the east head, the descriptor and register ports in the central
