@@ -49,6 +49,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `partition_leaf_reach`_    2b6fcdb      part.  sign-off checks   +0.9      0.0       +5.8       0         0    clocks pass, 61.6 ps SS
 `partition_leaf_reach`_    uncommitted  part.  detailed route    --        --        --         0         459  wide trunk, stopped
 `top_reset_leaf`_          2b6fcdb      top    sign-off run      +5.0      0.0       +9.3       0         0    0 slews, crossings pass
+`partition_pass`_          8f836bd      part.  sign-off run      +0.9      0.0       +6.0       0         0    SIGNOFF PASS
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -77,3 +78,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_strap_gap: top_strap_gap.rst
 .. _partition_leaf_reach: partition_leaf_reach.rst
 .. _top_reset_leaf: top_reset_leaf.rst
+.. _partition_pass: partition_pass.rst
