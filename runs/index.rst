@@ -50,6 +50,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `partition_leaf_reach`_    uncommitted  part.  detailed route    --        --        --         0         459  wide trunk, stopped
 `top_reset_leaf`_          2b6fcdb      top    sign-off run      +5.0      0.0       +9.3       0         0    0 slews, crossings pass
 `partition_pass`_          8f836bd      part.  sign-off run      +0.9      0.0       +6.0       0         0    SIGNOFF PASS
+`partition_leaf_reach`_    uncommitted  part.  detailed route    --        --        --         0         49   11 nets wide, Rect Only
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst

@@ -61,3 +61,26 @@ two hours at five threads, where the partition without the rule is at one violat
 fourth pass. The run was stopped there. The rule's double spacing takes tracks from the M5-M6
 signal routes around the trunk, and a rule on the level-0 and level-2 nets alone, or wider
 wires without the extra spacing, is the next attempt. The rule is not in the flow.
+
+A second try put twice the width, with the default spacing, on the trunk nets alone whose
+far loads were over 40 ps at global route (11 nets: ``clknet_0_clk_regs`` at 90.8 ps, the four
+level-2 nets, the ``clk`` input net and five level-5 nets), set between two global routes of
+the stage (``TRUNK_WIDE_TRANSITION``, in a scratch copy of the stage), from the clock stage of
+the partition of ``partition_pass`` at six threads:
+
+==================================  ==================  ==================
+Figure at global route              no rule             11 nets wide
+==================================  ==================  ==================
+overflow                            0                   0
+setup / hold                        +19.1 / +15.4 ps    +13.3 / +16.0 ps
+worst clock pin at SS               90.8 ps             77.1 ps
+clock pins over 45 ps               23                  11
+register clock spread               67.5 ps             57.9 ps
+==================================  ==================  ==================
+
+Detailed routing fell from 9,262 to 49 violations and then stayed at 49 for three iterations.
+All 49 are ``Rect Only`` markers on M5, a few tens of nanometres across, where the wide wires
+of those 11 nets meet their vias and jogs (15 on ``clknet_2_3_0_clk_regs``, 9 each on
+``clknet_2_2_0_clk_regs`` and ``clknet_0_clk_regs``, 7 on ``clk``). The layer takes only
+rectangles, so a wide wire cannot turn or step onto a via there without a marker. The run was
+stopped, and wide trunk wires on M5 are not pursued further.
