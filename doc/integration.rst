@@ -7,10 +7,10 @@ signals on M1 to M7 and has its power mesh on M8 and M9. The ports, formats and 
 are specified in the Interface specification, and the design, its timing and its floorplan in
 the Guastalla-PRB specification.
 
-Figures marked *freeze* were measured on the routed layouts of the partition built at f9fcd73
-and the top built at be8a970 (run records Partition at RTL freeze, Top at RTL freeze and Aged
-timing and transitions), which miss some of their timing targets. They are replaced by the
-figures of the signed-off layouts once timing closes.
+Figures are from the partition built at 8f836bd, which is signed off, and the top built on
+it at 29f50a9 (run records Partition signed off and Top on the signed-off partition). Figures
+marked *freeze* are older, from the routed layouts of the partition built at f9fcd73 and the
+top built at be8a970.
 
 Views
 -----
@@ -52,23 +52,23 @@ engine) balanced to that mean arrival. The chip's tree treats the block's ``clk`
 with the block's insertion delay, which the Liberty model gives, and balances the neighbours'
 registers to the mean arrival. ``reg_clk`` is balanced the same way for the host.
 
-Arrivals from the clock pins at SS with the aged clock derate, flat timing of release 1.0:
+Arrivals from the clock pins at SS with the aged clock derate, flat timing of the partition
+built at 8f836bd under the top built at 29f50a9:
 
 =======================================  =====================  ====================
 Point                                    Arrival                Bound
 =======================================  =====================  ====================
-``clk`` pins of the eight partitions     288.2 to 292.6 ps      306 ps, within 27 ps
-registers of the partitions              479.6 to about 537 ps  600 ps
-registers of the top                     486.7 to 555.4 ps      600 ps
-registers on ``reg_clk``, from its pin   84.6 to 94.7 ps        600 ps
+``clk`` pins of the eight partitions     291.6 to 295.6 ps      306 ps, within 27 ps
+registers of the partitions              482.1 to about 541 ps  600 ps
+registers of the top                     511.8 to 562.0 ps      600 ps
+registers on ``reg_clk``, from its pin   85.2 to 93.4 ps        600 ps
 =======================================  =====================  ====================
 
-The skew over every ``clk`` register of the block is 75.9 ps. Inside a partition the registers
-are clocked at a mean of 229.2 ps after its ``clk`` pin, and at most 244.1 ps (260.4 ps with
-the sign-off driver on the partition's own pin). The top's register branches are aimed at the
-partition pins' arrival plus 240 ps. The port registers' distance from the mean, which the
-chip's neighbours see, has not yet been read on the release top; on the freeze layout it was
-89.9 ps against 48.8 ps.
+The skew over every ``clk`` register of the block is 79.9 ps. Inside a partition the registers
+are clocked at a mean of 234.8 ps after its ``clk`` pin (late arrivals), and at most 245.5 ps.
+The top's register branches are aimed at the partition pins' arrival plus 235 ps. Inside the
+partition the port registers lie within 25.5 ps of the mean against 48.8 ps; the top's own
+port registers were not read on this layout.
 
 Derates and transition limits
 -----------------------------
@@ -249,8 +249,8 @@ M9 straps comes on top:
 ==========================  =========  ==================================================
 Level                       Share      Measured
 ==========================  =========  ==================================================
-``prb_channel``             1%         0.18% on VDD, 0.29% on VSS (release 1.0)
-``prb_top`` mesh            2%         7.43% on VDD, 6.01% on VSS (*freeze*, old grid)
+``prb_channel``             1%         0.18% on VDD, 0.29% on VSS (built at 8f836bd)
+``prb_top`` mesh            2%         1.33% on VDD, 1.09% on VSS (built at 29f50a9)
 ==========================  =========  ==================================================
 
 Each SRAM is charged 3 mW on top of its model's own power, an estimate. A partition then takes
@@ -261,17 +261,17 @@ Scan
 ----
 
 The block has 104 scan chains of at most 500 flops each, every chain on one clock. Chain
-lengths are those of the *freeze* layouts:
+lengths are those of the partition built at 8f836bd and the top built at 29f50a9:
 
 ===========================================  ===========  ===================================
 Ports                                        Clock        Chains and flops
 ===========================================  ===========  ===================================
 ``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 354
-*i* = 0 to 7, *j* = 0, 3, 6, 9                            flops
+*i* = 0 to 7, *j* = 0, 6                                  flops
 ``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 355
 *i* = 0 to 7, the other *j*                               flops
-``scan_in[96]`` to ``scan_in[102]``,         ``clk``      the top's own chains, 484 flops
-``scan_out[96]`` to ``scan_out[102]``                     (chains 96 and 99) or 485
+``scan_in[96]`` to ``scan_in[102]``,         ``clk``      the top's own chains, 482 flops
+``scan_out[96]`` to ``scan_out[102]``                     (chain 96) or 483
 ``scan_in[103]``, ``scan_out[103]``          ``reg_clk``  the top's chain of register-port
                                                           flops, 85 flops
 ===========================================  ===========  ===================================

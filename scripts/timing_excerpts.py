@@ -192,7 +192,7 @@ def cut(folder, figures, summary_lines):
     text += textwrap.wrap(
         f"Cut by scripts/timing_excerpts.py from the reports of ``make timing-reports``, which {GENERATOR} "
         f"(each level alone, from its routed database) and {FLAT} (the top flat, from the routed netlists) "
-        f"wrote at {figures['commit']} on the layouts of {layouts}. Rerun the cut rather than edit this file.", 96)
+        f"wrote at {figures['commit']} on the layouts ({layouts}). Rerun the cut rather than edit this file.", 96)
     text += ["", "Summary", "-------", "", "From summary.rpt (scripts/timing_excerpts.py)::"]
     text += literal(summary_lines)
 
