@@ -66,9 +66,9 @@ registers on ``reg_clk``, from its pin   85.2 to 93.4 ps        600 ps
 
 The skew over every ``clk`` register of the block is 79.9 ps. Inside a partition the registers
 are clocked at a mean of 234.8 ps after its ``clk`` pin (late arrivals), and at most 245.5 ps.
-The top's register branches are aimed at the partition pins' arrival plus 235 ps. Inside the
-partition the port registers lie within 25.5 ps of the mean against 48.8 ps; the top's own
-port registers were not read on this layout.
+The top's register branches are aimed at the partition pins' arrival plus 235 ps. The port
+registers lie within 25.5 ps of the partition's mean and within 18.1 ps of the top's (856
+registers), against 48.8 ps, at SS aged in the two levels' sign-off runs.
 
 Derates and transition limits
 -----------------------------

@@ -51,6 +51,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_reset_leaf`_          2b6fcdb      top    sign-off run      +5.0      0.0       +9.3       0         0    0 slews, crossings pass
 `partition_pass`_          8f836bd      part.  sign-off run      +0.9      0.0       +6.0       0         0    SIGNOFF PASS
 `partition_leaf_reach`_    uncommitted  part.  detailed route    --        --        --         0         49   11 nets wide, Rect Only
+`top_pass`_                29f50a9      top    sign-off run      +10.7     0.0       +6.0       0         0    SIGNOFF PASS
+`timing_rebuild`_          29f50a9      both   timing reports    +0.9      0.0       +6.0       --        --   0 data slews, flat -6.4
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -80,3 +82,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _partition_leaf_reach: partition_leaf_reach.rst
 .. _top_reset_leaf: top_reset_leaf.rst
 .. _partition_pass: partition_pass.rst
+.. _top_pass: top_pass.rst
+.. _timing_rebuild: timing_rebuild.rst

@@ -12,59 +12,50 @@ timing for a fifteen-year service life.
 
 <img src="doc/images/prb_channel.png" width="220" alt="prb_channel after routing">
 
-*`prb_channel` of release 1.0 (83bef53): SRAM columns in the north half, the monitor keep-out
-at the north-east corner, standard cells in blue, ports on the south edge.*
+*`prb_channel` built at 8f836bd: SRAM columns in the north half, the monitor keep-out at the
+north-east corner, standard cells in blue, ports on the south edge.*
 
-The design is **not signed off**. Release 1.0 is commit 83bef53, built by `make signoff` from
-an empty build folder at 8 threads ([runs/release_1_0.rst](runs/release_1_0.rst)). Its
-partition's `signoff` run is OPEN, not PASS, on one register clock pin of 52.2 ps at TT
-against 45 ps, and its top's run FAIL (three M7 shorts at the clock trunk's column taps, hold
--6.9 ps, 42 data pins over 75 ps, a reset crossing).
+`signoff` gives `SIGNOFF PASS` at both levels: `prb_channel` (28 checks) on the partition
+built from an empty build folder at 8f836bd ([runs/partition_pass.rst](runs/partition_pass.rst)),
+and `prb_top` (29 checks) on the top built on it at 29f50a9
+([runs/top_pass.rst](runs/top_pass.rst)), in separate runs on that one build folder. The
+design is **not signed off**: that takes one `make signoff` from an empty folder at one commit,
+and the project's own flat timing, clock transition and trunk layer checks still miss (scan
+inputs into the partitions and descriptor input hold at SS in the aged modes, one partition
+clock net at SS, short trunk pieces), as listed below and in `signoff/pending`.
 
-Since the release, the top's grid leaves room for the trunk at each partition clk pin, the
-reset leaf of the top's own logic takes a branch flop alone (the crossing failure), port
-buffers are released around each legalization, and the repair stage is on. A top rebuilt
-with these at 2b6fcdb on the release partition routed with no violation and reads +5.0 ps
-setup, +9.3 ps hold and no data pin over 75 ps in the flow
-([runs/top_reset_leaf.rst](runs/top_reset_leaf.rst)). Its `signoff` run read the pending
-list as it stood before this top was built, so electrical, slack, drc and lvs failed only with
-"nothing fails under the pending row"; crossings, clocks, grid, IR and the timing constraint
-checks passed. Its routing check had reported 29 markers (24 on M3) in its first pass and not
-finished when the figures were taken, and the run's report is not recorded. The stale rows are removed.
-The partition rebuilt from its clock stage with registers moved off far leaves passes
-`signoff`'s clocks, slack and electrical checks
-([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst)), but no top has been built
-on it. Each miss is listed in `signoff/pending`.
+Release 1.0 is commit 83bef53 ([runs/release_1_0.rst](runs/release_1_0.rst)); its partition's
+run was OPEN and its top's FAIL. No later release has been made.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
-*`prb_top` rebuilt at 2b6fcdb on the release partition: the eight partitions in two rows about the spine, the top's cells in
-the spine, the west strip, the east head and the central channel.*
+*`prb_top` built at 29f50a9 on that partition: the eight partitions in two rows about the
+spine, the top's cells in the spine, the west strip, the east head and the central channel.*
 
 ## Targets and results
 
-Partition figures are from the `signoff` run with `--record` on the partition of release 1.0
-([runs/partition_repair_order.rst](runs/partition_repair_order.rst)); flat partition figures
-from `scripts/flat_timing.tcl` on the same layout. Top and flat figures are from the top rebuilt
-at 2b6fcdb on the release partition ([runs/top_reset_leaf.rst](runs/top_reset_leaf.rst)): the
-flow's final report with extracted parasitics and `scripts/flat_timing.tcl` on its routed
-netlists. Bench, coverage and mutant figures are from that partition
-run; `make ci` passed on e778d02 (10 steps, 16 minutes).
+Partition figures are from its `signoff` run with `--record`
+([runs/partition_pass.rst](runs/partition_pass.rst)). Top figures are from the top built at
+29f50a9 on that partition and its `signoff` run
+([runs/top_pass.rst](runs/top_pass.rst)), flat figures from
+`scripts/flat_timing.tcl` on both routed netlists, transitions from `make timing-reports`
+([runs/timing_rebuild.rst](runs/timing_rebuild.rst)). `make ci` passed on a clean clone of
+67d018c (10 steps, 0 failed).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +11.0 ps (`rst_n` into the store); top +5.0 ps routed; flat -8.6 ps in `func_aged` on 3 scan input paths into partitions 1 and 7, +40.9 ps in `func` | signoff slack, flow, flat timing |
-| Hold at FF, fresh and aged | >= 0 | partition +2.4 ps; top +9.3 ps routed; flat passes at FF in all four modes, and at SS misses by 3.8 ps in `func_aged` and 7.8 ps in `shift_aged` on descriptor port inputs | signoff slack, flow, flat timing |
-| Max transition, data | 75 ps at SS | partition 0 pins over, worst 74.7 ps; top 0 pins over routed | signoff electrical, flow |
-| Max transition, clock | 45 ps at SS | partition 59.4 ps on 6 pins at SS aged (52.2 ps at TT on 1 pin, `u_store.ram_wdata[206]`); top's own tree 46.9 ps (`clkbuf_leaf_51_clkbranch10_tile_net/A`) | flat timing, signoff clocks |
-| Insertion delay from the top port | 600 ps aged | 549.6 ps flat; trunk to the partition pins 302.6 ps against its 306 ps budget, inside a partition 244.1 ps against 294 | `scripts/flat_timing.tcl` |
-| Skew | 100 ps aged | 66.0 ps flat; 10.5 ps between partition pins, 52.7 ps inside a partition; partition port register skew 27.8 ps against 48.8 ps | flat timing, signoff clocks |
-| SLVT share | at most 28% | partition 8.8%; top 9.9% | `scripts/check_floorplan.py` |
-| Partition aspect and utilization | 1.6, 52% | 1.597, 53.1% | `scripts/check_floorplan.py` |
-| Clock trunk layers | M5-M6, M6-M7 | partition 81.5 of 3,388 um off M5-M6, in 74 pin approaches of at most 7.3 um on M4; top 228.4 um off M6-M7 in 118 pieces, at most 14.4 um on M5 (97.7 um at release 1.0) | `scripts/check_floorplan.py` |
-| Routing, DRC, LVS | clean | partition clean; top 0 router violations in the flow, signoff's drc and lvs found no miss, its routing check 29 markers in its first pass, 24 on M3 (run unfinished) | signoff, flow |
-| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.8 mW, SRAMs charged 3 mW each on top of their model | signoff ir |
-| Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of at most 483 own flops | `scripts/check_floorplan.py` |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +0.9 ps (`rst_n` into `u_result.skid_valid`); top +10.7 ps (`scan_in[23]` into partition 1); flat -6.4 ps in `func_aged` on 3 scan input paths into partitions 1 and 4, passes in `func` | signoff slack, flat timing |
+| Hold at FF, fresh and aged | >= 0 | partition +6.0 ps; top +10.0 ps at FF, +6.0 ps at SS; flat +5.9 ps at FF in all four modes; at SS flat misses by 9.8 ps in `func_aged` and 14.9 ps in `shift_aged` on descriptor port inputs | signoff slack, timing reports, flat timing |
+| Max transition, data | 75 ps at SS | partition 0 pins over, worst 71.1 ps; top 0 over, worst 74.6 ps | signoff electrical, timing reports |
+| Max transition, clock | 45 ps at SS | partition 61.6 ps at SS aged on 9 pins (`clkbuf_2_2_0_clk_regs/A`, a level-0 input), 27.6 ps at TT; top's own tree 42.8 ps | timing reports, signoff clocks |
+| Insertion delay from the top port | 600 ps aged | 562.0 ps flat; inside a partition 245.5 ps against 294 | flat timing |
+| Skew | 100 ps aged | 79.9 ps flat; 4.0 ps between partition pins, 55.1 ps inside a partition; partition port register skew 25.5 ps against 48.8 ps | flat timing, signoff clocks |
+| SLVT share | at most 28% | partition 9.0%; top 9.7% | `scripts/check_floorplan.py` |
+| Partition aspect and utilization | 1.6, 52% | 1.597, 53.2% | `scripts/check_floorplan.py` |
+| Clock trunk layers | M5-M6, M6-M7 | partition 84.0 of 3,429 um off M5-M6 in 60 pieces, at most 7.34 um on M4; top 142.3 um off M6-M7 in 92 pieces, at most 6.38 um on M5 | `scripts/check_floorplan.py` |
+| Routing, DRC, LVS | clean | partition clean; top clean (routing, drc and lvs pass) | signoff |
+| Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.77 mW; top 1.33% VDD and 1.09% VSS at 491.4 mW | signoff ir |
+| Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of 85 to 483 flops, all shifted | `scripts/check_floorplan.py`, scan shift |
 | Partition cells | about 24,000 (TAPS 3 to 5) | 30,922 synthesized, 28,743 without buffers and ties | signoff size |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition | bench workload |
 | Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition workload, at most 17 on spans of 1 to 9 bins | bench workload, `latency` |
@@ -80,40 +71,41 @@ short-span runs; the accumulator schedule proof; the constraints for all four mo
 aging derate script, with a case that shows it refuses a looser value; the flow at both levels
 from synthesis through scan, clock tree, routing, a repair stage on the routed database, fill,
 GDS and timing views written one session a corner; `make handoff`, `make timing-reports` and
-`make signoff`. The partition meets every target but the clock transition and the trunk
-layers.
+`make signoff`; the partition's sign-off.
 
 Open:
 
-- Partition clock transitions. On the release layout one leaf register 28.8 um from its driver
-  reads 52.2 ps at TT (59.4 ps at SS), and level-2 inputs of the register tree read 46 to
-  52 ps at SS. The clock stage now moves such registers to a nearer leaf, and a partition
-  rebuilt with it passes `signoff`'s clocks check, but there a detoured level-0 net reads
-  61.6 ps at SS ([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst)). A wide rule
-  on every trunk net cut the global-route figure to 54.5 ps but did not converge in detailed
-  routing. Earlier tries (sizing at global route, a 20 um sink cluster, sizing and twinning on
-  the routed database) are in [runs/partition_repair_order.rst](runs/partition_repair_order.rst)
-  and [runs/partition_clock_eco.rst](runs/partition_clock_eco.rst).
-- The partition of the build folder is still the release partition, so the top's `levels`
-  check stays open until a top is built on the partition with the leaf move.
-- Trunk layers: the release partition has 81.5 um of trunk on M4 in pin approaches of at most
-  7.3 um. The rebuilt top has 228.4 um off M6-M7 in 118 pieces, at most 14.4 um on M5 and
-  12.1 um on M3 (97.7 um in 50 pieces at release 1.0).
-- Flat timing of the rebuilt top at SS: in `func_aged` setup -8.6 ps on three paths from
-  `scan_in` ports to the first scan flops in partitions 1 and 7 and hold -3.8 ps on two
-  descriptor port inputs (`desc_data[61]`, `desc_valid`), in `shift_aged` hold -7.8 ps on six
-  descriptor port inputs. The runs without aging and every run at FF pass.
-- Top routing: `signoff`'s routing check reported 29 markers in its first pass (16
-  Lef58EolKeepOut, 6 Min Width, 24 of them on M3) that the flow's router did not report.
-- The top has had no `signoff` run with `--record`, and its one run of the rebuilt layout read
-  a pending list with rows for misses that the layout no longer has.
+- Partition clock transition at SS. The level-0 net `clknet_0_clk_regs` is routed 106 um round
+  to one of its four loads, which reads 61.6 ps at SS aged (under 45 ps at TT, where `signoff`
+  reads clock pins), and eight level-2 and level-5 inputs read 46 to 52 ps. A shorter buffer
+  distance spread the tree, and wide trunk wires either did not converge in detailed routing
+  (double spacing on every trunk net) or left `Rect Only` markers on M5 (double width on the 11
+  slowest nets); sizing, clustering and twinning tries came earlier
+  ([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst),
+  [runs/partition_repair_order.rst](runs/partition_repair_order.rst),
+  [runs/partition_clock_eco.rst](runs/partition_clock_eco.rst)).
+- Flat setup on scan inputs in `func_aged`. Up to ten hold buffers inside the partition lie
+  between a `scan_in` pin and the first flop of its chain, about 300 ps at SS aged, and the
+  partition's view carries them without the aged derates, so the top alone reads +10.7 ps
+  where flat reads -6.4 ps.
+- Flat hold at SS on descriptor inputs. The flat netlist's input reference (the register nearest
+  the mean of every flop) arrives 20.9 ps earlier than the top's own, so flat hold reads
+  -9.8 ps (`func_aged`) and -14.9 ps (`shift_aged`) where the top alone reads +6.0 ps.
+- Trunk layers: short pieces below the trunk layers at both levels (figures above).
+- Aged timing views. The hand-off has Liberty views at SS, TT and FF without derates. A view
+  written with the flow's OCV and aged derates kept came out equal to the plain one, arc for
+  arc (`scan_in[11]`, `point_data[10]`), because the timing model is written without derates,
+  so no aged view is delivered.
+- No `make signoff` from an empty build folder has run at one commit with both levels passing,
+  and no release has been made since 1.0.
 - The repair stage's count of clock pins over the limit reads 0, because the timer's limit
-  check lists no clock pin; clock transitions are read from `scripts/flat_timing.tcl` and
-  `signoff`.
-- The timing reports of the routed levels were not rerun on this machine.
-- The repair stage on the partition stops on a pin without access
-  (`u_cfg.coef_active[36]/D`) on the layout of `partition_forward`; the release partition needed
-  no repair.
+  check lists no clock pin; clock transitions are read from `scripts/flat_timing.tcl`, the
+  timing reports and `signoff`.
+- The thread count is part of every stage's stamp, so a make target run at another thread
+  count than the build folder's rebuilds the layouts it depends on.
+- The repair stage on the partition stopped on a pin without access
+  (`u_cfg.coef_active[36]/D`) on the layout of `partition_forward`; the partition built here
+  needed no repair.
 - The accumulator schedule proof has a wall-clock limit of 55 s a case, and it failed once
   with "time limit reached" while a top sign-off run loaded the machine.
 - The top's seven `clk` chains hold about 485 flops each, little room under 500.
