@@ -40,7 +40,7 @@ Partition figures are from its `signoff` run with `--record`
 ([runs/top_pass.rst](runs/top_pass.rst)), flat figures from
 `scripts/flat_timing.tcl` on both routed netlists, transitions from `make timing-reports`
 ([runs/timing_rebuild.rst](runs/timing_rebuild.rst)). `make ci` passed on a clean clone of
-67d018c (10 steps, 0 failed).
+82a8b80 (10 steps, 0 failed, 15 minutes).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
