@@ -53,6 +53,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `partition_leaf_reach`_    uncommitted  part.  detailed route    --        --        --         0         49   11 nets wide, Rect Only
 `top_pass`_                29f50a9      top    sign-off run      +10.7     0.0       +6.0       0         0    SIGNOFF PASS
 `timing_rebuild`_          29f50a9      both   timing reports    +0.9      0.0       +6.0       --        --   0 data slews, flat -6.4
+`partition_cts_hold`_      uncommitted  part.  global route      +16.1     0.0       +13.9      0         --   5,596 hold buffers
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -84,3 +85,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _partition_pass: partition_pass.rst
 .. _top_pass: top_pass.rst
 .. _timing_rebuild: timing_rebuild.rst
+.. _partition_cts_hold: partition_clock_stage_hold.rst
