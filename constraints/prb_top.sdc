@@ -87,6 +87,23 @@ for {set chain 0} {$chain < 104} {incr chain} {
 }
 port_budget $core_outside $core_scan [expr {$shift ? 5000 : 190}]
 port_budget $register_outside [list "scan_in\[$register_chain\]" "scan_out\[$register_chain\]"] [expr {$shift ? 5000 : 190}]
+
+# flow margins for the block timed flat
+# The partition's timing view holds its inside paths without the derates, so
+# the top alone reads the scan inputs into the partitions up to 36 ps better
+# than the block timed flat at SS aged, where up to ten of the partition's hold
+# buffers lie behind each pin. The flow times those inputs 30 ps later. The
+# flat input reference, the register nearest the mean arrival of every flop,
+# has its early arrival up to 21 ps before the top's own at SS aged, so the
+# flow times the hold of the other clk inputs 30 ps earlier.
+if {$mode eq "flow"} {
+  set partition_scan_in {}
+  for {set chain 0} {$chain < 96} {incr chain} {
+    lappend partition_scan_in "scan_in\[$chain\]"
+  }
+  set_input_delay {*}$core_outside -max [expr {190 + 30}] [get_ports $partition_scan_in]
+  set_input_delay {*}$core_outside -min -30 [get_ports {bin_valid* bin_first* bin_last* bin_data* res_ready desc_valid desc_data*}]
+}
 if {$mode ne "flow"} {
   port_budget $core_outside {scan_en} [expr {$shift ? 5000 : 190}]
 } else {
