@@ -202,7 +202,30 @@ $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/stamps/views.hash
 	mv $(BUILD)/$(1)/logs/views.log $(BUILD)/$(1)/logs/views_typical.log
 endef
 
+# aged timing views from the routed level, each the plain view of its corner
+# with every check and delay moved by what the aged modes' derates add inside
+# $(1) level
+define aged_views
+$(1)_AGED_VIEWS := $(addprefix $(BUILD)/$(1)/$(1),_slow_aged.lib _fast_aged.lib)
+AGED_VIEW_INPUTS_$(1) := $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/$(1).spef $(addprefix $(BUILD)/$(1)/$(1),_slow.lib _fast.lib) \
+  $(BUILD)/$(1)/flow_vars.tcl flow/common/aged_views.tcl scripts/aged_view.py $(COMMON_TCL) $(call SDC_INPUTS,$(1))
+
+$(BUILD)/$(1)/stamps/aged_views.hash: $$(AGED_VIEW_INPUTS_$(1)) FORCE
+	$$(call write_stamp,$$@,$$(AGED_VIEW_INPUTS_$(1)),THREADS=$(THREADS))
+
+$(addprefix $(BUILD)/$(1)/$(1),_slow_aged.lib _fast_aged.lib) &: $(BUILD)/$(1)/stamps/aged_views.hash
+	$$(call run_openroad,$(1),flow/common/aged_views.tcl,VIEW_CORNER=slow)
+	mv $(BUILD)/$(1)/logs/aged_views.log $(BUILD)/$(1)/logs/aged_views_slow.log
+	python3 scripts/aged_view.py $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_slow_aging.txt $(BUILD)/$(1)/$(1)_slow_aged.lib \
+	  --delays max --library $(1)_slow_aged
+	$$(call run_openroad,$(1),flow/common/aged_views.tcl,VIEW_CORNER=fast)
+	mv $(BUILD)/$(1)/logs/aged_views.log $(BUILD)/$(1)/logs/aged_views_fast.log
+	python3 scripts/aged_view.py $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_fast_aging.txt $(BUILD)/$(1)/$(1)_fast_aged.lib \
+	  --delays min --library $(1)_fast_aged
+endef
+
 $(eval $(call views,prb_channel,typical))
+$(eval $(call aged_views,prb_channel))
 CHANNEL_VIEWS := $(prb_channel_VIEWS)
 
 .PHONY: channel channel-synth channel-floorplan channel-pdn channel-scan channel-global-place channel-place abstract
@@ -235,6 +258,7 @@ $(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extrac
 $(eval $(call stage,prb_top,10_final,9_eco,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
 $(eval $(call views,prb_top,typical))
+$(eval $(call aged_views,prb_top))
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place
 top-synth: $(BUILD)/prb_top/1_synth.odb
@@ -273,7 +297,7 @@ endef
 $(eval $(call handoff_sdc,prb_channel))
 $(eval $(call handoff_sdc,prb_top))
 
-HANDOFF = $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS) $(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).spef \
+HANDOFF = $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS) $($(1)_AGED_VIEWS) $(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).spef \
   $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
 
 .PHONY: handoff
