@@ -22,8 +22,8 @@ View       Contents
 =========  =====================================================================
 GDS        the layout, the top with its eight partitions
 LEF        abstract with pins, supply pins and obstructions
-Liberty    timing model at the slow (SS) and fast (FF) corners, one file a corner,
-           and for the partition at the typical corner too
+Liberty    timing model at the slow (SS), typical (TT) and fast (FF) corners, one
+           file a corner, and aged models at SS and FF
 netlist    Verilog netlist after routing
 SPEF       extracted parasitics
 SDC        the constraints, one file for each mode (``func``, ``func_aged``,
@@ -34,6 +34,23 @@ Only ``prb_top`` is placed in the chip. The partition's views serve flat timing 
 hierarchy. Each hand-off SDC is written by the flow from the project's constraints in its
 mode, with the derates, the transition limits and the port budgets' reference pins resolved,
 so it reads without the project's scripts.
+
+The plain timing models hold the level's inside paths without derates, as the timer writes
+them, so a level above that reads them sees neither the OCV nor the aging of those paths. At
+the top alone a scan input into a partition read 17 to 36 ps better than the block timed
+flat at SS aged. The aged models (``_slow_aged`` and ``_fast_aged``) carry those derates. Each
+is the plain model of its corner with every check at an input moved by what the derates of the
+aged modes (OCV and aging, as in ``func_aged``) add inside, and every delay to an output moved
+by the change of its latest arrival (SS) or earliest arrival (FF). The shifts are measured port
+by port on the routed level with extracted parasitics, from its worst path for each
+transition, by flow/common/aged_views.tcl, and applied by scripts/aged_view.py. Transitions,
+pin capacitances and the clock tree path figures are those of the plain model. At FF the hold
+checks see only the late clock derate, since the aged data derate acts on late arrivals.
+
+A level that reads the aged models times the instance itself without derates (for example
+``set_timing_derate -cell_delay 1.0`` on the instance), since they are already applied, and
+reads the SS model for setup and the FF model for hold. The plain models suit a level that
+applies its own derates, which then act on the delays to outputs but not on the checks.
 
 Clocks
 ------

@@ -585,14 +585,15 @@ partition reads 4 to 6 ps worse when the chip is timed flat than in the partitio
 extra 6 ps covers that.
 
 Two more margins at the top apply in the flow only, for the block timed flat at SS aged. The
-partition's timing view holds its inside paths without derates, so a path from a top port into a
-partition reads better at the top alone than flat by the aging of the partition's part. On a
-scan input into a partition that part is up to ten hold buffers, about 240 ps, and the gap was
-17 to 36 ps (``scan_in[23]``: +10.7 ps at the top alone, -6.4 ps flat). The flow therefore times
-the 96 scan inputs into the partitions with 30 ps more input delay. The flat input reference,
-the register nearest the mean arrival of every flop, also has its early arrival up to 21 ps
-before that of the top's own reference, so the flow times the hold of the other ``clk`` inputs
-(bins, descriptors, ``res_ready``) from an input delay of -30 ps in place of 0. Sign-off and the
+partition's plain timing view holds its inside paths without derates, so a path from a top port
+into a partition reads better at the top alone than flat. For the partition's scan inputs, each
+behind up to ten of the partition's hold buffers, the derates of ``func_aged`` add 27 to 39 ps
+inside the partition to the setup check (as measured for the aged views), and ``scan_in[23]``
+read +10.7 ps at the top alone against -6.4 ps flat. The flow therefore times the 96 scan
+inputs into the partitions with 30 ps more input delay. The flat input reference, the register
+nearest the mean arrival of every flop, also has its early arrival up to 21 ps before that of
+the top's own reference, so the flow times the hold of the other ``clk`` inputs (bins,
+descriptors, ``res_ready``) from an input delay of -30 ps in place of 0. Sign-off and the
 hand-off constraints keep the budgets above.
 
 Clock tree

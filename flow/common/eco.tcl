@@ -199,7 +199,11 @@ est::set_parasitics_src placement
 # flow's 20% the partition took 35 buffers in 30 nets where 2 buffers cleared
 # every data miss, and setup fell from +14.8 to -31.3 ps once routed.
 repair_design
-if { [sta::worst_slack_cmd max] < 0 } {
+# ECO_SETUP=0 leaves setup alone. At the top, setup repair on the routed
+# database stopped with GRT-0703 on the net into a partition's scan input, a
+# path that the flow times with a margin that sign-off does not have.
+set setup_repair [expr { ![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) != 0 }]
+if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
 # Hold repair comes last because it keeps setup slack, while setup repair can
