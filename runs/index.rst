@@ -54,6 +54,9 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_pass`_                29f50a9      top    sign-off run      +10.7     0.0       +6.0       0         0    SIGNOFF PASS
 `timing_rebuild`_          29f50a9      both   timing reports    +0.9      0.0       +6.0       --        --   0 data slews, flat -6.4
 `partition_cts_hold`_      uncommitted  part.  global route      +16.1     0.0       +13.9      0         --   5,596 hold buffers
+`top_flat_margins`_        586447d      top    repair stage      -5.5      -5.5      -9.9       0         0    GRT-0703, stopped
+`top_flat_margins`_        5ad58b1      top    GDS               -2.6      -5.1      +7.7       0         0    flat setup, hold pass
+`top_clock_sizing`_        uncommitted  top    global route      -3.5      -10.4     +0.5       0         --   clock pin 71.7 ps
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -86,3 +89,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_pass: top_pass.rst
 .. _timing_rebuild: timing_rebuild.rst
 .. _partition_cts_hold: partition_clock_stage_hold.rst
+.. _top_flat_margins: top_flat_margins.rst
+.. _top_clock_sizing: top_clock_sizing.rst

@@ -1,0 +1,35 @@
+Top clock stage with transition sizing
+======================================
+
+The top of ``top_flat_margins`` reads 54.5 ps at SS aged on its own clock tree, at
+``clkbuf_leaf_3_clkbranch5_tile_net/A``, against the 45 ps limit. The partition's clock stage
+takes the driver of every clock pin over 40 ps (placement wires) one size up, and the top's
+does not, so this run gave the top's clock stage the same step (``CLOCK_TRANSITION=40``) and
+went to global route from the same placement, at eight threads, uncommitted.
+
+=================================  ============================  ============================
+Figure                             ``top_flat_margins``          with sizing
+=================================  ============================  ============================
+clock stage, worst clock pin       53.0 ps (branch 5 leaf)       39.2 ps (branch 4 leaves)
+clock stage setup / hold           -7.0 / +8.3 ps                -6.4 / +5.6 ps
+global route, worst clock pin      64.1 ps, 17 over 45 ps        71.7 ps, 9 over 45 ps
+global route setup / hold          -1.6 / +10.1 ps               -3.5 / +0.5 ps
+=================================  ============================  ============================
+
+The sizing cleared the pin with placement wires but not with the global router's: the same
+pin was worse at global route. It was not taken into the flow.
+
+Cause
+-----
+
+The slow pins are the loads of ``clknet_1_0__leaf_clkbranch5_tile_net``, driven by a BUFx24 at
+(233.6, 213.0) um. The net carries 13 leaf drivers (BUFx8) spread over 32 x 22 um and one
+register, ``u_desc_route.channel_up[5]``, which the tree builder hung on this level. By the
+plan's definition a net that carries a register's clock pin is a leaf net, so the net is not
+held to the trunk layers, and the global router took it on M2 to M4 (about 92 um of guides, 72
+of them on M2 and M3), whose resistance gives the far leaf drivers their slow edge. A larger
+driver does not help a resistive wire.
+
+The fix that follows is to move that register onto one of the tile's leaf nets after the tree
+is built, so that the branch net is a trunk net and is routed on M6-M7 with the other trunk
+nets. It has not been run.
