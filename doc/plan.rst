@@ -678,6 +678,11 @@ stage:
   at the partition's 4,266 register clock pins, routed, extracted, SS with the aged clock
   derate).
 
+* Registers on branch nets. The tree builder can hang a register on a net that also drives leaf
+  buffers, which makes that net a leaf net, free of the trunk layers. The clock stage moves
+  each such register to the nearest leaf net of its tree, so that every branch net is a trunk
+  net.
+
 Each interface's port registers sit in the tiles next to their pins (the bin ports on the west
 strip, the result port in the east head, the descriptor and register ports in the central
 channel), so each port group is clocked from a short branch of its own. Once the trees stand,

@@ -57,6 +57,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_flat_margins`_        586447d      top    repair stage      -5.5      -5.5      -9.9       0         0    GRT-0703, stopped
 `top_flat_margins`_        5ad58b1      top    GDS               -2.6      -5.1      +7.7       0         0    flat setup, hold pass
 `top_clock_sizing`_        uncommitted  top    global route      -3.5      -10.4     +0.5       0         --   clock pin 71.7 ps
+`top_clock_sizing`_        uncommitted  top    global route      -1.0      -4.0      +10.1      0         --   register moved, 45.9 ps
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst

@@ -30,6 +30,27 @@ held to the trunk layers, and the global router took it on M2 to M4 (about 92 um
 of them on M2 and M3), whose resistance gives the far leaf drivers their slow edge. A larger
 driver does not help a resistive wire.
 
-The fix that follows is to move that register onto one of the tile's leaf nets after the tree
-is built, so that the branch net is a trunk net and is routed on M6-M7 with the other trunk
-nets. It has not been run.
+Registers moved off branch nets
+-------------------------------
+
+The clock stage can move each register that hangs on a net with leaf
+drivers to the nearest leaf net of its tree (``BRANCH_REGISTERS``, set at the top only). The
+tree builder's dummy loads (``clkload*``, which drive nothing) do not count as leaf drivers; a
+first try that counted them moved 1,499 registers and was stopped. From the same placement,
+without the transition sizing, the step moved the one register::
+
+    [INFO FLW-0031] u_desc_route.channel_up\[5\]$_SDFF_PN0_ moved from the branch net clknet_1_0__leaf_clkbranch5_tile_net to clknet_leaf_3_clkbranch5_tile_net (3.177 um)
+
+=================================  ============================  ============================
+Figure                             ``top_flat_margins``          register moved
+=================================  ============================  ============================
+clock stage, worst clock pin       53.0 ps (branch 5 leaf)       41.7 ps (branch 5 leaf)
+global route, worst clock pin      64.1 ps, 17 over 45 ps        45.9 ps, 6 over 45 ps
+global route setup / hold          -1.6 / +10.1 ps               -1.0 / +10.1 ps
+trunk nets                         153                           154
+=================================  ============================  ============================
+
+The branch net is now a trunk net, held to M6-M7. The worst pins at global route are leaf
+drivers of branch 10 at 45.9 ps, where the routed layout of ``top_flat_margins`` read about 10
+ps less than its global route. The step is in the flow from the commit after 5a61533; no layout
+past global route has been built with it.

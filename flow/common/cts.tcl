@@ -285,6 +285,76 @@ if { [info exists ::env(LEAF_REACH)] } {
   utl::info FLW 29 "$moved registers moved to a nearer leaf"
 }
 
+# registers on branch nets
+# The tree builder can hang a register on a net that also drives leaf
+# buffers. By the plan that net is then a leaf net, which the trunk rule does
+# not hold to the clock layers, and at the top one such net went to M2-M4 and
+# reached 71.7 ps at global route. Each such register moves to the nearest net
+# of the same tree that drives registers only.
+if { [info exists ::env(BRANCH_REGISTERS)] } {
+  set leaves {}
+  set branches {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "CLK" && ([string match SDF* $master] || [string match DFF* $master]) } {
+        lappend registers $iterm
+      } elseif { [string match BUF* $master] } {
+        # the tree builder's dummy loads drive nothing
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if { $output != "NULL" && [llength [$output getITerms]] > 1 } {
+          incr buffers
+        }
+      }
+    }
+    if { [llength $registers] && $buffers } {
+      lappend branches [list $net [tree_root $net] $registers]
+    } elseif { [llength $registers] } {
+      lappend leaves [list $net [tree_root $net] {*}[pin_center $driver]]
+    }
+  }
+  set moved 0
+  foreach branch $branches {
+    lassign $branch net root registers
+    foreach sink $registers {
+      lassign [pin_center $sink] sink_x sink_y
+      set best NULL
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_root leaf_x leaf_y
+        if { $leaf_root != $root } {
+          continue
+        }
+        set distance [expr { abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) }]
+        if { $best == "NULL" || $distance < $best_distance } {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      if { $best == "NULL" } {
+        utl::warn FLW 30 "[[$sink getInst] getName] stays on the branch net [$net getName], with no leaf of its tree"
+        continue
+      }
+      $sink disconnect
+      $sink connect $best
+      incr moved
+      utl::info FLW 31 "[[$sink getInst] getName] moved from the branch net [$net getName] to [$best getName] ([expr { $best_distance / 1000.0 }] um)"
+    }
+  }
+  utl::info FLW 32 "$moved registers moved from branch nets to leaves"
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # built tree now gives.
 read_constraints clock_tree_built 1
