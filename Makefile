@@ -398,26 +398,20 @@ reset-x-routed: $(BUILD)/prb_channel/prb_channel.v $(BUILD)/prb_top/prb_top.v
 	  --channel-netlist $(BUILD)/prb_channel/prb_channel.v --work $(BUILD)/checks/reset_x/prb_top
 
 # Sign-off: both levels from the committed files to GDS and the hand-off views,
-# the sign-off command at each level, then the project's own checks. The
-# partition's sign-off runs beside the top's build, on its own share of the
-# cores. A level that fails does not stop the next, and the last line counts
-# the failures.
-CHANNEL_SIGNOFF_JOBS ?= 6
-
+# the sign-off command at each level, then the project's own checks. Every make
+# run streams the GDS again, with a new date in its header, and the top's
+# sign-off wants the partition's own run to have judged the partition's GDS as
+# it stands, so no build runs beside or after the sign-off runs. A level that
+# fails does not stop the next, and the last line counts the failures.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory channel
-	@failed=0; mkdir -p $(BUILD)/logs; \
-	echo "== signoff prb_channel, beside the top's build, log in $(BUILD)/logs/signoff_prb_channel.log"; \
-	{ $(SIGNOFF) run signoff/prb_channel.toml -j $(CHANNEL_SIGNOFF_JOBS) > $(BUILD)/logs/signoff_prb_channel.log 2>&1; \
-	  echo $$? > $(BUILD)/logs/signoff_prb_channel.rc; } & \
-	$(MAKE) --no-print-directory top || { failed=$$((failed + 1)); echo "FAILED top"; }; \
-	wait; \
-	echo "== signoff prb_channel"; tail -n 40 $(BUILD)/logs/signoff_prb_channel.log; \
-	test "$$(cat $(BUILD)/logs/signoff_prb_channel.rc)" = 0 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory all
+	@failed=0; \
 	$(MAKE) --no-print-directory handoff || { failed=$$((failed + 1)); echo "FAILED handoff"; }; \
-	echo "== signoff prb_top"; \
-	$(SIGNOFF) run signoff/prb_top.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	for level in prb_channel prb_top; do \
+	  echo "== signoff $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	done; \
 	for check in $(ROUTED_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED $$check"; }; \

@@ -30,9 +30,10 @@ tree had no reset of its own, and a short span missed the partition's latency (d
 cases C3 and C4). A later change to the RTL is made as an ECO: a patch that the build applies to
 a copy, with a sign-off configuration of its own.
 
-Release 1.0 is commit 83bef53, built by ``make signoff`` from an empty build folder. It is not
-signed off; its verdicts and the misses left open stand in the README and in the run record
-Release 1.0.
+Release 1.1 is commit 5ad58b1, built by ``make signoff`` from an empty build folder. Its
+partition is signed off and its top is not; the verdicts and the misses left open stand in the
+README and in the run record Release 1.1. Release 1.0 (commit 83bef53) was not signed off at
+either level.
 
 Partition prb_channel
 ---------------------

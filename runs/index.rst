@@ -58,6 +58,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_flat_margins`_        5ad58b1      top    GDS               -2.6      -5.1      +7.7       0         0    flat setup, hold pass
 `top_clock_sizing`_        uncommitted  top    global route      -3.5      -10.4     +0.5       0         --   clock pin 71.7 ps
 `top_clock_sizing`_        uncommitted  top    global route      -1.0      -4.0      +10.1      0         --   register moved, 45.9 ps
+`release_1_1`_             5ad58b1      both   sign-off run      +0.9      0.0       +5.8       0         0    part. PASS, top FAIL
+`timing_release`_          5ad58b1      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -92,3 +94,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _partition_cts_hold: partition_clock_stage_hold.rst
 .. _top_flat_margins: top_flat_margins.rst
 .. _top_clock_sizing: top_clock_sizing.rst
+.. _release_1_1: release_1_1.rst
+.. _timing_release: timing_release.rst

@@ -52,5 +52,5 @@ trunk nets                         153                           154
 
 The branch net is now a trunk net, held to M6-M7. The worst pins at global route are leaf
 drivers of branch 10 at 45.9 ps, where the routed layout of ``top_flat_margins`` read about 10
-ps less than its global route. The step is in the flow from the commit after 5a61533; no layout
+ps less than its global route. The step is in the flow from the commit that adds this section; no layout
 past global route has been built with it.

@@ -223,6 +223,39 @@ if { [info exists ::env(CLOCK_TRANSITION)] } {
   }
 }
 
+# clock nets driven by a buffer, each with its driver pin
+proc buffered_clock_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      lappend nets $net $driver
+    }
+  }
+  return $nets
+}
+
+# nearest leaf net of the same tree, other than net, closer than limit
+proc nearest_leaf { leaves net root x y limit } {
+  set best NULL
+  set best_distance $limit
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_root leaf_x leaf_y
+    if { $leaf_net == $net || $leaf_root != $root } {
+      continue
+    }
+    set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+    if { $distance < $best_distance } {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 # leaf outliers
 # The clusterer can leave a register far from its leaf driver. One 29 um away
 # on the release partition took that leaf's routed wire to 52 ps at TT, over
@@ -232,14 +265,7 @@ if { [info exists ::env(LEAF_REACH)] } {
   set reach [expr { round($::env(LEAF_REACH) * 1000) }]
   set margin [expr { round($::env(LEAF_MARGIN) * 1000) }]
   set leaves {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } {
-      continue
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
+  foreach {net driver} [buffered_clock_nets $block] {
     set sinks {}
     foreach iterm [$net getITerms] {
       if { [$iterm getIoType] == "INPUT" && [[$iterm getInst] isCore] && [[$iterm getMTerm] getName] == "CLK" } {
@@ -259,19 +285,7 @@ if { [info exists ::env(LEAF_REACH)] } {
       if { $distance <= $reach } {
         continue
       }
-      set best NULL
-      set best_distance [expr { $distance - $margin }]
-      foreach other $leaves {
-        lassign $other other_net other_root other_x other_y
-        if { $other_net == $net || $other_root != $root } {
-          continue
-        }
-        set other_distance [expr { abs($sink_x - $other_x) + abs($sink_y - $other_y) }]
-        if { $other_distance < $best_distance } {
-          set best $other_net
-          set best_distance $other_distance
-        }
-      }
+      lassign [nearest_leaf $leaves $net $root $sink_x $sink_y [expr { $distance - $margin }]] best best_distance
       if { $best == "NULL" } {
         utl::warn FLW 27 "[[$sink getInst] getName] is [expr { $distance / 1000.0 }] um from its leaf driver, with no nearer leaf"
         continue
@@ -294,14 +308,7 @@ if { [info exists ::env(LEAF_REACH)] } {
 if { [info exists ::env(BRANCH_REGISTERS)] } {
   set leaves {}
   set branches {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } {
-      continue
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
+  foreach {net driver} [buffered_clock_nets $block] {
     set registers {}
     set buffers 0
     foreach iterm [$net getITerms] {
@@ -330,18 +337,7 @@ if { [info exists ::env(BRANCH_REGISTERS)] } {
     lassign $branch net root registers
     foreach sink $registers {
       lassign [pin_center $sink] sink_x sink_y
-      set best NULL
-      foreach leaf $leaves {
-        lassign $leaf leaf_net leaf_root leaf_x leaf_y
-        if { $leaf_root != $root } {
-          continue
-        }
-        set distance [expr { abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y) }]
-        if { $best == "NULL" || $distance < $best_distance } {
-          set best $leaf_net
-          set best_distance $distance
-        }
-      }
+      lassign [nearest_leaf $leaves $net $root $sink_x $sink_y inf] best best_distance
       if { $best == "NULL" } {
         utl::warn FLW 30 "[[$sink getInst] getName] stays on the branch net [$net getName], with no leaf of its tree"
         continue
