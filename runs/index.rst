@@ -58,6 +58,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_flat_margins`_        5ad58b1      top    GDS               -2.6      -5.1      +7.7       0         0    flat setup, hold pass
 `top_clock_sizing`_        uncommitted  top    global route      -3.5      -10.4     +0.5       0         --   clock pin 71.7 ps
 `top_clock_sizing`_        uncommitted  top    global route      -1.0      -4.0      +10.1      0         --   register moved, 45.9 ps
+`top_clock_sizing`_        a376e15      top    detailed route    -5.2      -5.2      -10.7      0         0    branch 10 at 45.9 ps
 `release_1_1`_             5ad58b1      both   sign-off run      +0.9      0.0       +5.8       0         0    part. PASS, top FAIL
 `timing_release`_          5ad58b1      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================

@@ -52,5 +52,13 @@ trunk nets                         153                           154
 
 The branch net is now a trunk net, held to M6-M7. The worst pins at global route are leaf
 drivers of branch 10 at 45.9 ps, where the routed layout of ``top_flat_margins`` read about 10
-ps less than its global route. The step is in the flow from the commit that adds this section; no layout
-past global route has been built with it.
+ps less than its global route. The step is in the flow from the commit that adds this section.
+
+The same top was then taken through detailed route at a376e15 (1,445 s, 0 violations). Timed
+from its routed database with the repair stage's extracted parasitics, at SS in ``func_aged``
+(a script run by hand, not a flow stage), the branch 5 pins read 42.0 ps at most, against
+54.5 ps on the release's top, and the worst clock pins are six leaf drivers of branch 10 at
+45.4 to 45.9 ps, still over the 45 ps limit by up to 0.9 ps. The repair stage's own figures
+before repair were setup -5.2 ps and hold -10.7 ps (flow constraints with their margins) and
+30 data pins over 75 ps; the stage was still routing its changes when this was written, and
+nothing after it was measured.

@@ -82,8 +82,10 @@ Open:
 - Top clock pin at TT and the top's clock transition at SS. The tree builder hung
   `u_desc_route.channel_up[5]` on a branch net, which then counts as a leaf net and is routed on
   M2 to M4: 47.8 ps at TT on the register, 54.5 ps at SS aged on the leaf drivers of that net.
-  The clock stage now moves such registers to a leaf (global route 64.1 to 45.9 ps,
-  [runs/top_clock_sizing.rst](runs/top_clock_sizing.rst)); no layout has been routed with it.
+  The clock stage now moves such registers to a leaf
+  ([runs/top_clock_sizing.rst](runs/top_clock_sizing.rst)): on one top routed with it the
+  branch 5 pins read 42.0 ps at SS aged, but six leaf drivers of branch 10 read up to 45.9 ps,
+  and that top has not been through its repair stage or sign-off.
   Sizing the top's clock drivers instead made the pin worse at global route.
 - Partition clock transition at SS. The level-0 net `clknet_0_clk_regs` is routed 106 um round
   to one of its four loads, which reads 61.6 ps at SS aged (under 45 ps at TT, where `signoff`
