@@ -29,8 +29,8 @@ at that commit, with these verdicts:
 
 Every miss stands in `signoff/pending` with its figure. Release 1.0 (83bef53) was not signed
 off either. Commits after 5ad58b1 change the documents, the run records, the order of
-`make signoff` and the top's clock stage (a register moved off a branch net, so far built only
-to global route); figures below are from the release build unless a row says otherwise.
+`make signoff` and the top's clock stage (a register moved off a branch net, so far routed once
+and not signed off); figures below are from the release build unless a row says otherwise.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
