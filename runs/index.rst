@@ -61,6 +61,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_clock_sizing`_        a376e15      top    detailed route    -5.2      -5.2      -10.7      0         0    branch 10 at 45.9 ps
 `release_1_1`_             5ad58b1      both   sign-off run      +0.9      0.0       +5.8       0         0    part. PASS, top FAIL
 `timing_release`_          5ad58b1      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
+`top_clock_transition`_    uncommitted  top    final             -16.3     -23.1     +8.6       0         0    sizing, clock 44.0 ps
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -97,3 +98,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_clock_sizing: top_clock_sizing.rst
 .. _release_1_1: release_1_1.rst
 .. _timing_release: timing_release.rst
+.. _top_clock_transition: top_clock_transition.rst
