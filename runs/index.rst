@@ -62,6 +62,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `release_1_1`_             5ad58b1      both   sign-off run      +0.9      0.0       +5.8       0         0    part. PASS, top FAIL
 `timing_release`_          5ad58b1      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 `top_clock_transition`_    uncommitted  top    final             -16.3     -23.1     +8.6       0         0    sizing, clock 44.0 ps
+`top_eco_access`_          fa6f3ab      both   repair stage      --        --        --         0         421  stopped, top not routed
+`top_eco_access`_          uncommitted  top    final             -5.6      -20.6     +6.4       0         0    restart, flat +2.0 ps
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -99,3 +101,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _release_1_1: release_1_1.rst
 .. _timing_release: timing_release.rst
 .. _top_clock_transition: top_clock_transition.rst
+.. _top_eco_access: top_eco_access.rst

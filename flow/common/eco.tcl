@@ -143,6 +143,18 @@ if { $count > 0 } {
     }
   }
 }
+# Pins that a first run of this stage found without an access point. Their
+# nets are redrawn with the repair's own, in a fresh session (see below).
+set no_access_before {}
+if { [info exists ::env(ECO_NO_ACCESS)] } {
+  set no_access_before [split [string trim $::env(ECO_NO_ACCESS)]]
+}
+foreach pin $no_access_before {
+  set net [pin_net $pin]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    dict set violation_nets [$net getName] 1
+  }
+}
 set pending {}
 dict for {key value} $before {
   dict set pending $key --
@@ -288,6 +300,31 @@ for { set attempt 1 } { 1 } { incr attempt } {
   } message]
   set text [utl::teeStringEnd]
   set nets {}
+  # After DRT-1231 the same session's router kept 421 violations through
+  # five attempts at the top. The stage starts again from the routed database
+  # in a new session, with the nets of those pins redrawn from the start.
+  if { $failed && $attempt == 1 } {
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"]
+    set known $no_access_before
+    set new {}
+    foreach {match pin} $pins {
+      if { [lsearch -exact $known $pin] < 0 } {
+        lappend new $pin
+      }
+    }
+    if { [llength $new] && [llength $known] < 8 } {
+      utl::warn FLW 81 "detailed route stopped on [join $new {, }] without an access point; the stage starts again with their nets redrawn"
+      set log $level_dir/logs/eco_[expr { [llength $known] + [llength $new] }].log
+      set failed_again [catch {
+        exec env ECO_NO_ACCESS=[join [list {*}$known {*}$new]] [info nameofexecutable] -no_init -no_splash -exit \
+          -threads $::env(THREADS) [info script] > $log 2>@1
+      } message]
+      if { $failed_again } {
+        utl::error FLW 82 "the repair stage run again failed, see $log: $message"
+      }
+      exit
+    }
+  }
   if { $failed } {
     set blocked {}
     foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} "$text\n$message"] {

@@ -28,9 +28,14 @@ at that commit, with these verdicts:
 | layout check | FAIL on trunk pieces off the trunk layers (84.0 um in the partition, 148.0 um at the top) |
 
 Every miss stands in `signoff/pending` with its figure. Release 1.0 (83bef53) was not signed
-off either. Commits after 5ad58b1 change the documents, the run records, the order of
-`make signoff` and the top's clock stage (a register moved off a branch net, so far routed once
-and not signed off); figures below are from the release build unless a row says otherwise.
+off either. Since 5ad58b1 the top's clock stage moves registers off branch nets, and the top's
+repair stage starts again in a new session when the router stops on a pin without an access
+point. A `make signoff` from an empty build folder at fa6f3ab, meant as the next release, was
+stopped in the top's repair stage, whose router held 421 violations after that stop
+([runs/top_eco_access.rst](runs/top_eco_access.rst)). With the restart, a copy of the same
+top routed clean, with flat setup +2.0 ps and hold +5.9 ps, but one data pin at 76.0 ps; that
+top has not been through `signoff`. Figures below are from the release 1.1 build unless a row
+says otherwise.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
@@ -79,14 +84,16 @@ and hold of the block timed flat.
 
 Open:
 
-- Top clock pin at TT and the top's clock transition at SS. The tree builder hung
-  `u_desc_route.channel_up[5]` on a branch net, which then counts as a leaf net and is routed on
-  M2 to M4: 47.8 ps at TT on the register, 54.5 ps at SS aged on the leaf drivers of that net.
-  The clock stage now moves such registers to a leaf
-  ([runs/top_clock_sizing.rst](runs/top_clock_sizing.rst)): on one top routed with it the
-  branch 5 pins read 42.0 ps at SS aged, but six leaf drivers of branch 10 read up to 45.9 ps,
-  and that top has not been through its repair stage or sign-off.
-  Sizing the top's clock drivers instead made the pin worse at global route.
+- The top of the current flow is not signed off. Its clock stage moves registers off branch
+  nets, which clears the release's clock pin at TT (47.8 ps on `u_desc_route.channel_up[5]`,
+  from a register on a branch net routed on M2 to M4); on the routed copy of
+  [runs/top_eco_access.rst](runs/top_eco_access.rst) one data pin reads 76.0 ps after the
+  repair stage, against 75 ps.
+- Top clock transition at SS: 45.9 ps at SS aged on the leaf drivers of branch 10, one BUFx12
+  driving 18 leaf buffers. Sizing the top's clock drivers met it on the routed layout (44.0 ps)
+  but the repair stage's buffers then cost a scan input 18 ps, and flat setup read -10.3 ps
+  ([runs/top_clock_sizing.rst](runs/top_clock_sizing.rst),
+  [runs/top_clock_transition.rst](runs/top_clock_transition.rst)).
 - Partition clock transition at SS. The level-0 net `clknet_0_clk_regs` is routed 106 um round
   to one of its four loads, which reads 61.6 ps at SS aged (under 45 ps at TT, where `signoff`
   reads clock pins). A shorter buffer distance, wide trunk wires on every trunk net or on the
