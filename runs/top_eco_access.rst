@@ -61,4 +61,6 @@ hand-off views were not run on this top.
 The first version of the restart passed the pin names to the new session without their
 escapes and stopped there (``FLW-0071 no pin ... in the design``); the names now pass as the
 router prints them. The figures above come from the new session started by hand with the
-same pin list.
+same pin list. The stage of c257008 was then run on a second copy of the routed database: it
+stopped on the same pin, started again by itself (``FLW-0081``) and wrote a repaired database
+identical byte for byte to the one above, in 2,077 s in all.

@@ -48,7 +48,7 @@ Sign-off figures are from the release's `signoff` runs
 ([runs/release_1_1.rst](runs/release_1_1.rst)), flat and aged figures from
 `scripts/flat_timing.tcl` and `make timing-reports` on the release's layouts
 ([runs/timing_release.rst](runs/timing_release.rst)). `make ci` passed on a clean clone of
-a376e15 (10 steps, 0 failed, 615 s).
+c257008 (10 steps, 0 failed, 604 s).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
