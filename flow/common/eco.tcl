@@ -112,16 +112,26 @@ proc write_summary { before after changes } {
   close $file
 }
 
+# A later round starts from the database that the round before it routed
+# (see the end of this script).
+set round 1
+if { [info exists ::env(ECO_ROUND)] } {
+  set round $::env(ECO_ROUND)
+}
+set from [expr { $round > 1 ? "9_eco_[expr { $round - 1 }]" : "9_route" }]
+
 # timing of the routed design
-load_stage 9_route
-extract_stage 9_route
+load_stage $from
+extract_stage $from
 read_constraints clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
 set before [timing_summary before]
-if { [catch { read_router_violations $report_dir/route.rpt } count] } {
+# A later round follows only a round that the router left clean.
+set count 0
+if { $round == 1 && [catch { read_router_violations $report_dir/route.rpt } count] } {
   utl::error FLW 74 $count
 }
 dict set before violations $count
@@ -170,7 +180,7 @@ set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 
 if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0
                       && [dict get $before violations] == 0) } {
   write_summary $before $before [list repair [expr { $repair_off ? "off" : "none" }]]
-  file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
+  file copy -force $level_dir/$from.odb $level_dir/9_eco.odb.tmp
   file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
   file mtime $level_dir/9_eco.odb [clock seconds]
   exit
@@ -220,7 +230,8 @@ if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
 }
 # Hold repair comes last because it keeps setup slack, while setup repair can
 # take away hold slack.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# A later round repairs only what misses: its margin was spent in the first.
+repair_timing -hold -hold_margin [expr { $round == 1 ? $::env(HOLD_MARGIN) : 0 }] -verbose
 # hold buffers load the nets that they split
 repair_design
 
@@ -314,7 +325,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     }
     if { [llength $new] && [llength $known] < 8 } {
       utl::warn FLW 81 "detailed route stopped on [join $new {, }] without an access point; the stage starts again with their nets redrawn"
-      set log $level_dir/logs/eco_[expr { [llength $known] + [llength $new] }].log
+      set log $level_dir/logs/eco_[expr { $round > 1 ? "round${round}_" : "" }][expr { [llength $known] + [llength $new] }].log
       set failed_again [catch {
         exec env ECO_NO_ACCESS=[join [list {*}$known {*}$new]] [info nameofexecutable] -no_init -no_splash -exit \
           -threads $::env(THREADS) [info script] > $log 2>@1
@@ -343,7 +354,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     if { [llength $blocked] } {
       utl::warn FLW 79 "detailed route stopped again on [join $blocked {, }] without an access point; the routed database is passed on without this repair"
       write_summary $before $before [list repair "not routed, no access point at [join $blocked {, }] in attempt $attempt"]
-      file copy -force $level_dir/9_route.odb $level_dir/9_eco.odb.tmp
+      file copy -force $level_dir/$from.odb $level_dir/9_eco.odb.tmp
       file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
       exit
     }
@@ -394,3 +405,25 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 write_summary $before $after [list \
   "cells new, resized or moved" [dict size $changed_cells] "cells added" $added \
   "nets added" $new_nets "wires redrawn" $rerouted "router attempts" $attempt]
+
+# next round
+# Wires of nets that repair changed are estimated from placement, and a routed
+# wire can come out longer: at the top one pin read 76.0 ps after the first
+# round, where its estimate had it under the limit. Such pins are repaired
+# again in a new session from this round's routed database, now with its own
+# extracted parasitics, up to three rounds.
+if { [dict get $after data_slew] > 0 && $violations == 0 && $round < 3 } {
+  set next [expr { $round + 1 }]
+  utl::warn FLW 83 "[dict get $after data_slew] data pins over the transition limit after round $round (worst [dict get $after worst_slew]); round $next starts from this round's routed database"
+  file copy -force $level_dir/9_eco.odb $level_dir/9_eco_$round.odb
+  foreach name {eco eco_before_electrical eco_after_electrical eco_paths} {
+    file copy -force $report_dir/$name.rpt $report_dir/${name}_round$round.rpt
+  }
+  set log $level_dir/logs/eco_round$next.log
+  if { [catch {
+    exec env ECO_NO_ACCESS= ECO_ROUND=$next [info nameofexecutable] -no_init -no_splash -exit \
+      -threads $::env(THREADS) [info script] > $log 2>@1
+  } message] } {
+    utl::error FLW 84 "round $next of the repair stage failed, see $log: $message"
+  }
+}
