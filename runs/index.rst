@@ -64,6 +64,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_clock_transition`_    uncommitted  top    final             -16.3     -23.1     +8.6       0         0    sizing, clock 44.0 ps
 `top_eco_access`_          fa6f3ab      both   repair stage      --        --        --         0         421  stopped, top not routed
 `top_eco_access`_          uncommitted  top    final             -5.6      -20.6     +6.4       0         0    restart, flat +2.0 ps
+`top_eco_rounds`_          eade57f      top    repair stage      -5.6      -18.2     +6.6       0         0    round 2, 0 data slews
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -102,3 +103,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _timing_release: timing_release.rst
 .. _top_clock_transition: top_clock_transition.rst
 .. _top_eco_access: top_eco_access.rst
+.. _top_eco_rounds: top_eco_rounds.rst
