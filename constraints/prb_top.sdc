@@ -95,14 +95,16 @@ port_budget $register_outside [list "scan_in\[$register_chain\]" "scan_out\[$reg
 # buffers lie behind each pin. The flow times those inputs 30 ps later. The
 # flat input reference, the register nearest the mean arrival of every flop,
 # has its early arrival up to 21 ps before the top's own at SS aged, so the
-# flow times the hold of the other clk inputs 30 ps earlier.
+# flow times the hold of the bin and descriptor inputs 30 ps earlier.
+# res_ready is left out: its paths keep 43 ps of hold at FF, and the margin
+# put a 36 ps hold buffer in front of its setup path into the packer.
 if {$mode eq "flow"} {
   set partition_scan_in {}
   for {set chain 0} {$chain < 96} {incr chain} {
     lappend partition_scan_in "scan_in\[$chain\]"
   }
   set_input_delay {*}$core_outside -max [expr {190 + 30}] [get_ports $partition_scan_in]
-  set_input_delay {*}$core_outside -min -30 [get_ports {bin_valid* bin_first* bin_last* bin_data* res_ready desc_valid desc_data*}]
+  set_input_delay {*}$core_outside -min -30 [get_ports {bin_valid* bin_first* bin_last* bin_data* desc_valid desc_data*}]
 }
 if {$mode ne "flow"} {
   port_budget $core_outside {scan_en} [expr {$shift ? 5000 : 190}]

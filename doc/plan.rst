@@ -30,10 +30,10 @@ tree had no reset of its own, and a short span missed the partition's latency (d
 cases C3 and C4). A later change to the RTL is made as an ECO: a patch that the build applies to
 a copy, with a sign-off configuration of its own.
 
-Release 1.1 is commit 5ad58b1, built by ``make signoff`` from an empty build folder. Its
+Release 1.2 is commit eade57f, built by ``make signoff`` from an empty build folder. Its
 partition is signed off and its top is not; the verdicts and the misses left open stand in the
-README and in the run record Release 1.1. Release 1.0 (commit 83bef53) was not signed off at
-either level.
+README and in the run record Release 1.2. Releases 1.0 (commit 83bef53) and 1.1 (commit
+5ad58b1) were not signed off at the top either.
 
 Partition prb_channel
 ---------------------
@@ -593,9 +593,11 @@ inside the partition to the setup check (as measured for the aged views), and ``
 read +10.7 ps at the top alone against -6.4 ps flat. The flow therefore times the 96 scan
 inputs into the partitions with 30 ps more input delay. The flat input reference, the register
 nearest the mean arrival of every flop, also has its early arrival up to 21 ps before that of
-the top's own reference, so the flow times the hold of the other ``clk`` inputs (bins,
-descriptors, ``res_ready``) from an input delay of -30 ps in place of 0. Sign-off and the
-hand-off constraints keep the budgets above.
+the top's own reference, so the flow times the hold of the bin and descriptor inputs from an
+input delay of -30 ps in place of 0. ``res_ready`` has no such margin, since its paths into the
+packer keep 43 ps of hold at FF and the margin only put a hold buffer on its setup path, which
+then missed by 4.1 ps in release 1.2. Sign-off and the hand-off constraints keep the budgets
+above.
 
 Clock tree
 ~~~~~~~~~~
