@@ -43,7 +43,7 @@ in the spine, the west strip, the east head and the central channel.*
 Sign-off and flat figures are from the release's `make signoff`
 ([runs/release_1_2.rst](runs/release_1_2.rst)). `make timing-reports` was not run on release 1.2;
 its excerpts of release 1.1 are in [runs/timing_release.rst](runs/timing_release.rst). `make ci` passed on a clean
-clone of ec788e3 with an empty HOME (10 steps, 0 failed, 16 min, beside a layout run).
+clone of ec788e3 with an empty HOME (10 steps, 0 failed, 11 min, beside a layout run).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
