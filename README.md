@@ -30,7 +30,8 @@ at that commit, with these verdicts:
 Every miss stands in `signoff/pending` with its figure. Releases 1.0 (83bef53) and 1.1
 (5ad58b1) were not signed off either. The top's setup miss comes from a hold buffer that the
 repair stage put on `res_ready` for a flow margin that this input does not need; from the
-commit after the release, the flow leaves `res_ready` out of that margin. Figures below are
+commit after the release, the flow leaves `res_ready` out of that margin, which alone was not
+enough on a rebuilt top (+0.1 ps). Figures below are
 from the release 1.2 build unless a row says otherwise.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
@@ -84,8 +85,11 @@ Open:
   `u_pack.u_port.out_data[61]` (15 endpoints, -18.2 ps in all). The repair stage put a 36 ps
   hold buffer on `res_ready` because the flow timed its hold from -30 ps, a margin for the
   block timed flat; without that margin its paths keep 43 ps of hold at FF. The flow leaves
-  `res_ready` out of the margin from the commit after the release; that top has not been built
-  to sign-off ([runs/release_1_2.rst](runs/release_1_2.rst)).
+  `res_ready` out of the margin from the commit after the release. A top rebuilt from
+  placement with that change read +0.1 ps in `func_aged` at SS, with a hold buffer now on the
+  net after `res_ready`'s first gate, too close to count as a fix; it has not been through
+  `signoff` ([runs/release_1_2.rst](runs/release_1_2.rst),
+  [runs/top_res_ready.rst](runs/top_res_ready.rst)).
 - Top clock transition at SS: 45.9 ps at SS aged on the leaf drivers of branch 10, one BUFx12
   driving 18 leaf buffers. Sizing the top's clock drivers met it on the routed layout (44.0 ps)
   but the repair stage's buffers then cost a scan input 18 ps, and flat setup read -10.3 ps
