@@ -228,10 +228,13 @@ set setup_repair [expr { ![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) !=
 if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
-# Hold repair comes last because it keeps setup slack, while setup repair can
-# take away hold slack.
+# Hold repair comes last, because setup repair can take away hold slack.
 # A later round repairs only what misses: its margin was spent in the first.
-repair_timing -hold -hold_margin [expr { $round == 1 ? $::env(HOLD_MARGIN) : 0 }] -verbose
+# Without a setup margin, hold repair at the top put a 48 ps buffer behind
+# res_ready's first gate and took the paths into the packer from +31.2 to
+# -5.8 ps. With 15 ps it left them at +31.2 and reached the same hold with 61
+# buffers instead of 79.
+repair_timing -hold -setup_margin 15 -hold_margin [expr { $round == 1 ? $::env(HOLD_MARGIN) : 0 }] -verbose
 # hold buffers load the nets that they split
 repair_design
 
