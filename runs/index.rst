@@ -67,6 +67,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_eco_rounds`_          eade57f      top    repair stage      -5.6      -18.2     +6.6       0         0    round 2, 0 data slews
 `release_1_2`_             eade57f      both   sign-off run      -4.1      -18.2     +5.8       0         0    part. PASS, top FAIL
 `top_res_ready`_           ec788e3      top    final             +0.1      0.0       +9.5       0         0    sign-off modes, probe
+`top_hold_setup_margin`_   ec788e3      top    repair stage      -7.1      --        +10.0      --        --   61 hold buffers, est.
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -108,3 +109,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_eco_rounds: top_eco_rounds.rst
 .. _release_1_2: release_1_2.rst
 .. _top_res_ready: top_res_ready.rst
+.. _top_hold_setup_margin: top_hold_setup_margin.rst
