@@ -29,10 +29,11 @@ at that commit, with these verdicts:
 
 Every miss stands in `signoff/pending` with its figure. Releases 1.0 (83bef53) and 1.1
 (5ad58b1) were not signed off either. The top's setup miss comes from a hold buffer that the
-repair stage put on `res_ready` for a flow margin that this input does not need; from the
-commit after the release, the flow leaves `res_ready` out of that margin, which alone was not
-enough on a rebuilt top (+0.1 ps). Figures below are
-from the release 1.2 build unless a row says otherwise.
+repair stage put on `res_ready` for a flow margin that this input does not need. Since the
+release the flow leaves `res_ready` out of that margin, which alone was not enough on a rebuilt
+top (+0.1 ps), and the repair stage's hold repair keeps 15 ps of setup slack (e0cde50); no
+`make signoff` has yet run on either change. The pending row of that miss was removed for the
+next run. Figures below are from the release 1.2 build unless a row says otherwise.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
@@ -89,7 +90,11 @@ Open:
   placement with that change read +0.1 ps in `func_aged` at SS, with a hold buffer now on the
   net after `res_ready`'s first gate, too close to count as a fix; it has not been through
   `signoff` ([runs/release_1_2.rst](runs/release_1_2.rst),
-  [runs/top_res_ready.rst](runs/top_res_ready.rst)).
+  [runs/top_res_ready.rst](runs/top_res_ready.rst)). With a setup margin of 15 ps in the
+  repair stage's hold repair (e0cde50), the same repair on that top's routed database kept
+  those paths at +31.2 ps in the flow's timing, against -5.8 ps without
+  ([runs/top_hold_setup_margin.rst](runs/top_hold_setup_margin.rst)); nothing after the
+  repair commands was run on it.
 - Top clock transition at SS: 45.9 ps at SS aged on the leaf drivers of branch 10, one BUFx12
   driving 18 leaf buffers. Sizing the top's clock drivers met it on the routed layout (44.0 ps)
   but the repair stage's buffers then cost a scan input 18 ps, and flat setup read -10.3 ps
