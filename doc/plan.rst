@@ -585,6 +585,10 @@ Hold repair keeps 10 ps of margin at the top and 16 ps in the partition. Hold in
 partition reads 4 to 6 ps worse when the chip is timed flat than in the partition alone, and the
 extra 6 ps covers that.
 
+The repair stage on the routed database keeps 15 ps of setup slack on every path that its hold
+repair lengthens. Without that margin the stage put a 48 ps buffer on the shared net behind
+``res_ready``'s first gate and left the paths into the packer at -5.8 ps.
+
 Two more margins at the top apply in the flow only, for the block timed flat at SS aged. The
 partition's plain timing view holds its inside paths without derates, so a path from a top port
 into a partition reads better at the top alone than flat. For the partition's scan inputs, each
