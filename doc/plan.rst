@@ -30,10 +30,12 @@ tree had no reset of its own, and a short span missed the partition's latency (d
 cases C3 and C4). A later change to the RTL is made as an ECO: a patch that the build applies to
 a copy, with a sign-off configuration of its own.
 
-Release 1.2 is commit eade57f, built by ``make signoff`` from an empty build folder. Its
-partition is signed off and its top is not; the verdicts and the misses left open stand in the
-README and in the run record Release 1.2. Releases 1.0 (commit 83bef53) and 1.1 (commit
-5ad58b1) were not signed off at the top either.
+Release 1.3 is commit e0cde50, built by ``make signoff`` from an empty build folder. Both
+levels pass ``signoff``. The design is not yet signed off, because the project's flat timing
+check fails on clock transitions and its layout check on pieces of clock trunk below the trunk
+layers; the verdicts and the misses left open stand in the README and in the run record Release
+1.3. Releases 1.0 (commit 83bef53), 1.1 (commit 5ad58b1) and 1.2 (commit eade57f) did not pass
+``signoff`` at the top.
 
 Partition prb_channel
 ---------------------

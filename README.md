@@ -12,52 +12,49 @@ timing for a fifteen-year service life.
 
 <img src="doc/images/prb_channel.png" width="220" alt="prb_channel after routing">
 
-*`prb_channel` of release 1.2: SRAM columns in the north half, the monitor keep-out at the
+*`prb_channel` of release 1.3: SRAM columns in the north half, the monitor keep-out at the
 north-east corner, standard cells in blue, ports on the south edge.*
 
-**The design is not signed off.** Release 1.2 is commit eade57f
-([runs/release_1_2.rst](runs/release_1_2.rst)): one `make signoff` from an empty build folder
+**Both levels pass `signoff`, but the design is not signed off**, because two of the project's
+own checks still fail. Release 1.3 is commit e0cde50
+([runs/release_1_3.rst](runs/release_1_3.rst)): one `make signoff` from an empty build folder
 at that commit, with these verdicts:
 
 | Level or check | Result |
 |---|---|
-| `signoff`, `prb_channel` | `SIGNOFF PASS` (29 checks), and `SIGNOFF PASS` with `--release` |
-| `signoff`, `prb_top` | `SIGNOFF FAIL` on slack alone (29 checks pass): setup -4.1 ps in `func_aged` at SS from `res_ready` into the packer, 15 endpoints |
+| `signoff`, `prb_channel` | `SIGNOFF PASS` (29 checks) |
+| `signoff`, `prb_top` | `SIGNOFF PASS` (30 checks) |
 | scan shift, four-state reset, bump sources | PASS at both levels |
-| flat timing | FAIL on clock transitions only (61.6 ps in the partition, 45.9 ps on the top's tree); setup and hold pass in all eight runs |
-| layout check | FAIL on trunk pieces off the trunk layers (84.0 um in the partition, 171.9 um at the top) |
+| flat timing | FAIL on clock transitions only (61.6 ps in the partition, 49.4 ps on the top's tree); setup and hold pass in all eight runs |
+| layout check | FAIL on trunk pieces off the trunk layers (84.0 um in the partition, 96.0 um at the top) |
 
-Every miss stands in `signoff/pending` with its figure. Releases 1.0 (83bef53) and 1.1
-(5ad58b1) were not signed off either. The top's setup miss comes from a hold buffer that the
-repair stage put on `res_ready` for a flow margin that this input does not need. Since the
-release the flow leaves `res_ready` out of that margin, which alone was not enough on a rebuilt
-top (+0.1 ps), and the repair stage's hold repair keeps 15 ps of setup slack (e0cde50); no
-`make signoff` has yet run on either change. The pending row of that miss was removed for the
-next run. Figures below are from the release 1.2 build unless a row says otherwise.
+Every miss stands in `signoff/pending` with its figure. Releases 1.0 (83bef53), 1.1 (5ad58b1)
+and 1.2 (eade57f) did not pass `signoff` at the top. Figures below are from the release 1.3
+build unless a row says otherwise.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
-*`prb_top` of release 1.2: the eight partitions in two rows about the spine, the top's cells
+*`prb_top` of release 1.3: the eight partitions in two rows about the spine, the top's cells
 in the spine, the west strip, the east head and the central channel.*
 
 ## Targets and results
 
 Sign-off and flat figures are from the release's `make signoff`
-([runs/release_1_2.rst](runs/release_1_2.rst)). `make timing-reports` was not run on release 1.2;
-its excerpts of release 1.1 are in [runs/timing_release.rst](runs/timing_release.rst). `make ci` passed on a clean
+([runs/release_1_3.rst](runs/release_1_3.rst)). `make timing-reports` was not run on releases
+1.2 and 1.3; its excerpts of release 1.1 are in [runs/timing_release.rst](runs/timing_release.rst). `make ci` passed on a clean
 clone of ec788e3 with an empty HOME (10 steps, 0 failed, 11 min, beside a layout run).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +0.9 ps (`rst_n` into `u_result.skid_valid`); top **-4.1 ps** (`res_ready` into the packer, 15 endpoints); flat +1.4 ps | signoff slack, flat timing |
+| Core clock, aged setup at SS | 976.5625 ps, WNS >= 0 | partition +0.9 ps (`rst_n` into `u_result.skid_valid`); top +10.4 ps (`bin_valid[5]` into its port register); flat +1.4 ps | signoff slack, flat timing |
 | Hold at FF, fresh and aged | >= 0 | partition +5.8 ps; top +9.5 ps; flat +5.9 ps, and +9.5 ps at SS aged | signoff slack, flat timing |
-| Max transition, data | 75 ps at SS | partition 0 pins over, worst 71.1 ps; top 0 over, worst 74.4 ps (`u_channel1/bin_data[9]`) | signoff electrical |
-| Max transition, clock | 45 ps at SS | partition 61.6 ps at SS aged on 9 pins (`clkbuf_2_2_0_clk_regs/A`); top 45.9 ps at SS aged (six leaf drivers of branch 10), 25.6 ps at TT | flat timing, signoff clocks |
-| Insertion delay from the top port | 600 ps aged | 550.5 ps flat; inside a partition 245.6 ps against 294 | flat timing |
-| Skew | 100 ps aged | 72.3 ps flat; 1.5 ps between partition pins, 55.1 ps inside a partition; top port register skew 25.2 ps against 48.8 ps | flat timing, signoff clocks |
+| Max transition, data | 75 ps at SS | partition 0 pins over, worst 71.1 ps; top 0 over, worst 74.5 ps (`place28748/A`) | signoff electrical |
+| Max transition, clock | 45 ps at SS | partition 61.6 ps at SS aged on 9 pins (`clkbuf_2_2_0_clk_regs/A`); top 49.4 ps at SS aged (`clkbuf_leaf_55_clkbranch10_tile_net/A`), 27.0 ps at TT | flat timing, signoff clocks |
+| Insertion delay from the top port | 600 ps aged | 550.0 ps flat; inside a partition 245.6 ps against 294 | flat timing |
+| Skew | 100 ps aged | 71.7 ps flat; 1.9 ps between partition pins, 55.1 ps inside a partition; top port register skew 25.2 ps against 48.8 ps | flat timing, signoff clocks |
 | SLVT share | at most 28% | partition 9.0%; top 9.4% | `scripts/check_floorplan.py` |
 | Partition aspect and utilization | 1.6, 52% | 1.597, 53.2% | `scripts/check_floorplan.py` |
-| Clock trunk layers | M5-M6, M6-M7 | partition 84.0 of 3,429 um off M5-M6 in 60 pieces, at most 7.34 um on M4; top 171.9 um off M6-M7 in 92 pieces, at most 13.54 um on M4 | `scripts/check_floorplan.py` |
+| Clock trunk layers | M5-M6, M6-M7 | partition 84.0 of 3,429 um off M5-M6 in 60 pieces, at most 7.34 um on M4; top 96.0 um off M6-M7 in 59 pieces, at most 10.30 um on M5 | `scripts/check_floorplan.py` |
 | Routing, DRC, LVS | clean | clean at both levels | signoff |
 | Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.77 mW; top 1.33% VDD and 1.09% VSS at 491.4 mW | signoff ir |
 | Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of 85 to 483 flops, all shifted | scan shift |
@@ -76,28 +73,18 @@ short-span runs; the accumulator schedule proof; the constraints for all four mo
 aging derate script, with a case that shows it refuses a looser value; the flow at both levels
 from synthesis through scan, clock tree, routing, a repair stage on the routed database, fill
 and GDS; the hand-off views of both levels from `make handoff` (GDS, LEF, Liberty at SS, TT and
-FF, aged Liberty at SS and FF, netlist, SPEF, SDC per mode); the partition's sign-off; setup
-and hold of the block timed flat; the top's clock pins at TT (25.6 ps), data transitions,
-routing, DRC, LVS, crossings, gate simulation, power and IR drop in its sign-off run.
+FF, aged Liberty at SS and FF, netlist, SPEF, SDC per mode); the sign-off of both levels by
+`signoff`; setup and hold of the block timed flat in all eight runs.
 
 Open:
 
-- The top is not signed off: setup in `func_aged` at SS reads -4.1 ps from `res_ready` into
-  `u_pack.u_port.out_data[61]` (15 endpoints, -18.2 ps in all). The repair stage put a 36 ps
-  hold buffer on `res_ready` because the flow timed its hold from -30 ps, a margin for the
-  block timed flat; without that margin its paths keep 43 ps of hold at FF. The flow leaves
-  `res_ready` out of the margin from the commit after the release. A top rebuilt from
-  placement with that change read +0.1 ps in `func_aged` at SS, with a hold buffer now on the
-  net after `res_ready`'s first gate, too close to count as a fix; it has not been through
-  `signoff` ([runs/release_1_2.rst](runs/release_1_2.rst),
-  [runs/top_res_ready.rst](runs/top_res_ready.rst)). With a setup margin of 15 ps in the
-  repair stage's hold repair (e0cde50), the same repair on that top's routed database kept
-  those paths at +31.2 ps in the flow's timing, against -5.8 ps without
-  ([runs/top_hold_setup_margin.rst](runs/top_hold_setup_margin.rst)); nothing after the
-  repair commands was run on it.
-- Top clock transition at SS: 45.9 ps at SS aged on the leaf drivers of branch 10, one BUFx12
-  driving 18 leaf buffers. Sizing the top's clock drivers met it on the routed layout (44.0 ps)
-  but the repair stage's buffers then cost a scan input 18 ps, and flat setup read -10.3 ps
+- The design is not signed off while the project's flat timing and layout checks fail, on
+  the clock transitions and trunk layers below.
+- Top clock transition at SS: 49.4 ps at SS aged on `clkbuf_leaf_55_clkbranch10_tile_net/A`,
+  a leaf driver of branch 10, where one BUFx12 drives 18 leaf buffers (45.9 ps in release
+  1.2; the cause of the rise was not looked into). Sizing the top's clock drivers met it on a
+  routed layout (44.0 ps) but the repair stage's buffers then cost a scan input 18 ps, and flat
+  setup read -10.3 ps
   ([runs/top_clock_sizing.rst](runs/top_clock_sizing.rst),
   [runs/top_clock_transition.rst](runs/top_clock_transition.rst)).
 - Partition clock transition at SS. The level-0 net `clknet_0_clk_regs` is routed 106 um round
@@ -107,19 +94,23 @@ Open:
   ([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst),
   [runs/partition_repair_order.rst](runs/partition_repair_order.rst),
   [runs/partition_clock_eco.rst](runs/partition_clock_eco.rst)).
-- Trunk layers: short pieces below the trunk layers at both levels (figures above).
+- Trunk layers: short pieces below the trunk layers at both levels (figures above). Most end
+  on a cell pin: the detailed router joins nearby pins of one trunk net on M2 to M5, although
+  the nets' global route guides lie on the trunk layers.
 - The top's setup repair on the routed database stopped with GRT-0703 on a net into a
   partition pin, so the top's repair stage repairs transitions and hold only; the cause in the
   router was not found ([runs/top_flat_margins.rst](runs/top_flat_margins.rst)).
 - Every make run streams the GDS again, with a new date in its header, so `make signoff` runs
   no build beside or after a sign-off run.
-- The top's repair stage took 3,642 s in release 1.2: a restart after a pin without an access
-  point and a second round for one pin at 76.0 ps, each with a detailed route over the whole
-  die ([runs/top_eco_rounds.rst](runs/top_eco_rounds.rst)).
+- The top's repair stage takes 35 to 60 minutes, since each router attempt and each round is a
+  detailed route over the whole die (2,116 s for one round in release 1.3, 3,642 s in release
+  1.2 with a restart and a second round, [runs/top_eco_rounds.rst](runs/top_eco_rounds.rst)).
+- The flow's worst setup after the top's repair stage is -10.9 ps on `scan_in[9]` into
+  `u_channel0`, a path that the flow times with 30 ps more input delay than sign-off; flat it
+  passes.
 - The aged timing views shift each port's checks and delays by one figure measured from that
   port's worst path; the tables' dependence on slew and load is that of the plain view.
-- `signoff run --release` was run at the partition only (`SIGNOFF PASS`), since the top is not
-  signed off.
+- `signoff run --release` has not been run on the release 1.3 build.
 - The repair stage's count of clock pins over the limit reads 0, because the timer's limit
   check lists no clock pin; clock transitions are read from `scripts/flat_timing.tcl`, the
   timing reports and `signoff`.
