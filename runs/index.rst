@@ -69,6 +69,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_res_ready`_           ec788e3      top    final             +0.1      0.0       +9.5       0         0    sign-off modes, probe
 `top_hold_setup_margin`_   ec788e3      top    repair stage      -7.1      --        +10.0      --        --   61 hold buffers, est.
 `release_1_3`_             e0cde50      both   sign-off run      +0.9      0.0       +5.8       0         0    both levels PASS
+`timing_release_1_3`_      e0cde50      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -112,3 +113,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_res_ready: top_res_ready.rst
 .. _top_hold_setup_margin: top_hold_setup_margin.rst
 .. _release_1_3: release_1_3.rst
+.. _timing_release_1_3: timing_release_1_3.rst

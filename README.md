@@ -40,8 +40,8 @@ in the spine, the west strip, the east head and the central channel.*
 ## Targets and results
 
 Sign-off and flat figures are from the release's `make signoff`
-([runs/release_1_3.rst](runs/release_1_3.rst)). `make timing-reports` was not run on releases
-1.2 and 1.3; its excerpts of release 1.1 are in [runs/timing_release.rst](runs/timing_release.rst). `make ci` passed on a clean
+([runs/release_1_3.rst](runs/release_1_3.rst)). The excerpts of `make timing-reports` on the
+release 1.3 layouts are in [runs/timing_release_1_3.rst](runs/timing_release_1_3.rst). `make ci` passed on a clean
 clone of ec788e3 with an empty HOME (10 steps, 0 failed, 11 min, beside a layout run).
 
 | Target | Specification | Measured | Source |
