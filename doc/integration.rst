@@ -24,7 +24,8 @@ LEF        abstract with pins, supply pins and obstructions
 Liberty    timing model at the slow (SS), typical (TT) and fast (FF) corners, one
            file a corner, and aged models at SS and FF
 netlist    Verilog netlist after routing
-SPEF       extracted parasitics
+SPEF       extracted parasitics, one file for every corner, because the kit has
+           one set of extraction rules
 SDC        the constraints, one file for each mode (``func``, ``func_aged``,
            ``shift`` and ``shift_aged``)
 =========  =====================================================================
