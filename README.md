@@ -42,7 +42,7 @@ in the spine, the west strip, the east head and the central channel.*
 Sign-off and flat figures are from the release's `make signoff`
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The excerpts of `make timing-reports` on the
 release 1.3 layouts are in [runs/timing_release_1_3.rst](runs/timing_release_1_3.rst). `make ci` passed on a clean
-clone of ec788e3 with an empty HOME (10 steps, 0 failed, 11 min, beside a layout run).
+clone of d4ab8cf with an empty HOME (10 steps, 0 failed, 17 min, beside a sign-off run).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
