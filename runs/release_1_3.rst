@@ -117,4 +117,8 @@ lie on the trunk layers.
 beside the sign-off runs with ``--release``), cut to runs/timing_release_1_3.rst. It ends with
 the same three misses, the clock transitions of both levels and the flat check that counts them.
 
-``signoff run --release`` has not been run on this build.
+``signoff run --release`` then ran at each level on the same build, each in a folder of its
+own, the partition at four jobs beside the top at twelve (the top's checks ended at 4,626 s)::
+
+    SIGNOFF PASS prb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

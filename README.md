@@ -22,8 +22,8 @@ at that commit, with these verdicts:
 
 | Level or check | Result |
 |---|---|
-| `signoff`, `prb_channel` | `SIGNOFF PASS` (29 checks) |
-| `signoff`, `prb_top` | `SIGNOFF PASS` (30 checks) |
+| `signoff`, `prb_channel` | `SIGNOFF PASS` (29 checks), and `SIGNOFF PASS` with `--release` |
+| `signoff`, `prb_top` | `SIGNOFF PASS` (30 checks), and `SIGNOFF PASS` with `--release` |
 | scan shift, four-state reset, bump sources | PASS at both levels |
 | flat timing | FAIL on clock transitions only (61.6 ps in the partition, 49.4 ps on the top's tree); setup and hold pass in all eight runs |
 | layout check | FAIL on trunk pieces off the trunk layers (84.0 um in the partition, 96.0 um at the top) |
@@ -74,7 +74,8 @@ aging derate script, with a case that shows it refuses a looser value; the flow 
 from synthesis through scan, clock tree, routing, a repair stage on the routed database, fill
 and GDS; the hand-off views of both levels from `make handoff` (GDS, LEF, Liberty at SS, TT and
 FF, aged Liberty at SS and FF, netlist, SPEF, SDC per mode); the sign-off of both levels by
-`signoff`; setup and hold of the block timed flat in all eight runs.
+`signoff`, also with `--release` on the release build; setup and hold of the block timed flat
+in all eight runs.
 
 Open:
 
@@ -110,7 +111,6 @@ Open:
   passes.
 - The aged timing views shift each port's checks and delays by one figure measured from that
   port's worst path; the tables' dependence on slew and load is that of the plain view.
-- `signoff run --release` has not been run on the release 1.3 build.
 - The repair stage's count of clock pins over the limit reads 0, because the timer's limit
   check lists no clock pin; clock transitions are read from `scripts/flat_timing.tcl`, the
   timing reports and `signoff`.
