@@ -50,6 +50,7 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set trunk_routed [trunk_guide_figures {*}$clock_layers]
 if { [info exists ::env(CLOCK_TRUNK_GUIDES)] } {
   lift_trunk_guides {*}$clock_layers
+  widen_trunk_guides {*}$clock_layers
 }
 
 estimate_parasitics -global_routing
