@@ -50,6 +50,8 @@ set clock_layers [split $::env(CLOCK_LAYERS) -]
 set trunk_routed [trunk_guide_figures {*}$clock_layers]
 if { [info exists ::env(CLOCK_TRUNK_GUIDES)] } {
   lift_trunk_guides {*}$clock_layers
+}
+if { [info exists ::env(CLOCK_TRUNK_WIDEN)] } {
   widen_trunk_guides {*}$clock_layers
 }
 
