@@ -70,6 +70,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_hold_setup_margin`_   ec788e3      top    repair stage      -7.1      --        +10.0      --        --   61 hold buffers, est.
 `release_1_3`_             e0cde50      both   sign-off run      +0.9      0.0       +5.8       0         0    both levels PASS
 `timing_release_1_3`_      e0cde50      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
+`trunk_guides`_            uncommitted  part.  sign-off checks   +2.0      0.0       +6.5       0         0    trunk 28.5 um, -0.4 ps
+`trunk_guides`_            uncommitted  top    detailed route    --        --        --         0         0    trunk 49.8 um off
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -114,3 +116,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_hold_setup_margin: top_hold_setup_margin.rst
 .. _release_1_3: release_1_3.rst
 .. _timing_release_1_3: timing_release_1_3.rst
+.. _trunk_guides: trunk_guides.rst
