@@ -101,8 +101,10 @@ Net                           Kind                    Global      Extracted  Rou
 
 The routed clock nets extract at about 0.11 fF per um, with or without the tree's double
 spacing rule (only ``clknet_0_clk_regs`` has it), against 0.16 to 0.20 for the ``rst_n`` nets,
-while the global router's estimate gives every net its layer's 0.15 to 0.19. Why the clock
-wires extract lower was not looked into. So at global route the main tree's registers read
+while the global router's estimate gives every net its layer's 0.15 to 0.19. Over the
+partition's nets of 20 um or more with at least 80% of their length on one layer, clock nets on
+M5 extract at 0.119 fF per um (22 nets) and signal nets on M5 at 0.170 (129 nets), against the
+estimate's 0.172. Why the clock wires extract lower was not looked into. So at global route the main tree's registers read
 their clock late against the input reference (a register on a short gated branch), and hold
 repair buffers the ``rst_n`` tree for skew that the routed layout does not have. The same
 estimate gives the partition's clock pins 90.8 ps at global route against 61.6 ps extracted.
