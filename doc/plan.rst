@@ -663,13 +663,7 @@ from 53 ps to 119 ps at the clock stage.
 
 The global router keeps most trunk nets on the clock layers but leaves a few runs on M3 and M4.
 At global route the flow moves every such run of a trunk net up to M6 (east-west) or M5
-(north-south), with via guides at both ends, before detailed routing. At the top it then widens every
-guide of a trunk net on the trunk layers by one gcell on each side. A supply strap can cover
-every track of a gcell on its layer (the VDD and VSS pair on M6 in the partition, a VSS strap
-on M7 at the top), and a guide on such a gcell made the router take the layer below that runs
-the same way, for up to 10 um. The partition's guides are not widened, because its widened
-trunk cost the ``rst_n`` path into the result unit 1.3 ps of aged setup, more than the path
-had.
+(north-south), with via guides at both ends, before detailed routing.
 
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
 leaf wires of almost 400 um, and a register tree built from the port beside a separate trunk
