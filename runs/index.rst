@@ -72,6 +72,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `timing_release_1_3`_      e0cde50      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 `trunk_guides`_            uncommitted  part.  sign-off checks   +2.0      0.0       +6.5       0         0    trunk 28.5 um, -0.4 ps
 `trunk_guides`_            uncommitted  top    detailed route    --        --        --         0         0    trunk 49.8 um off
+`trunk_guides`_            b55f694      both   sign-off run      -4.0      -18.3     +5.8       0         0    top FAIL, clock 43.1 ps
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst

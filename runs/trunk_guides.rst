@@ -40,8 +40,13 @@ pieces                     60                   36                   44         
 longest piece              7.34 um (M4)         2.68 um (M4)         10.30 um (M5)       3.90 um (M5)
 =========================  ===================  ===================  ==================  ==================
 
-The top's figures are those of the routed database before the repair stage, which added 16.8 um
-in release 1.3.
+The top's figures are those of the routed database before the repair stage. The repair
+stage's detailed route adds to them, because it rips up and redraws trunk nets near its new
+cells without following their guides (79.2 to 96.0 um in release 1.3). In the build of
+b55f694 the routed top read 49.8 um in 49 pieces, as above, and its final layout 80.8 um in
+73 pieces, at most 3.90 um, with ``clknet_0_clkbranch8_tile_net`` (7.6 um) and
+``clknet_0_clkbranch0_tile_net`` (7.5 um) new among the longest. Their guides are the same
+before and after the repair stage.
 
 What is left is of two kinds. Pins of one trunk net that lie within about 3 um of each other are
 joined below the trunk layers (the driver of ``clknet_5_31_0_clk_regs`` and the leaf buffer
@@ -110,5 +115,38 @@ repair buffers the ``rst_n`` tree for skew that the routed layout does not have.
 estimate gives the partition's clock pins 90.8 ps at global route against 61.6 ps extracted.
 It was not changed here.
 
-The widening went into the top's flow only (b55f694), and the partition keeps its release 1.3
-route until its hold repair stops loading that path.
+The widening went into the top's flow only (b55f694), and the partition kept its release 1.3
+route.
+
+Build at b55f694
+----------------
+
+``make signoff THREADS=8`` ran at b55f694 in a clean clone with an empty build folder. The
+partition came out byte for byte as in release 1.3 and passed ``signoff`` (29 checks). The
+top's global route equalled release 1.3's (overflow 0, -1.0 / +10.1 ps), its detailed route
+had 0 violations, and its repair stage one round (41 data pins over 75 ps and 19 hold
+endpoints repaired, 107 cells added). ``signoff`` then failed the top on aged setup::
+
+    FAIL  slack        71 of 72 items passed, 1872 s
+        fail setup/func_aged/SS: -0.004042 ns (at least 0), res_ready to u_pack.u_port.out_data[61]$_DFFE_PP_/D; 9 of 7772 endpoints miss, by 0.01825 ns in all
+
+The path is the packer's ready fanout. The repair stage's transition repair put a BUFx16f
+(``wire45826``) with 47 loads on it, and the OR3x1 behind that buffer takes 73.0 ps. On the
+release 1.3 top the same paths were routed differently, drew no such buffer, and read +31.8 ps
+(both timed by a probe of the sign-off modes on the final layouts, which reads -3.5 ps on this
+build). The trunk change moved the repair stage's work onto a path whose setup margin the
+transition repair does not watch.
+
+The rest of the build, in 14,152 s: the top passed every other ``signoff`` check (29 of 30;
+hold +9.6 ps at FF, func +33.0 ps, shift_aged +515.8 ps, 491.4 mW, IR 1.33%, port register
+skew 22.2 ps, clock pins 27.0 ps at TT, drc, lvs and routing clean). Scan shift, the four-state
+reset runs and the bump sources passed. Flat timing failed on setup in ``func_aged`` at SS
+(-0.3 ps, one endpoint) and on the partition's clock transition (61.6 ps), with hold passing in
+all eight runs, insertion 553.2 ps and skew 69.6 ps. The top's own clock transition read
+43.1 ps at ``clkbuf_leaf_55_clkbranch10_tile_net/A``, under the 45 ps limit, against 49.4 ps in
+release 1.3: with its trunk nets on M6 and M7 the branch-10 nets are faster. The layout check
+read 84.0 um in the partition and 80.8 um at the top (73 pieces, at most 3.90 um).
+
+The widening was taken out again (5b39eba), so that the flow is that of release 1.3, which
+passes ``signoff`` at both levels. It is to come back together with a repair stage that keeps
+the setup of the paths that its transition repair loads.

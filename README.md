@@ -87,7 +87,8 @@ Open:
   routed layout (44.0 ps) but the repair stage's buffers then cost a scan input 18 ps, and flat
   setup read -10.3 ps
   ([runs/top_clock_sizing.rst](runs/top_clock_sizing.rst),
-  [runs/top_clock_transition.rst](runs/top_clock_transition.rst)).
+  [runs/top_clock_transition.rst](runs/top_clock_transition.rst)). With the trunk guides
+  widened (build of b55f694) it read 43.1 ps, but that build missed the top's setup.
 - Partition clock transition at SS. The level-0 net `clknet_0_clk_regs` is routed 106 um round
   to one of its four loads, which reads 61.6 ps at SS aged (under 45 ps at TT, where `signoff`
   reads clock pins). A shorter buffer distance, wide trunk wires on every trunk net or on the
@@ -95,9 +96,17 @@ Open:
   ([runs/partition_leaf_reach.rst](runs/partition_leaf_reach.rst),
   [runs/partition_repair_order.rst](runs/partition_repair_order.rst),
   [runs/partition_clock_eco.rst](runs/partition_clock_eco.rst)).
-- Trunk layers: short pieces below the trunk layers at both levels (figures above). Most end
-  on a cell pin: the detailed router joins nearby pins of one trunk net on M2 to M5, although
-  the nets' global route guides lie on the trunk layers.
+- Trunk layers: short pieces below the trunk layers at both levels (figures above). The long
+  ones lie under trunk guides whose gcells have every track on the trunk layer under a supply
+  strap, so the router takes the layer below. Guides widened by one gcell took the partition
+  to 28.5 um and the routed top to 49.8 um, but a build with them (b55f694) missed the top's
+  aged setup by 4.0 ps through a buffer that the repair stage's transition repair put on
+  `res_ready`'s fanout, and the partition's by 0.4 ps, so the flow stays as in release 1.3
+  ([runs/trunk_guides.rst](runs/trunk_guides.rst)).
+- At global route the clock nets carry about 1.6 times the wire capacitance that extraction
+  gives them (0.119 fF per um extracted on M5 against the estimate's 0.172), so hold repair
+  there buffers paths for clock skew that the routed layout does not have; eight such buffers
+  on the partition's `rst_n` nets leave its worst aged setup path 0.9 ps of slack.
 - The top's setup repair on the routed database stopped with GRT-0703 on a net into a
   partition pin, so the top's repair stage repairs transitions and hold only; the cause in the
   router was not found ([runs/top_flat_margins.rst](runs/top_flat_margins.rst)).
