@@ -132,8 +132,11 @@ COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
 
 # clock tree and routing settings
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The partition's trunk guides are not widened (CLOCK_TRUNK_WIDEN). Widened,
+# its trunk below M5 fell from 84.0 to 28.5 um, but the new trunk wires cost
+# the rst_n path into u_result 1.3 ps of aged setup, which had 0.9 ps.
 CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" CLOCK_TRANSITION=40 LEAF_REACH=20 LEAF_MARGIN=5 CLOCK_TRUNK_GUIDES=1 HOLD_MARGIN=16 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
-TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 BRANCH_REGISTERS=1 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl CLOCK_TRUNK_GUIDES=1 PARTITION_CLOCK_LATENCY=235 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 BRANCH_REGISTERS=1 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl CLOCK_TRUNK_GUIDES=1 CLOCK_TRUNK_WIDEN=1 PARTITION_CLOCK_LATENCY=235 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
 
 # GDS from the final DEF, with the cells' and macros' layouts merged in. The
 # technology file's LEF paths count from the DEF's folder, so it is written
@@ -254,7 +257,7 @@ $(eval $(call timing_report,prb_top,6_place))
 $(eval $(call stage,prb_top,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl flow/prb_top/clock_trunk.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl flow/common/nets.tcl,$(TOP_ROUTE_ENV)))
 $(eval $(call stage,prb_top,9_route,8_global_route,flow/common/route.tcl,,$(TOP_ROUTE_ENV)))
-$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl flow/common/nets.tcl,$(TOP_ROUTE_ENV) ECO_SETUP=0))
+$(eval $(call stage,prb_top,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl flow/common/nets.tcl,$(TOP_ROUTE_ENV) ECO_SETUP=0 ECO_SETUP_SIZING=15))
 $(eval $(call stage,prb_top,10_final,9_eco,flow/common/final.tcl,,$(TOP_ROUTE_ENV)))
 $(eval $(call gds,prb_top,$(BUILD)/prb_channel/prb_channel.gds))
 $(eval $(call views,prb_top,typical))

@@ -589,7 +589,10 @@ extra 6 ps covers that.
 
 The repair stage on the routed database keeps 15 ps of setup slack on every path that its hold
 repair lengthens. Without that margin the stage put a 48 ps buffer on the shared net behind
-``res_ready``'s first gate and left the paths into the packer at -5.8 ps.
+``res_ready``'s first gate and left the paths into the packer at -5.8 ps. At the top the
+stage ends with a setup repair that only resizes cells, up to 15 ps of slack, because its
+transition repair does not watch setup either: on one routed top it put a BUFx16f with 47
+loads on ``res_ready``'s fanout and took the packer's paths from +28.3 to +2.5 ps.
 
 Two more margins at the top apply in the flow only, for the block timed flat at SS aged. The
 partition's plain timing view holds its inside paths without derates, so a path from a top port
@@ -663,7 +666,13 @@ from 53 ps to 119 ps at the clock stage.
 
 The global router keeps most trunk nets on the clock layers but leaves a few runs on M3 and M4.
 At global route the flow moves every such run of a trunk net up to M6 (east-west) or M5
-(north-south), with via guides at both ends, before detailed routing.
+(north-south), with via guides at both ends, before detailed routing. At the top it then widens
+every guide of a trunk net on the trunk layers by one gcell on each side. A supply strap can
+cover every track of a gcell on its layer (the VDD and VSS pair on M6 in the partition, a VSS
+strap on M7 at the top), and a guide on such a gcell made the router take the layer below that
+runs the same way, for up to 10 um. The partition's guides are not widened, because its widened
+trunk cost the ``rst_n`` path into the result unit 1.3 ps of aged setup, more than the path
+had.
 
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
 leaf wires of almost 400 um, and a register tree built from the port beside a separate trunk

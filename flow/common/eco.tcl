@@ -238,6 +238,17 @@ repair_timing -hold -setup_margin 15 -hold_margin [expr { $round == 1 ? $::env(H
 # hold buffers load the nets that they split
 repair_design
 
+# setup after transition repair
+# Transition repair takes no account of setup. At the top it put a BUFx16f with
+# 47 loads on res_ready's fanout, which took the packer's paths from +28.3 to
+# +2.5 ps here and to -4.0 ps at sign-off. ECO_SETUP_SIZING (ps) wins such
+# paths back by resizing cells only, so no net is added.
+if { [info exists ::env(ECO_SETUP_SIZING)] } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SIZING) -sequence "sizeup,vt_swap,swap" -repair_tns 100 -verbose
+  # setup repair leaves the global routes as the source
+  est::set_parasitics_src placement
+}
+
 # legalization
 # Only new and resized cells may move. They keep a site clear on each side,
 # because a new cell that abuts an old one can take the access points of the

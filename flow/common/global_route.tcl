@@ -51,6 +51,9 @@ set trunk_routed [trunk_guide_figures {*}$clock_layers]
 if { [info exists ::env(CLOCK_TRUNK_GUIDES)] } {
   lift_trunk_guides {*}$clock_layers
 }
+if { [info exists ::env(CLOCK_TRUNK_WIDEN)] } {
+  widen_trunk_guides {*}$clock_layers
+}
 
 estimate_parasitics -global_routing
 check_constrained

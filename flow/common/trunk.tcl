@@ -84,6 +84,40 @@ proc lift_trunk_guides { low high } {
   utl::info FLW 31 "$moved guide runs of $nets trunk nets moved up to $low-$high"
 }
 
+# A trunk guide can lie on a gcell whose tracks on its layer are all under a
+# supply strap (a VSS strap on M7 covered a whole gcell column at the top, a
+# VDD and VSS pair on M6 a whole row in the partition). The router then takes
+# the next layer below that runs the same way, for up to 10 um. Every guide of
+# a trunk net on the trunk layers is widened by one gcell on each side, so
+# that a free track beside the strap lies inside the guide.
+proc widen_trunk_guides { low high } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set bottom [[$tech findLayer $low] getRoutingLevel]
+  set top [[$tech findLayer $high] getRoutingLevel]
+  set xs [[$block getGCellGrid] getGridX]
+  set step [expr { [lindex $xs 1] - [lindex $xs 0] }]
+  set die [$block getDieArea]
+  set widened 0
+  foreach net [trunk_nets] {
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      if { [$layer getRoutingLevel] < $bottom || [$via getRoutingLevel] > $top } {
+        continue
+      }
+      set box [$guide getBox]
+      set rect [odb::new_Rect [expr { max([$die xMin], [$box xMin] - $step) }] [expr { max([$die yMin], [$box yMin] - $step) }] \
+        [expr { min([$die xMax], [$box xMax] + $step) }] [expr { min([$die yMax], [$box yMax] + $step) }]]
+      set congested [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $layer $via $rect $congested
+      incr widened
+    }
+  }
+  utl::info FLW 34 "$widened guides of trunk nets widened by one gcell"
+}
+
 # Guides below the trunk layers that are longer than the one gcell of a via
 # stack at a pin, which detailed routing would follow off those layers.
 proc trunk_guide_figures { low high } {
