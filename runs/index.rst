@@ -73,6 +73,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `trunk_guides`_            uncommitted  part.  sign-off checks   +2.0      0.0       +6.5       0         0    trunk 28.5 um, -0.4 ps
 `trunk_guides`_            uncommitted  top    detailed route    --        --        --         0         0    trunk 49.8 um off
 `trunk_guides`_            b55f694      both   sign-off run      -4.0      -18.3     +5.8       0         0    top FAIL, clock 43.1 ps
+`top_eco_sizing`_          6607580      top    sign-off checks   +12.6     0.0       +9.6       0         0    round 1, 1 slew over
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -118,3 +119,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _release_1_3: release_1_3.rst
 .. _timing_release_1_3: timing_release_1_3.rst
 .. _trunk_guides: trunk_guides.rst
+.. _top_eco_sizing: top_eco_sizing.rst

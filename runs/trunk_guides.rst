@@ -147,6 +147,5 @@ all eight runs, insertion 553.2 ps and skew 69.6 ps. The top's own clock transit
 release 1.3: with its trunk nets on M6 and M7 the branch-10 nets are faster. The layout check
 read 84.0 um in the partition and 80.8 um at the top (73 pieces, at most 3.90 um).
 
-The widening was taken out again (5b39eba), so that the flow is that of release 1.3, which
-passes ``signoff`` at both levels. It is to come back together with a repair stage that keeps
-the setup of the paths that its transition repair loads.
+The widening was taken out again (5b39eba), and came back at the top (6607580) together with
+a setup repair by resizing at the end of the repair stage (runs/top_eco_sizing.rst).

@@ -30,7 +30,12 @@ at that commit, with these verdicts:
 
 Every miss stands in `signoff/pending` with its figure. Releases 1.0 (83bef53), 1.1 (5ad58b1)
 and 1.2 (eade57f) did not pass `signoff` at the top. Figures below are from the release 1.3
-build unless a row says otherwise.
+build unless a row says otherwise. Since then the top's flow widens its trunk guides and ends
+its repair stage with a setup repair by resizing (6607580). A build with the widening alone
+(b55f694) failed the top's aged setup by 4.0 ps; the resizing, run on that build's routed top,
+passed setup and hold at sign-off ([runs/trunk_guides.rst](runs/trunk_guides.rst),
+[runs/top_eco_sizing.rst](runs/top_eco_sizing.rst)). No `make signoff` has run at 6607580
+yet.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
@@ -88,7 +93,7 @@ Open:
   setup read -10.3 ps
   ([runs/top_clock_sizing.rst](runs/top_clock_sizing.rst),
   [runs/top_clock_transition.rst](runs/top_clock_transition.rst)). With the trunk guides
-  widened (build of b55f694) it read 43.1 ps, but that build missed the top's setup.
+  widened (build of b55f694) it read 43.1 ps; the flow at 6607580 keeps the widening.
 - Partition clock transition at SS. The level-0 net `clknet_0_clk_regs` is routed 106 um round
   to one of its four loads, which reads 61.6 ps at SS aged (under 45 ps at TT, where `signoff`
   reads clock pins). A shorter buffer distance, wide trunk wires on every trunk net or on the
@@ -101,8 +106,11 @@ Open:
   strap, so the router takes the layer below. Guides widened by one gcell took the partition
   to 28.5 um and the routed top to 49.8 um, but a build with them (b55f694) missed the top's
   aged setup by 4.0 ps through a buffer that the repair stage's transition repair put on
-  `res_ready`'s fanout, and the partition's by 0.4 ps, so the flow stays as in release 1.3
-  ([runs/trunk_guides.rst](runs/trunk_guides.rst)).
+  `res_ready`'s fanout, which the resizing at the end of the repair stage now wins back. The
+  partition's widened trunk cost it 0.4 ps of aged setup, so its guides are not widened
+  ([runs/trunk_guides.rst](runs/trunk_guides.rst)). What is left after widening are joins
+  between pins of one trunk net less than about 3 um apart, and at the top the repair stage's
+  reroutes (49.8 um routed, 80.8 um final in the b55f694 build).
 - At global route the clock nets carry about 1.6 times the wire capacitance that extraction
   gives them (0.119 fF per um extracted on M5 against the estimate's 0.172), so hold repair
   there buffers paths for clock skew that the routed layout does not have; eight such buffers
