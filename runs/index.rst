@@ -74,6 +74,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `trunk_guides`_            uncommitted  top    detailed route    --        --        --         0         0    trunk 49.8 um off
 `trunk_guides`_            b55f694      both   sign-off run      -4.0      -18.3     +5.8       0         0    top FAIL, clock 43.1 ps
 `top_eco_sizing`_          6607580      top    sign-off checks   +12.6     0.0       +9.6       0         0    round 1, 1 slew over
+`top_eco_sizing`_          6607580      top    sign-off checks   +13.5     0.0       +10.0      0         0    round 2, 0 slews
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst

@@ -50,8 +50,17 @@ that round 2 repairs::
             fail slew/func/SS: 1 pins over; worst wire35789/A 0.07704 ns (at most 0.075)
 
 Aged setup at SS read +12.6 ps (``res_ready`` into ``u_pack.u_port.out_data[61]``, -4.0 ps in
-the build), func +48.7 ps, and hold +9.6 ps at FF (+10.8 ps fresh), as in the build.
+the build), func +48.7 ps, and hold +9.6 ps at FF (+10.8 ps fresh), as in the build. The
+database of round 2, the stage's own result, passed both::
+
+    PASS  electrical   25 of 25 items passed, 1388 s
+    PASS  slack        72 of 72 items passed, 1389 s
+
+with aged setup at SS +13.5 ps (``res_ready`` into ``u_pack.u_port.out_data[53]``), func
++48.9 ps, shift_aged +516.2 ps, hold +10.0 ps, and no data pin over 75 ps (worst
+``place28748/A``, 74.9 ps).
 
 The change went into the flow with the trunk guides widened at the top (6607580). Not run on
 these layouts: ``signoff`` in full, flat timing, the layout check after the stage. A
-``make signoff`` from an empty folder at that commit is the next run.
+``make signoff`` from an empty folder at that commit is the next run. ``make ci`` passed on a
+clean clone of 6607580 with an empty HOME (10 passed, 0 failed, about 15 minutes).

@@ -33,7 +33,8 @@ and 1.2 (eade57f) did not pass `signoff` at the top. Figures below are from the 
 build unless a row says otherwise. Since then the top's flow widens its trunk guides and ends
 its repair stage with a setup repair by resizing (6607580). A build with the widening alone
 (b55f694) failed the top's aged setup by 4.0 ps; the resizing, run on that build's routed top,
-passed setup and hold at sign-off ([runs/trunk_guides.rst](runs/trunk_guides.rst),
+passed setup (+13.5 ps aged), hold and transitions at sign-off
+([runs/trunk_guides.rst](runs/trunk_guides.rst),
 [runs/top_eco_sizing.rst](runs/top_eco_sizing.rst)). No `make signoff` has run at 6607580
 yet.
 
@@ -47,7 +48,7 @@ in the spine, the west strip, the east head and the central channel.*
 Sign-off and flat figures are from the release's `make signoff`
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The excerpts of `make timing-reports` on the
 release 1.3 layouts are in [runs/timing_release_1_3.rst](runs/timing_release_1_3.rst). `make ci` passed on a clean
-clone of d4ab8cf with an empty HOME (10 steps, 0 failed, 17 min, beside a sign-off run).
+clone of 6607580 with an empty HOME (10 steps, 0 failed, about 15 min).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
