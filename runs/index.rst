@@ -75,6 +75,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `trunk_guides`_            b55f694      both   sign-off run      -4.0      -18.3     +5.8       0         0    top FAIL, clock 43.1 ps
 `top_eco_sizing`_          6607580      top    sign-off checks   +12.6     0.0       +9.6       0         0    round 1, 1 slew over
 `top_eco_sizing`_          6607580      top    sign-off checks   +13.5     0.0       +10.0      0         0    round 2, 0 slews
+`partition_clock_twins`_   uncommitted  part.  clock stage       +0.5      0.0       +14.9      --        --   clock 70.0 ps, B
+`partition_ndr_cap`_       uncommitted  part.  detailed route    -7.9      -13.8     +6.3       0         0    238 hold buffers
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -121,3 +123,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _timing_release_1_3: timing_release_1_3.rst
 .. _trunk_guides: trunk_guides.rst
 .. _top_eco_sizing: top_eco_sizing.rst
+.. _partition_clock_twins: partition_clock_twins.rst
+.. _partition_ndr_cap: partition_ndr_cap.rst

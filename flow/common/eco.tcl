@@ -227,6 +227,8 @@ repair_design
 set setup_repair [expr { ![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) != 0 }]
 if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  # setup repair leaves the global routes as the source
+  est::set_parasitics_src placement
 }
 # Hold repair comes last, because setup repair can take away hold slack.
 # A later round repairs only what misses: its margin was spent in the first.
