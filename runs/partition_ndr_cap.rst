@@ -49,7 +49,11 @@ Setup repair on the routed database leaves the global routes as the parasitics s
 partition before this one had needed it. The repair stage now sets placement estimates again
 after its setup repair, as it already did after the top's resizing repair. That change alters
 no database of the release builds, whose partition repair stage had nothing to repair and
-whose top repair stage runs no such setup repair.
+whose top repair stage runs no such setup repair. With it the same stage got past its
+transition and hold repairs (2 cells to a faster threshold voltage, no hold miss), and its
+detailed route stopped with DRT-1231 on ``u_cfg.coef_active[168]/D``, after which the stage
+started again with that pin's net redrawn (FLW-0081). That run was stopped there to free the
+machine, so the repaired partition was not measured.
 
 One more thing was seen in the probes of this run. Reading the constraints before the SPEF
 picks the reference register of the port budgets from unextracted wires (a register clocked
