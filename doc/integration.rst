@@ -7,7 +7,7 @@ signals on M1 to M7 and has its power mesh on M8 and M9. The ports, formats and 
 are specified in the Interface specification, and the design, its timing and its floorplan in
 the Guastalla-PRB specification.
 
-Figures are from the layouts of release 1.3 (commit e0cde50, run record Release 1.3), whose
+Figures are from the layouts of release 1.4 (commit c38f164, run record Release 1.4), whose
 two levels pass sign-off and whose partition is that of release 1.1 byte for byte. Figures marked *freeze* are older, from the
 routed layouts of the partition built at f9fcd73 and the top built at be8a970.
 
@@ -69,22 +69,22 @@ engine) balanced to that mean arrival. The chip's tree treats the block's ``clk`
 with the block's insertion delay, which the Liberty model gives, and balances the neighbours'
 registers to the mean arrival. ``reg_clk`` is balanced the same way for the host.
 
-Arrivals from the clock pins at SS with the aged clock derate, flat timing of release 1.3:
+Arrivals from the clock pins at SS with the aged clock derate, flat timing of release 1.4:
 
 =======================================  =====================  ====================
 Point                                    Arrival                Bound
 =======================================  =====================  ====================
-``clk`` pins of the eight partitions     287.9 to 289.8 ps      306 ps, within 27 ps
-registers of the partitions              478.3 to about 535 ps  600 ps
-registers of the top                     509.3 to 550.0 ps      600 ps
-registers on ``reg_clk``, from its pin   80.4 to 91.3 ps        600 ps
+``clk`` pins of the eight partitions     293.1 to 295.0 ps      306 ps, within 27 ps
+registers of the partitions              483.5 to about 540 ps  600 ps
+registers of the top                     514.3 to 552.7 ps      600 ps
+registers on ``reg_clk``, from its pin   80.3 to 91.0 ps        600 ps
 =======================================  =====================  ====================
 
-The skew over every ``clk`` register of the block is 71.7 ps. Inside a partition the registers
+The skew over every ``clk`` register of the block is 69.3 ps. Inside a partition the registers
 are clocked at a mean of 234.8 ps after its ``clk`` pin (late arrivals), and at most 245.6 ps.
 The top's register branches are aimed at the partition pins' arrival plus 235 ps. The port
-registers lie within 25.5 ps of the partition's mean and within 25.2 ps of the top's (856
-registers), against 48.8 ps, at SS aged in the two levels' sign-off runs of release 1.3.
+registers lie within 25.5 ps of the partition's mean and within 22.2 ps of the top's (856
+registers), against 48.8 ps, at SS aged in the two levels' sign-off runs of release 1.4.
 
 Derates and transition limits
 -----------------------------
@@ -265,8 +265,8 @@ M9 straps comes on top:
 ==========================  =========  ==================================================
 Level                       Share      Measured
 ==========================  =========  ==================================================
-``prb_channel``             1%         0.18% on VDD, 0.29% on VSS (release 1.3)
-``prb_top`` mesh            2%         1.33% on VDD, 1.09% on VSS (release 1.3)
+``prb_channel``             1%         0.18% on VDD, 0.29% on VSS (release 1.4)
+``prb_top`` mesh            2%         1.33% on VDD, 1.09% on VSS (release 1.4)
 ==========================  =========  ==================================================
 
 Each SRAM is charged 3 mW on top of its model's own power, an estimate. A partition then takes
@@ -277,7 +277,7 @@ Scan
 ----
 
 The block has 104 scan chains of at most 500 flops each, every chain on one clock. Chain
-lengths are those of release 1.3:
+lengths are those of release 1.4:
 
 ===========================================  ===========  ===================================
 Ports                                        Clock        Chains and flops

@@ -30,12 +30,13 @@ tree had no reset of its own, and a short span missed the partition's latency (d
 cases C3 and C4). A later change to the RTL is made as an ECO: a patch that the build applies to
 a copy, with a sign-off configuration of its own.
 
-Release 1.3 is commit e0cde50, built by ``make signoff`` from an empty build folder. Both
+Release 1.4 is commit c38f164, built by ``make signoff`` from an empty build folder. Both
 levels pass ``signoff``. The design is not yet signed off, because the project's flat timing
-check fails on clock transitions and its layout check on pieces of clock trunk below the trunk
-layers; the verdicts and the misses left open stand in the README and in the run record Release
-1.3. Releases 1.0 (commit 83bef53), 1.1 (commit 5ad58b1) and 1.2 (commit eade57f) did not pass
-``signoff`` at the top.
+check fails on the partition's clock transitions and its layout check on pieces of clock trunk
+below the trunk layers; the verdicts and the misses left open stand in the README and in the
+run record Release 1.4. Release 1.3 (commit e0cde50) passed ``signoff`` at both levels too, and
+releases 1.0 (commit 83bef53), 1.1 (commit 5ad58b1) and 1.2 (commit eade57f) did not pass it at
+the top.
 
 Partition prb_channel
 ---------------------

@@ -77,6 +77,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `top_eco_sizing`_          6607580      top    sign-off checks   +13.5     0.0       +10.0      0         0    round 2, 0 slews
 `partition_clock_twins`_   uncommitted  part.  clock stage       +0.5      0.0       +14.9      --        --   clock 70.0 ps, B
 `partition_ndr_cap`_       uncommitted  part.  detailed route    -7.9      -13.8     +6.3       0         0    238 hold buffers
+`release_1_4`_             c38f164      both   sign-off run      +0.9      0.0       +5.8       0         0    both levels PASS
+`timing_release_1_4`_      c38f164      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -125,3 +127,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _top_eco_sizing: top_eco_sizing.rst
 .. _partition_clock_twins: partition_clock_twins.rst
 .. _partition_ndr_cap: partition_ndr_cap.rst
+.. _release_1_4: release_1_4.rst
+.. _timing_release_1_4: timing_release_1_4.rst
