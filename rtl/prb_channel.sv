@@ -82,6 +82,8 @@ module prb_channel #(
   logic [2:0]            head_max_offset;
   logic [2:0]            head_spacing_minus_1;
   logic [1:0]            head_repeat_code;
+  logic                  next_ok;
+  logic [2:0]            next_max_offset;
   logic [1:0]            set_free;
   logic [1:0]            set_filling;
   logic [1:0]            set_ready;
@@ -99,6 +101,8 @@ module prb_channel #(
   // group events
   logic       group_start;
   logic       group_accept;
+  logic [10:0] group_first;
+  logic [10:0] group_count_minus_1;
   logic       group_set;
   logic       group_end;
   logic       group_end_set;
@@ -204,6 +208,8 @@ module prb_channel #(
     .head_max_offset       (head_max_offset),
     .head_spacing_minus_1  (head_spacing_minus_1),
     .head_repeat_code      (head_repeat_code),
+    .next_ok               (next_ok),
+    .next_max_offset       (next_max_offset),
     .group_start           (group_start),
     .group_accept          (group_accept),
     .group_set             (group_set),
@@ -211,8 +217,8 @@ module prb_channel #(
     .group_end_set         (group_end_set),
     .reject_end            (reject_end),
     .reject_entry          (reject_entry),
-    .span_first            (span_first),
-    .span_count_minus_1    (span_count_minus_1),
+    .group_first           (group_first),
+    .group_count_minus_1   (group_count_minus_1),
     .set_free              (set_free),
     .set_filling           (set_filling),
     .set_ready             (set_ready),
@@ -259,8 +265,13 @@ module prb_channel #(
     .head_spacing_minus_1 (head_spacing_minus_1),
     .head_repeat_code     (head_repeat_code),
     .set_free             (set_free),
+    .queued               (queued),
+    .next_ok              (next_ok),
+    .next_max_offset      (next_max_offset),
     .group_start          (group_start),
     .group_accept         (group_accept),
+    .group_first          (group_first),
+    .group_count_minus_1  (group_count_minus_1),
     .group_set            (group_set),
     .group_end            (group_end),
     .group_end_set        (group_end_set),

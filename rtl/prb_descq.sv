@@ -14,6 +14,8 @@ module prb_descq (
   output logic [2:0]            head_max_offset,
   output logic [2:0]            head_spacing_minus_1,
   output logic [1:0]            head_repeat_code,
+  output logic                  next_ok,
+  output logic [2:0]            next_max_offset,
 
   input  logic                  group_start,
   input  logic                  group_accept,
@@ -22,8 +24,8 @@ module prb_descq (
   input  logic                  group_end_set,
   input  logic                  reject_end,
   input  logic [1:0]            reject_entry,
-  input  logic [10:0]           span_first,
-  input  logic [10:0]           span_count_minus_1,
+  input  logic [10:0]           group_first,
+  input  logic [10:0]           group_count_minus_1,
 
   output logic [1:0]            set_free,
   output logic [1:0]            set_filling,
@@ -274,6 +276,8 @@ module prb_descq (
   assign head_max_offset = queue_items[0].max_offset;
   assign head_spacing_minus_1 = queue_items[0].spacing_minus_1;
   assign head_repeat_code = queue_items[0].repeat_code;
+  assign next_ok = queue_items[1].ok;
+  assign next_max_offset = queue_items[1].max_offset;
   assign queued = queue_count;
 
   // entries
@@ -331,8 +335,8 @@ module prb_descq (
     );
 
     always_ff @(posedge span_clk) begin
-      first <= span_first;
-      count_minus_1 <= span_count_minus_1;
+      first <= group_first;
+      count_minus_1 <= group_count_minus_1;
     end
 
     assign entry_first[entry] = first;

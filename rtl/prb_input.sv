@@ -22,9 +22,14 @@ module prb_input (
   input  logic [2:0]            head_spacing_minus_1,
   input  logic [1:0]            head_repeat_code,
   input  logic [1:0]            set_free,
+  input  logic [1:0]            queued,
+  input  logic                  next_ok,
+  input  logic [2:0]            next_max_offset,
 
   output logic                  group_start,
   output logic                  group_accept,
+  output logic [10:0]           group_first,
+  output logic [10:0]           group_count_minus_1,
   output logic                  group_set,
   output logic                  group_end,
   output logic                  group_end_set,
@@ -58,8 +63,11 @@ module prb_input (
   logic [29:0]      port_word;
   logic [1:0]       skid_count;
   logic [1:0][29:0] skid_words;
+  logic [39:0]      port_span;
+  logic [1:0][39:0] skid_spans;
   logic             bin_present;
   logic [29:0]      bin_word;
+  logic [39:0]      bin_span;
   logic             bin_first;
   logic             bin_last;
   logic [27:0]      bin_data;
@@ -111,6 +119,30 @@ module prb_input (
     end
   end
 
+  // SPAN and SEED as they stood when each waiting bin left the port register
+  // A group's first bin can wait here for its set while the registers are
+  // rewritten for the next group, so the bin keeps the values it came with.
+  assign port_span = {span_first, span_count_minus_1, span_count_ok, span_count_zero, span_limit, seed};
+  assign bin_span = skid_count != 2'd0 ? skid_spans[0] : port_span;
+
+  always_ff @(posedge clk) begin
+    if ((skid_pop && skid_count == 2'd2) || (skid_push && !skid_index)) begin
+      skid_spans[0] <= skid_count[1] ? skid_spans[1] : port_span;
+    end
+    if (skid_push && skid_index) begin
+      skid_spans[1] <= port_span;
+    end
+  end
+
+  logic [10:0] bin_span_first;
+  logic [10:0] bin_span_count_minus_1;
+  logic        bin_span_count_ok;
+  logic        bin_span_count_zero;
+  logic [3:0]  bin_span_limit;
+  logic [11:0] bin_seed;
+
+  assign {bin_span_first, bin_span_count_minus_1, bin_span_count_ok, bin_span_count_zero, bin_span_limit, bin_seed} = bin_span;
+
   assign bin_ready = ready_q;
 
   // group and symbol framing
@@ -139,15 +171,18 @@ module prb_input (
   logic [1:0]  entry_now;
   logic        replace_now;
 
-  assign head_accept = head_ok && span_count_ok && {1'b0, head_max_offset} < span_limit;
+  assign head_accept = head_ok && bin_span_count_ok && {1'b0, head_max_offset} < bin_span_limit;
   assign starting = !in_group && head_valid && bin_first;
   assign group_closing = in_group ? (take && symbol_bin && group_done) : !(take && starting);
 
   // A group of one bin starts and ends in one cycle, before the next descriptor reaches the head
-  // of the queue. Ready then falls whenever the set that the next group would take is busy.
+  // of the queue. Ready then falls if a next group is queued, would be accepted with the present
+  // SPAN, and finds its set busy.
+  logic next_accept;
   logic single_bin_wait;
 
-  assign single_bin_wait = take && starting && group_done && !set_free[alloc_set ^ head_accept];
+  assign next_accept = queued >= 2'd2 && next_ok && span_count_ok && {1'b0, next_max_offset} < span_limit;
+  assign single_bin_wait = take && starting && group_done && next_accept && !set_free[alloc_set ^ head_accept];
   assign first_would_wait = (group_closing && head_valid && head_accept && !set_free[alloc_set]) || single_bin_wait;
 
   // the first bin of an accepted group waits here for its set
@@ -186,16 +221,18 @@ module prb_input (
       active_rejected <= !head_accept;
       active_set <= alloc_set;
       active_entry <= head_entry;
-      active_first <= span_first;
-      active_count_minus_1 <= span_count_minus_1;
-      active_count_zero <= span_count_zero;
-      active_seed <= seed;
+      active_first <= bin_span_first;
+      active_count_minus_1 <= bin_span_count_minus_1;
+      active_count_zero <= bin_span_count_zero;
+      active_seed <= bin_seed;
       active_spacing_minus_1 <= head_spacing_minus_1;
     end
   end
 
   assign group_start = take && starting;
   assign group_accept = head_accept;
+  assign group_first = bin_span_first;
+  assign group_count_minus_1 = bin_span_count_minus_1;
   assign group_set = alloc_set;
   assign group_end = take && group_done && accept_now;
   assign group_end_set = set_now;
@@ -232,10 +269,10 @@ module prb_input (
   logic [2:0]  bin_residue;
   logic [11:0] bin_pattern;
 
-  assign base_first = in_group ? active_first : span_first;
-  assign base_count_minus_1 = in_group ? active_count_minus_1 : span_count_minus_1;
-  assign base_count_zero = in_group ? active_count_zero : span_count_zero;
-  assign base_seed = in_group ? active_seed : seed;
+  assign base_first = in_group ? active_first : bin_span_first;
+  assign base_count_minus_1 = in_group ? active_count_minus_1 : bin_span_count_minus_1;
+  assign base_count_zero = in_group ? active_count_zero : bin_span_count_zero;
+  assign base_seed = in_group ? active_seed : bin_seed;
   assign spacing_minus_1_now = in_group ? active_spacing_minus_1 : head_spacing_minus_1;
 
   assign bin_index = bin_first ? base_first : next_index;
