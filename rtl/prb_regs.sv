@@ -15,6 +15,8 @@ module prb_regs (
   input  logic         core_rst_n,
 
   input  logic [15:0]  dropped,
+  input  logic [7:0]   bin_accept,
+  input  logic [7:0]   bin_enter,
 
   output logic [7:0]   cfg_sel,
   output logic [7:0]   cfg_wr,
@@ -53,6 +55,14 @@ module prb_regs (
   logic         access_start;
   logic         acknowledge;
   logic [5:0]   access_step;
+  logic         access_wait;
+  logic         access_hold;
+  logic         access_launch;
+  logic         access_bins;
+  logic [2:0]   count_channel;
+  logic [7:0][2:0] in_top;
+  logic [2:0]   ahead;
+  logic [2:0]   ahead_now;
   logic         access_wr;
   logic [11:0]  access_addr;
   logic [31:0]  access_wdata;
@@ -68,8 +78,15 @@ module prb_regs (
   logic [31:0]  hold_rdata;
   logic [31:0]  scratch;
 
+  // core reset state for the decision
+  // The synchronizer's output falls as soon as rst_n does, with no relation to
+  // reg_clk. Read through this flop, it is one value for every flop of the
+  // decision below.
+  always_ff @(posedge reg_clk) begin
+    core_in_reset <= !core_rst_reg_n;
+  end
+
   // register port decode
-  assign core_in_reset = !core_rst_reg_n;
   assign core_hit = reg_addr == ADDR_SCRATCH || reg_addr == ADDR_DROPPED || (reg_addr >= 12'h100 && reg_addr <= 12'h8ff);
 
   always_comb begin
@@ -171,18 +188,23 @@ module prb_regs (
     end
   end
 
-  assign access_start = request_sync && request_armed && !acknowledge && access_step == 6'd0;
+  assign access_start = request_sync && request_armed && !acknowledge && access_step == 6'd0 && !access_wait;
 
-  // access_step[k] is high in the k-th cycle after the held request is sampled.
-  // Step 2 presents the access at the partitions, their data returns in step 4,
-  // is registered beside each partition in step 5 and acknowledged at the end
-  // of it.
+  // access_step[0] is high in the cycle after the held request is sampled, and
+  // the access is launched from there or, for a held write, later. Steps 1 to 5
+  // count from the launch: step 2 presents the access at the partitions, their
+  // data returns in step 4, is registered beside each partition in step 5 and
+  // acknowledged at the end of it.
+  assign access_launch = (access_step[0] || access_wait) && !access_hold;
+
   always_ff @(posedge clk) begin
     if (!reg_rst_core_n) begin
       access_step <= '0;
+      access_wait <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      access_step <= {access_step[4:0], access_start};
+      access_step <= {access_step[4:1], access_launch, access_start};
+      access_wait <= (access_step[0] || access_wait) && access_hold;
       if (access_step[5]) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
@@ -190,6 +212,39 @@ module prb_regs (
       end
     end
   end
+
+  // bins of each channel in the top's slices, from the block's bin port to the partition
+  for (genvar i = 0; i < 8; i++) begin : g_in_top
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        in_top[i] <= '0;
+      end else begin
+        in_top[i] <= in_top[i] + 3'(bin_accept[i]) - 3'(bin_enter[i]);
+      end
+    end
+  end
+
+  // SPAN and SEED writes wait for the bins ahead of them
+  // A group takes SPAN and SEED as they stood when its first bin was accepted
+  // at the block's bin port, and the partition takes them when the bin enters.
+  // A write of either waits until the channel's bins counted in the top when
+  // it starts have entered the partition. ahead is loaded three clk edges after
+  // the request's reg_clk edge at the earliest, and in_top counts the bins
+  // accepted up to two edges before that, so every bin accepted before reg_req
+  // rose is counted.
+  assign count_channel = access_start ? held_addr[10:8] - 3'd1 : access_addr[10:8] - 3'd1;
+  assign ahead_now = access_start ? in_top[count_channel] : ahead;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead_now - 3'(ahead_now != 3'd0 && bin_enter[count_channel]);
+    end
+  end
+
+  assign access_bins = access_channel && access_wr && access_addr[7:1] == 7'd0;
+  assign access_hold = access_bins && ahead != 3'd0;
 
   always_ff @(posedge clk) begin
     if (access_start) begin
@@ -213,12 +268,12 @@ module prb_regs (
     if (!reg_rst_core_n) begin
       request_sel <= '0;
     end else begin
-      request_sel <= access_step[0] ? access_select : 8'd0;
+      request_sel <= access_launch ? access_select : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_step[0]) begin
+    if (access_launch) begin
       request_wr <= access_wr;
       request_addr <= access_addr[7:0];
     end
@@ -226,7 +281,7 @@ module prb_regs (
 
   // zero outside step 1, so that the partition registers can take read data
   always_ff @(posedge clk) begin
-    request_wdata <= access_step[0] ? access_wdata : 32'd0;
+    request_wdata <= access_launch ? access_wdata : 32'd0;
   end
 
   // The register that drives a partition's cfg_wdata also takes its cfg_rdata.
@@ -275,7 +330,7 @@ module prb_regs (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       scratch <= '0;
-    end else if (access_step[0] && access_wr && access_addr == ADDR_SCRATCH) begin
+    end else if (access_launch && access_wr && access_addr == ADDR_SCRATCH) begin
       scratch <= access_wdata;
     end
   end

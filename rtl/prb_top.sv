@@ -53,6 +53,8 @@ module prb_top (
   logic [223:0] channel_bin_data;
   logic [7:0]   channel_bin_ready;
   logic [7:0]   bin_port_ready;
+  logic [7:0]   bin_accept;
+  logic [7:0]   bin_enter;
 
   logic [7:0]   channel_point_valid;
   logic [255:0] channel_point_data;
@@ -103,6 +105,8 @@ module prb_top (
     .reg_rst_core_n (reg_rst_core_n),
     .core_rst_n     (core_rst_n),
     .dropped        (dropped),
+    .bin_accept     (bin_accept),
+    .bin_enter      (bin_enter),
     .cfg_sel        (cfg_sel),
     .cfg_wr         (cfg_wr),
     .cfg_addr       (cfg_addr),
@@ -213,6 +217,17 @@ module prb_top (
       .out_data  ({channel_bin_first[i], channel_bin_last[i], channel_bin_data[28*i +: 28]}),
       .out_ready (channel_bin_ready[i])
     );
+
+    // bins accepted at the bin port and bins entering the partition, for the register port
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        bin_accept[i] <= 1'b0;
+        bin_enter[i] <= 1'b0;
+      end else begin
+        bin_accept[i] <= bin_valid[i] && bin_ready[i];
+        bin_enter[i] <= channel_bin_valid[i] && channel_bin_ready[i];
+      end
+    end
 
     prb_pipe #(
       .WIDTH (POINT_WIDTH)
