@@ -227,13 +227,13 @@ module prb_regs (
   // SPAN and SEED writes wait for the bins ahead of them
   // A group takes SPAN and SEED as they stood when its first bin was accepted
   // at the block's bin port, and the partition takes them when the bin enters.
-  // A write of either waits until the channel's bins counted in the top when
-  // it starts have entered the partition. ahead is loaded three clk edges after
-  // the request's reg_clk edge at the earliest, and in_top counts the bins
-  // accepted up to two edges before that, so every bin accepted before reg_req
-  // rose is counted.
-  assign count_channel = access_start ? held_addr[10:8] - 3'd1 : access_addr[10:8] - 3'd1;
-  assign ahead_now = access_start ? in_top[count_channel] : ahead;
+  // A write of either waits until the channel's bins counted in the top in its
+  // step 0 have entered the partition. Step 0 ends four clk edges after the
+  // request's reg_clk edge at the earliest, and in_top then counts the bins
+  // accepted up to two edges before, so every bin accepted before reg_req rose
+  // is counted.
+  assign count_channel = access_addr[10:8] - 3'd1;
+  assign ahead_now = access_step[0] ? in_top[count_channel] : ahead;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -244,7 +244,7 @@ module prb_regs (
   end
 
   assign access_bins = access_channel && access_wr && access_addr[7:1] == 7'd0;
-  assign access_hold = access_bins && ahead != 3'd0;
+  assign access_hold = access_bins && ahead_now != 3'd0;
 
   always_ff @(posedge clk) begin
     if (access_start) begin
