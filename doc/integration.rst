@@ -234,8 +234,9 @@ rules, ``desc_ready`` stays low for at most 16 consecutive cycles while a beat i
 scheduler that breaks the first rule stalls the descriptor link until that channel releases a
 queue entry. One that breaks the others loses groups or starts a group on the wrong symbols.
 
-The stated throughput and latency hold when a group's predecessor on the same channel has left
-before the group's last bin, which a probe symbol of over 20,480 cycles ensures.
+The stated throughput and latency hold for a group without framing errors whose predecessor on
+the same channel has left before the group's last bin, which a probe symbol of over 20,480
+cycles ensures.
 
 Power
 -----

@@ -286,8 +286,9 @@ channels' points across words is free; a testbench compares each lane's sequence
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These figures hold for a group whose predecessor's last point has been transferred before
-the group's last bin, with ``res_ready`` (or ``point_ready``) held high:
+These figures hold at TAPS 3 for a group without framing errors whose predecessor's last
+point has been transferred before the group's last bin, with ``res_ready`` (or
+``point_ready``) held high:
 
 * a partition accepts one bin per cycle, so a 1,920-bin symbol offered back to back is
   accepted in 1,920 cycles,

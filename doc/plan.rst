@@ -70,7 +70,9 @@ Module                Function
 ====================  ======================================================================
 
 ``TAPS`` is a parameter of ``prb_channel`` (3 by default, 3 to 5 accepted) and is passed to
-``prb_interpolate`` and ``prb_cfg``. Every partition output comes straight from a flop, and
+``prb_interpolate`` and ``prb_cfg``. At TAPS 4 and 5 a group whose first modem has offset 0
+leaves one cycle later, up to 18 cycles after its last bin at the partition's ports, so the
+block's 22 cycles hold at TAPS 3. Every partition output comes straight from a flop, and
 every input is captured in a flop before any logic, except ``point_ready``, which drives the
 load enable of the output buffer, and ``rst_n``, which the top registers. The partition's
 reset is synchronous, and no flop in the partition has an asynchronous reset, because the
@@ -459,8 +461,9 @@ behind it is in reset.
 Throughput and latency
 ----------------------
 
-These figures hold for a group whose predecessor's last point has left before the group's last
-bin, with ``res_ready`` or ``point_ready`` held high. They are derived from the RTL.
+These figures hold for a group without framing errors whose predecessor's last point has left
+before the group's last bin, with ``res_ready`` or ``point_ready`` held high. They are derived
+from the RTL.
 
 Throughput. The input unit and the accumulator take one bin per cycle with no stall, so a
 1,920-bin symbol is accepted in 1,920 cycles. The interpolator emits one point per cycle. A
