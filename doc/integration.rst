@@ -157,7 +157,8 @@ pin differs from mode to mode. In ``func_aged`` (*freeze*) it is
 Every port is registered next to its pin, and every output comes from a flop. The outputs
 ``bin_ready``, ``desc_ready`` and ``desc_space`` pass an AND with their reset synchronizer on
 the way. ``rst_n`` and ``reg_rst_n`` reach only the asynchronous clears of the reset
-synchronizers, and their assertion is bounded to one ``clk`` period inside the block.
+synchronizers and, for ``rst_n``, of the core reset tree, and their assertion is bounded to
+one ``clk`` period inside the block.
 
 Pin map
 -------
@@ -295,10 +296,10 @@ Ports                                        Clock        Chains and flops
 
 ``scan_en`` is a static shift enable, high for shift and low for capture, and the chip must
 hold it low in functional operation. Every clock gate takes it on its test enable, so gated
-registers shift. The flops of the reset synchronizers are not on any chain. The scan flops
-have only an inverted output, so the data inverts at every flop of a chain. The flow writes the
-list of each chain's flops from ``scan_in`` to ``scan_out`` (scan_chains.txt in the level's
-build folder), which the chip's pattern generation needs.
+registers shift. The flops of the reset synchronizers and of the core reset tree are not on any
+chain. The scan flops have only an inverted output, so the data inverts at every flop of a
+chain. The flow writes the list of each chain's flops from ``scan_in`` to ``scan_out``
+(scan_chains.txt in the level's build folder), which the chip's pattern generation needs.
 
 Keep-out for the process and aging monitor
 ------------------------------------------

@@ -968,28 +968,31 @@ supply at the partitions' pin middles" gives the analysis before and after.
 Scan
 ----
 
-Full scan uses the kit's SDFH cells. After the power grid the flow swaps every flop for the
-scan flop of the same drive and threshold voltage, and after global placement it stitches the
-chains. Flops are grouped by the clock port that they trace back to, each clock gets chains in
-proportion to its flops, and each chain is a vertical strip of the placement that climbs its
-west half and returns down its east half, so both ends lie near the port edge. A chain never
-ends on a synchronizer's first stage. The RTL declares the scan ports and ties the outputs to
-zero, and ``scan_en`` reaches only the clock gates' test enable in the RTL. The flops of the
-reset synchronizers, which have an asynchronous clear, are not scanned.
+Full scan uses the kit's SDFH cells. After the power grid the flow swaps every flop without an
+asynchronous clear for the scan flop of the same drive and threshold voltage, and after global
+placement it stitches the chains. Flops are grouped by the clock port that they trace back to,
+each clock gets chains in proportion to its flops, and each chain is a vertical strip of the
+placement that climbs its west half and returns down its east half, so both ends lie near the
+port edge. A chain never ends on a synchronizer's first stage. The RTL declares the scan ports
+and ties the outputs to zero, and ``scan_en`` reaches only the clock gates' test enable in the
+RTL. The flops of the reset synchronizers and of the core reset tree, which have an
+asynchronous clear, are not scanned.
 
 ==================  ======  ==========================================  ===============
 Level               Chains  Clock                                       Flops a chain
 ==================  ======  ==========================================  ===============
 ``prb_channel``     12      ``clk``                                     354 to 355
-``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    484 to 485, 85
+``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    482 to 483, 85
 ``prb_top`` ports   104     8 x 12 partition chains and the top's 8
 ==================  ======  ==========================================  ===============
 
-Every chain runs on one clock and holds at most 500 flops. A partition has 4,256 flops at
-TAPS = 3, so its twelve chains hold 354 or 355 each and leave room for ECO flops. The top needs
-eight chains because it registers every partition port on its own side too, with flops of each
-partition's own. Its 3,393 scanned flops on ``clk`` fill seven chains of 484 or 485, and its 85
-on ``reg_clk`` the eighth. Its other 10 flops belong to the reset synchronizers.
+Every chain runs on one clock and holds at most 500 flops. The chain lengths are those of
+release 1.4. A partition has 4,256 flops at TAPS = 3, so its twelve chains hold 354 or 355 each
+and leave room for ECO flops. The top needs eight chains because it registers every partition
+port on its own side too, with flops of each partition's own. Of its 3,488 flops, 3,380 on
+``clk`` fill seven chains of 482 or 483 and 85 on ``reg_clk`` the eighth. The other 23 are not
+scanned: the 10 flops of the reset synchronizers and the 13 of the core reset tree (the root,
+three branch flops, eight partition leaves and the top's own leaf).
 
 Size
 ----
@@ -1040,10 +1043,10 @@ operand selects in front of them therefore count with them. The multipliers and 
 15,363 of the partition's 26,484 synthesized logic cells, and the interpolator's multiply-add
 alone a third of the partition.
 
-Scan adds no cells. Every flop outside the reset synchronizers is swapped for the scan flop of
-the same drive, which raises the flops' area from 1,241.0 to 1,551.3 um\ :sup:`2` in a
-partition and from 1,018.0 to 1,271.5 um\ :sup:`2` at the top, and the chains run from flop to
-flop. The buffers of the scan ports count with the port buffers.
+Scan adds no cells. Every flop outside the reset synchronizers and the core reset tree is
+swapped for the scan flop of the same drive, which raises the flops' area from 1,241.0 to
+1,551.3 um\ :sup:`2` in a partition and from 1,018.0 to 1,271.5 um\ :sup:`2` at the top, and
+the chains run from flop to flop. The buffers of the scan ports count with the port buffers.
 
 In a partition the flow adds 11,057 cells and removes 2,174 synthesized ones, the buffers
 that synthesis had placed (2,173) and one of its two tie cells. The hold buffers are the
