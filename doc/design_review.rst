@@ -217,9 +217,10 @@ timing, the gate simulation and the IR drop analysis found faults of the plan.
        is logic rather than a register of its own clock, which the crossing rules read as
        the first stage of a synchronizer with over 200 loads.
      - medium
-     - That flop takes the north-row branch flop alone. The AND added nothing once every
-       tree flop is cleared by ``rst_n``, because the branch flop is the last of the three
-       to rise.
+     - That flop takes the branch flop of the top's own logic alone (the leaves of channels
+       0 to 3 and 4 to 7 take the north-row and south-row branches). The AND added nothing
+       once every tree flop is cleared by ``rst_n``, because the branch flop is the last of
+       the three to rise.
      - The sign-off crossing check of the top (failed on the layout of release 1.0, passes
        on the netlist synthesized from the new RTL), and ``prb_top_tb`` runs ``power_up``,
        ``core_reset`` and ``traffic_reset``.

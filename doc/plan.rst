@@ -448,8 +448,8 @@ clears every tree flop too, so the partitions and the top's own logic enter rese
 ``rst_n`` falls, from power-up on, whatever state the tree's flops start in. Both leave reset at
 the same edge, five ``clk`` edges after ``rst_n`` rises, so the top's reset covers every cycle
 in which a partition is in reset, even for a short pulse. The tree's inputs are still low when
-``rst_n`` rises, so its release needs no recovery timing. The top's leaf takes the north-row
-branch flop alone, so that ``rst_n`` reaches no flop whose input is logic.
+``rst_n`` rises, so its release needs no recovery timing. The top's leaf takes the branch flop
+of the top's own logic alone, so that ``rst_n`` reaches no flop whose input is logic.
 
 ``bin_ready`` is masked by the west edge's synchronizer, and ``desc_ready`` and ``desc_space``
 by the north strip's, so all three fall as soon as ``rst_n`` falls, ahead of the tree.
