@@ -79,7 +79,9 @@ Port               Dir  Width  Function
 A register read presented on the ``cfg_`` inputs in cycle *c* (``cfg_sel`` high,
 ``cfg_wr`` low) returns its data on ``cfg_rdata`` in cycle *c* + 2, for one cycle.
 ``cfg_rdata`` is zero in every other cycle, so the top can OR the eight buses. A write
-presented in cycle *c* takes effect for any event from cycle *c* + 2 on.
+presented in cycle *c* takes effect for any event from cycle *c* + 2 on. An event in cycle
+*c* + 1 may see either value, except that a first bin transferred in cycle *c* + 1 takes the
+new SPAN and SEED.
 
 Bins and symbols
 ----------------
@@ -395,11 +397,12 @@ sampled high again, that one included. A bin or descriptor beat transferred at t
 at which ``rst_n`` is sampled low is lost. A ``cfg_`` access presented at the first edge at
 which ``rst_n`` is sampled high is carried out with the timing of `Partition ports`_.
 
-``reg_rst_n`` alone resets the register port and STATUS. ``reg_ack`` and ``reg_rdata`` fall
-as soon as ``reg_rst_n`` falls. An access in progress is abandoned, and the host starts again
-with ``reg_req`` low. An abandoned write may or may not take effect. The core, the channel
-registers and the streams are not affected. A request raised in the first cycle after
-``reg_rst_n`` rises is answered once the port has left reset.
+``reg_rst_n`` alone resets the register port and STATUS. ``reg_ack`` and ``reg_rdata`` fall as
+soon as ``reg_rst_n`` falls. An access in progress is abandoned, and the host starts again with
+``reg_req`` low. An abandoned write may or may not take effect, and if it does, it takes effect
+before the next access is carried out. The core, the channel registers and the streams are not
+affected. A request raised in the first cycle after ``reg_rst_n`` rises is answered once the
+port has left reset.
 
 Scan
 ----
