@@ -373,22 +373,24 @@ reads 1. If it does, which of the writes reach the active table is free.
 Resets
 ------
 
-``rst_n`` alone resets the core: every partition (queues empty, counters and channel
-registers cleared, store contents undefined), the router, the packer, the spine pipelines,
-the queue-space counts and SCRATCH. The register port is not reset. While the core is in
-reset, an access to a core-domain address is answered by the register port itself: a write
-is dropped, a read returns zero, and RESET_ACCESS is set. An access that is in progress when
-``rst_n`` falls completes: a write may or may not take effect, and a read returns the
-register's value or zero.
+``rst_n`` alone resets the core: every partition (queues empty, counters and channel registers
+cleared, store contents undefined), the router, the packer, the spine pipelines, the
+queue-space counts and SCRATCH. The register port is not reset. While the core is in reset, an
+access to a core-domain address is answered by the register port itself: a write is dropped, a
+read returns zero, and RESET_ACCESS is set. An access that is in progress when ``rst_n`` falls
+completes: a write may or may not take effect, and a read returns the register's value or zero.
+An access raised within two ``reg_clk`` cycles after ``rst_n`` falls either completes as one in
+progress or is answered by the register port, and a later one is answered by the port.
 
 ``bin_ready``, ``desc_ready`` and ``desc_space`` fall as soon as ``rst_n`` falls, without
 waiting for a ``clk`` edge and before any logic behind them enters reset, so they are low at
 every rising edge of ``clk`` at which ``rst_n`` is low. ``res_valid`` falls within two cycles
 after ``rst_n`` falls. ``bin_ready[i]`` rises again only after partition *i* is out of reset,
-and ``desc_ready`` and ``desc_space`` only after every partition is, so no bin or descriptor
-is accepted into logic that is still in reset. A bin or descriptor offered in the first cycle
-after ``rst_n`` rises waits for its ready. A register access raised in that cycle is either
-answered by the register port as during the reset or carried out, and the order is free.
+and ``desc_ready`` and ``desc_space`` only after every partition is, so no bin or descriptor is
+accepted into logic that is still in reset. A bin or descriptor offered in the first cycle
+after ``rst_n`` rises waits for its ready. A register access raised within four ``reg_clk``
+cycles after ``rst_n`` rises is either answered by the register port as during the reset or
+carried out, and a later one is carried out.
 
 The partition samples its own ``rst_n`` at the rising edge of ``clk``, like its other inputs.
 ``bin_ready``, ``desc_ready``, ``point_valid`` and ``desc_free`` are low at every edge from the

@@ -382,7 +382,13 @@ takes a request only once it has seen the synchronized request low. A ``reg_rst_
 shorter than a ``reg_clk`` cycle can leave the old request standing after the core side has
 left reset, and it would otherwise be carried out a second time. ``rst_n`` is synchronized into
 ``reg_clk``, and while the core is in reset the host side answers core-domain accesses itself,
-as the interface specification states (section Resets). The port therefore never hangs.
+as the interface specification states (section Resets). The synchronizer is cleared
+asynchronously by ``rst_n``, so a ``reg_clk`` flop without a clear registers its output once
+more. The port's decision in its idle state and STATUS.CORE_RESET take the core reset from that
+flop alone, so every flop of the decision sees one value and the port never hangs. The flop
+shows a fall of ``rst_n`` from the first or second ``reg_clk`` edge after it and a rise from
+the third or fourth. The decision is made at the first edge that sees ``reg_req``, which gives
+the two and four cycles of the interface specification (section Resets).
 
 Descriptor router and queue space
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
