@@ -370,6 +370,19 @@ cycle of a copy leaves APPLY set, so the next group copies the table again. Firm
 the shadow table and then sets APPLY, and does not write the shadow table again while APPLY
 reads 1. If it does, which of the writes reach the active table is free.
 
+Status lag
+~~~~~~~~~~
+
+STATE, GROUPS and ERRORS show an event within 8 cycles of its transfer at the partition's
+ports, so a ``cfg_`` read presented 8 or more cycles after the transfer returns a value that
+includes it. At the block's ports the bound for these and DROPPED is 14 ``clk`` cycles, and a
+register read whose ``reg_req`` rises at least that long after the transfer returns a value
+that includes the event. For a bin held while its group waits for an estimate set, or a header
+held against the ``desc_space`` rule, the lag counts from the end of the wait. At the block a
+group is counted in GROUPS when its last point leaves the partition, which is before that point
+is transferred at the result port. APPLY clears and the active table is loaded when the group's
+interpolation starts, before its first point is offered.
+
 Resets
 ------
 
