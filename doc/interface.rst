@@ -197,10 +197,10 @@ Groups
 ------
 
 The groups of a channel are taken in descriptor order. The group at the head of the queue
-starts at the first ``bin_first`` accepted after its descriptor is complete and the
-previous group has finished accumulating. Bins that arrive while no group is waiting are
-accepted and dropped. At the start, the partition captures SPAN and SEED for the group and
-checks the descriptor. It rejects the group unless all of these hold:
+starts at the first ``bin_first`` accepted after its descriptor is complete and the previous
+group has finished accumulating. Bins that arrive while no group is waiting are accepted and
+dropped. At the start, the partition checks the descriptor with the SPAN captured for the group
+(`Channel registers`_). It rejects the group unless all of these hold:
 
 * M is 1 to 8 and S is 1 to 8, with M at most S,
 * the modem beats have distinct slots and distinct offsets,
@@ -306,12 +306,13 @@ Register port
 ~~~~~~~~~~~~~
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
-``reg_wr``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until ``reg_ack`` is
-high. It then lowers ``reg_req``, and may raise it again once ``reg_ack`` is low.
-``reg_ack`` rises one or more cycles after ``reg_req``, with the read data on
-``reg_rdata``, and falls after ``reg_req`` has fallen. The number of cycles is not fixed. A
-read returns the value that the register holds at some time between the rise of ``reg_req``
-and the rise of ``reg_ack``.
+``reg_wr``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until ``reg_ack`` is high. It
+then lowers ``reg_req``, and may raise it again once ``reg_ack`` is low. ``reg_ack`` rises one
+or more cycles after ``reg_req``, with the read data on ``reg_rdata``, and falls after
+``reg_req`` has fallen. The number of cycles is not fixed. The port takes one access at a time,
+so every access, ID and STATUS included, waits behind a SPAN or SEED write whose ``reg_ack`` is
+held back (`Channel registers`_). A read returns the value that the register holds at some time
+between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 ========================  ======  ================================================
 Address                   Domain  Contents
@@ -360,9 +361,12 @@ Words and bits for taps at or beyond TAPS read as zero and ignore writes. Other 
 read as zero.
 
 SPAN and SEED are captured into a group when its first bin is accepted. A write whose
-``reg_ack`` has risen before a group's first bin is offered applies to that group, and one
-made after the first bin is accepted applies from the next group. For a write in between,
-the order is free.
+``reg_ack`` has risen before a group's first bin is offered applies to that group, and one made
+after the first bin is accepted applies from the next group. For a write in between, the order
+is free. At the block, ``reg_ack`` of a SPAN or SEED write rises only once the bins of that
+channel accepted at the bin port ahead of the write have entered the partition, so it can wait
+for as long as the block holds those bins (for example while the result stream is held and the
+next group waits for its set).
 
 The shadow table is copied to the active table when a group's interpolation starts with
 APPLY set, and APPLY clears in the same cycle. A write of 1 to APPLY that takes effect in the

@@ -249,7 +249,7 @@ realigns on the next header, whatever happened upstream. Beats of kind 00 or 11 
 partition from the router, so the partition takes them and does nothing with them, and it
 leaves the header's channel field, which the router has used, unchecked. A complete descriptor
 joins the queue in order. The check of the offsets against COUNT is made when the group starts,
-because COUNT is captured then.
+with the COUNT captured for the group (`Group start`_).
 
 A header waits in the skid buffer only when all three entries are in use and none is open to
 be reused. ``desc_ready`` is a flop and falls one cycle later, so the skid buffer also takes the
@@ -288,10 +288,21 @@ After a core reset the scheduler sends no descriptor until the symbols of every 
 before the reset have ended, or a new descriptor would start its group on the remaining symbols
 of a group whose descriptor the reset discarded.
 
-At the start the partition captures SPAN and SEED for the group and checks the descriptor. A
-rejected group takes no set, its R symbols are accepted and dropped, and it is counted. The
-input unit counts positions only in the symbols of a started group, accepted or rejected, and
-against the COUNT captured at its start, so framing is judged there alone.
+A group takes SPAN and SEED as they stood when its first bin was accepted. Each entry of the
+input unit's two-entry skid buffer carries the values (FIRST, COUNT - 1, the COUNT checks and
+SEED) that stood when its bin left the port register, and a bin taken straight from the port
+register takes the present values. The group's start, its descriptor checks, the position and
+pattern of its bins and the descriptor queue's capture of FIRST and COUNT all use the values
+carried with its first bin. A write presented on the ``cfg_`` bus in cycle *c* therefore
+applies to a first bin transferred at the bin port from cycle *c* + 1 on, however long the bin
+then waits for its set. At the block a first bin can also wait in the top's bin slices, where
+it carries no values, so the register port holds back a channel's SPAN and SEED writes until
+the bins accepted ahead of them have entered the partition (`Register port and its crossing`_).
+
+At the start the partition checks the descriptor with the captured values. A rejected group
+takes no set, its R symbols are accepted and dropped, and it is counted. The input unit counts
+positions only in the symbols of a started group, accepted or rejected, and against the COUNT
+captured for it, so framing is judged there alone.
 
 Estimate sets
 ~~~~~~~~~~~~~
@@ -375,6 +386,16 @@ and DROPPED are held on the core side.
 The partition reads the register in step 3, about six ``clk`` cycles after the request has
 risen on ``reg_clk``, and a write takes effect at the end of that step. A read therefore returns
 the value that the register holds well inside the handshake.
+
+A write of a channel's SPAN or SEED is held on the core side until the bins of that channel
+that the block's bin port accepted before the write reached the core side have entered the
+partition, where they carry the register values (`Group start`_). The top counts each channel's
+bins in its bin slices between the bin port and the partition, and the held write goes out once
+that many bins have been transferred into the partition. ``reg_ack`` then rises as for any
+other write. The acknowledge can therefore wait for as long as the channel's earlier bins are
+held in the top, for example while the result stream is held and the next group waits for its
+set. No other access and no read is held, but the port takes one access at a time, so an access
+raised after such a write waits behind it.
 
 The core side of the handshake is reset only by ``reg_rst_n``, synchronized into ``clk``, so a
 core reset never clears read data in the middle of an access. After that reset the core side
