@@ -318,13 +318,17 @@ ready       the group's last bin (of its R-th symbol) is taken
 reading     the interpolator issues the group's first read
 ==========  ==============================================================================
 
-The input unit holds the set for the next accepted group, which a core reset sets to A and
-each accepted start toggles, so accepted groups take set A and set B in turn. STATE shows a set
-as busy in every state but free. While no group is accumulating and the group at the head of
-the queue is accepted but its set is still busy, ``bin_ready`` is held low between groups, and a
-first bin that has already entered waits in the input unit's skid buffer, with at most one
-more bin behind it. The set is free again well before its group's last point leaves, because
-the comb points are read ahead of the output.
+The input unit holds the set for the next accepted group, which a core reset sets to A and each
+accepted start toggles, so accepted groups take set A and set B in turn. STATE shows a set as
+busy in every state but free. While no group is accumulating and the group at the head of the
+queue is accepted but its set is still busy, ``bin_ready`` is held low between groups, and a
+first bin that has already entered waits in the input unit's skid buffer, with at most one more
+bin behind it. A group of one bin starts and ends in one cycle, before the next descriptor
+reaches the head of the queue. After such a group ``bin_ready`` falls only when a second
+complete descriptor stands in the queue behind that group's, its group would be accepted (its
+descriptor checks and the COUNT checks against the present SPAN), and the set that it would
+take is busy. The set is free again well before its group's last point leaves, because the comb
+points are read ahead of the output.
 
 Coefficients
 ~~~~~~~~~~~~
