@@ -8,7 +8,8 @@ severity, the fix now in the specification or the reason
 for none, and the test or run that covers it. Rows R1 to R10 come from the first reading and
 rows S1 to S5 from a second reading of the fixed plan. The case of S5 did not hold, and its row
 gives the reason. Rows C1 to C4 come from the routed layouts at RTL freeze, where the flat
-timing, the gate simulation and the IR drop analysis found faults of the plan.
+timing, the gate simulation and the IR drop analysis found faults of the plan. Rows D1 to D3
+are faults of the RTL of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,41 @@ timing, the gate simulation and the IR drop analysis found faults of the plan.
      - The sign-off crossing check of the top (failed on the layout of release 1.0, passes
        on the netlist synthesized from the new RTL), and ``prb_top_tb`` runs ``power_up``,
        ``core_reset`` and ``traffic_reset``.
+
+   * - D1
+     - With COUNT 1, a group's first bin (both flags set) is accepted and waits in the input
+       unit's skid buffer for its set, which stays busy while ``point_ready`` is low. SPAN
+       is written with COUNT 31 one to six cycles after the transfer. The group took the new
+       FIRST and COUNT and gave the first of 31 points, saturated, in place of one point. At
+       the block the same held for a first bin waiting in the top's bin slices, and for
+       SEED.
+     - high
+     - Each skid entry carries the SPAN and SEED values that stood when its bin left the
+       port register, and the group uses those of its first bin. At the block the register
+       port holds a channel's SPAN and SEED writes until the bins accepted ahead of them
+       have entered the partition (Group start and Register port and its crossing in the
+       specification).
+     - Channel bench, registers run (a SPAN and a SEED write after a held first bin), and
+       block bench, registers run (the same with the result stream held).
+   * - D2
+     - ``rst_n`` falls so that it reaches the register port's decision at the ``reg_clk``
+       edge that first sees a core-domain request. The synchronized core reset fed about 80
+       flops of that decision directly, so some could take the core branch and others the
+       local one. The port then either left its request standing, after which no later
+       core-domain access was acknowledged, or waited for an acknowledge that never came,
+       after which no access was. Only ``reg_rst_n`` freed it.
+     - high
+     - A ``reg_clk`` flop without a clear registers the synchronizer's output, and the
+       decision and STATUS.CORE_RESET take the core reset from it alone (Register port and
+       its crossing in the specification).
+     - Block bench, core_reset run (the decision's flops given the old and the new reset
+       value at one ``reg_clk`` edge).
+   * - D3
+     - Two groups of one bin (COUNT 1, M 1, S 1, R 1) on sets A and B in consecutive
+       cycles, no third descriptor, then bins without flags every cycle. ``bin_ready`` was
+       low at one edge after the second group, although no group waited for a set.
+     - medium
+     - After a group of one bin, ``bin_ready`` falls only when a second complete descriptor
+       stands behind that group's, its group would be accepted and its set is busy
+       (Estimate sets in the specification).
+     - Channel bench, stalls run (one-bin groups with no group behind them).
