@@ -61,7 +61,7 @@ passed on a clean clone of a9020a1 with an empty HOME (10 steps, 0 failed, 914 s
 | Static IR drop | 1% partition, 2% top | partition 0.18% VDD and 0.29% VSS at 59.77 mW; top 1.33% VDD and 1.09% VSS at 491.4 mW | signoff ir |
 | Scan chains | at most 500 flops | partition 12 chains of 354 to 355; top 104 chains of 85 to 483 flops, all shifted | scan shift |
 | Block cells | about 206,000 placed cells and 64 SRAM macros | **Miss**: 352,255 routed cells at RTL freeze (390,625 with taps), 71% over, and 64 SRAMs. Synthesis gives 261,354 and the flow adds hold, repair and port buffers and clock trees (11,057 a partition, 20,653 at the top) | cell census (specification, Size) |
-| Partition cells | about 24,000, the estimate's share | 39,672 routed at RTL freeze, 65% over; release 1.4 synthesizes 30,922, 28,743 without buffers and ties | cell census, signoff size |
+| Partition cells | about 24,000, the estimate's share | 39,672 routed at RTL freeze, 65% over, and 30,922 synthesized in release 1.4 (28,743 without buffers and ties) | cell census, signoff size |
 | Top's own cells | about 14,000, the estimate's share | 34,879 routed at RTL freeze, 149% over | cell census |
 | Group of 8 modems x 1,920 | within 16,000 cycles | 15,380 partition, 15,385 block | bench workload |
 | Last bin to first point | at most 22 cycles, 17 at the partition | 14 partition, 19 block on the workload | bench workload |
