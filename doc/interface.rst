@@ -93,7 +93,7 @@ with the bin that has ``bin_last`` set, which is at position COUNT - 1 in a well
 symbol. A bin with both flags set is a symbol of one bin.
 
 Position *p* is subcarrier *k* = (FIRST + *p*) mod 2048, where FIRST and COUNT are the
-channel's SPAN register as captured for the group (`Groups`_).
+channel's SPAN register as captured for the group (`Channel registers`_).
 
 * A bin at a position of COUNT or more is accepted and dropped.
 * A bin with ``bin_first`` set restarts the position count at 0 in the same symbol.
@@ -106,8 +106,8 @@ channel's SPAN register as captured for the group (`Groups`_).
   symbol is such a run of bins.
 
 Framing is judged only in the symbols of a group that has started (`Groups`_), whether the
-group is accepted or rejected. A rejected group is judged against the COUNT captured at its
-start, so with a COUNT of 0 every ``bin_last`` of its symbols is a framing error. Symbols that
+group is accepted or rejected. A rejected group is judged against the COUNT captured for it,
+so with a COUNT of 0 every ``bin_last`` of its symbols is a framing error. Symbols that
 arrive while no group waits are not judged. An accepted group with a framing error still
 gives its M × COUNT points with the present, first, last, slot and tag bits as usual, but
 their I, Q and saturated bits are undefined.
