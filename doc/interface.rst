@@ -79,7 +79,9 @@ Port               Dir  Width  Function
 A register read presented on the ``cfg_`` inputs in cycle *c* (``cfg_sel`` high,
 ``cfg_wr`` low) returns its data on ``cfg_rdata`` in cycle *c* + 2, for one cycle.
 ``cfg_rdata`` is zero in every other cycle, so the top can OR the eight buses. A write
-presented in cycle *c* takes effect for any event from cycle *c* + 2 on.
+presented in cycle *c* takes effect for any event from cycle *c* + 2 on. An event in cycle
+*c* + 1 may see either value, except that a first bin transferred in cycle *c* + 1 takes the
+new SPAN and SEED.
 
 Bins and symbols
 ----------------
@@ -91,7 +93,7 @@ with the bin that has ``bin_last`` set, which is at position COUNT - 1 in a well
 symbol. A bin with both flags set is a symbol of one bin.
 
 Position *p* is subcarrier *k* = (FIRST + *p*) mod 2048, where FIRST and COUNT are the
-channel's SPAN register as captured for the group (`Groups`_).
+channel's SPAN register as captured for the group (`Channel registers`_).
 
 * A bin at a position of COUNT or more is accepted and dropped.
 * A bin with ``bin_first`` set restarts the position count at 0 in the same symbol.
@@ -104,8 +106,8 @@ channel's SPAN register as captured for the group (`Groups`_).
   symbol is such a run of bins.
 
 Framing is judged only in the symbols of a group that has started (`Groups`_), whether the
-group is accepted or rejected. A rejected group is judged against the COUNT captured at its
-start, so with a COUNT of 0 every ``bin_last`` of its symbols is a framing error. Symbols that
+group is accepted or rejected. A rejected group is judged against the COUNT captured for it,
+so with a COUNT of 0 every ``bin_last`` of its symbols is a framing error. Symbols that
 arrive while no group waits are not judged. An accepted group with a framing error still
 gives its M × COUNT points with the present, first, last, slot and tag bits as usual, but
 their I, Q and saturated bits are undefined.
@@ -195,10 +197,10 @@ Groups
 ------
 
 The groups of a channel are taken in descriptor order. The group at the head of the queue
-starts at the first ``bin_first`` accepted after its descriptor is complete and the
-previous group has finished accumulating. Bins that arrive while no group is waiting are
-accepted and dropped. At the start, the partition captures SPAN and SEED for the group and
-checks the descriptor. It rejects the group unless all of these hold:
+starts at the first ``bin_first`` accepted after its descriptor is complete and the previous
+group has finished accumulating. Bins that arrive while no group is waiting are accepted and
+dropped. At the start, the partition checks the descriptor with the SPAN captured for the group
+(`Channel registers`_). It rejects the group unless all of these hold:
 
 * M is 1 to 8 and S is 1 to 8, with M at most S,
 * the modem beats have distinct slots and distinct offsets,
@@ -286,8 +288,9 @@ channels' points across words is free; a testbench compares each lane's sequence
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These figures hold for a group whose predecessor's last point has been transferred before
-the group's last bin, with ``res_ready`` (or ``point_ready``) held high:
+These figures hold at TAPS 3 for a group without framing errors whose predecessor's last
+point has been transferred before the group's last bin, with ``res_ready`` (or
+``point_ready``) held high:
 
 * a partition accepts one bin per cycle, so a 1,920-bin symbol offered back to back is
   accepted in 1,920 cycles,
@@ -303,12 +306,13 @@ Register port
 ~~~~~~~~~~~~~
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
-``reg_wr``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until ``reg_ack`` is
-high. It then lowers ``reg_req``, and may raise it again once ``reg_ack`` is low.
-``reg_ack`` rises one or more cycles after ``reg_req``, with the read data on
-``reg_rdata``, and falls after ``reg_req`` has fallen. The number of cycles is not fixed. A
-read returns the value that the register holds at some time between the rise of ``reg_req``
-and the rise of ``reg_ack``.
+``reg_wr``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until ``reg_ack`` is high. It
+then lowers ``reg_req``, and may raise it again once ``reg_ack`` is low. ``reg_ack`` rises one
+or more cycles after ``reg_req``, with the read data on ``reg_rdata``, and falls after
+``reg_req`` has fallen. The number of cycles is not fixed. The port takes one access at a time,
+so every access, ID and STATUS included, waits behind a SPAN or SEED write whose ``reg_ack`` is
+held back (`Channel registers`_). A read returns the value that the register holds at some time
+between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 ========================  ======  ================================================
 Address                   Domain  Contents
@@ -357,9 +361,12 @@ Words and bits for taps at or beyond TAPS read as zero and ignore writes. Other 
 read as zero.
 
 SPAN and SEED are captured into a group when its first bin is accepted. A write whose
-``reg_ack`` has risen before a group's first bin is offered applies to that group, and one
-made after the first bin is accepted applies from the next group. For a write in between,
-the order is free.
+``reg_ack`` has risen before a group's first bin is offered applies to that group, and one made
+after the first bin is accepted applies from the next group. For a write in between, the order
+is free. At the block, ``reg_ack`` of a SPAN or SEED write rises only once the bins of that
+channel accepted at the bin port ahead of the write have entered the partition, so it can wait
+for as long as the block holds those bins (for example while the result stream is held and the
+next group waits for its set).
 
 The shadow table is copied to the active table when a group's interpolation starts with
 APPLY set, and APPLY clears in the same cycle. A write of 1 to APPLY that takes effect in the
@@ -367,25 +374,40 @@ cycle of a copy leaves APPLY set, so the next group copies the table again. Firm
 the shadow table and then sets APPLY, and does not write the shadow table again while APPLY
 reads 1. If it does, which of the writes reach the active table is free.
 
+Status lag
+~~~~~~~~~~
+
+STATE, GROUPS and ERRORS show an event within 8 cycles of its transfer at the partition's
+ports, so a ``cfg_`` read presented 8 or more cycles after the transfer returns a value that
+includes it. At the block's ports the bound for these and DROPPED is 14 ``clk`` cycles, and a
+register read whose ``reg_req`` rises at least that long after the transfer returns a value
+that includes the event. For a bin held while its group waits for an estimate set, or a header
+held against the ``desc_space`` rule, the lag counts from the end of the wait. At the block a
+group is counted in GROUPS when its last point leaves the partition, which is before that point
+is transferred at the result port. APPLY clears and the active table is loaded when the group's
+interpolation starts, before its first point is offered.
+
 Resets
 ------
 
-``rst_n`` alone resets the core: every partition (queues empty, counters and channel
-registers cleared, store contents undefined), the router, the packer, the spine pipelines,
-the queue-space counts and SCRATCH. The register port is not reset. While the core is in
-reset, an access to a core-domain address is answered by the register port itself: a write
-is dropped, a read returns zero, and RESET_ACCESS is set. An access that is in progress when
-``rst_n`` falls completes: a write may or may not take effect, and a read returns the
-register's value or zero.
+``rst_n`` alone resets the core: every partition (queues empty, counters and channel registers
+cleared, store contents undefined), the router, the packer, the spine pipelines, the
+queue-space counts and SCRATCH. The register port is not reset. While the core is in reset, an
+access to a core-domain address is answered by the register port itself: a write is dropped, a
+read returns zero, and RESET_ACCESS is set. An access that is in progress when ``rst_n`` falls
+completes: a write may or may not take effect, and a read returns the register's value or zero.
+An access raised within two ``reg_clk`` cycles after ``rst_n`` falls either completes as one in
+progress or is answered by the register port, and a later one is answered by the port.
 
 ``bin_ready``, ``desc_ready`` and ``desc_space`` fall as soon as ``rst_n`` falls, without
 waiting for a ``clk`` edge and before any logic behind them enters reset, so they are low at
 every rising edge of ``clk`` at which ``rst_n`` is low. ``res_valid`` falls within two cycles
 after ``rst_n`` falls. ``bin_ready[i]`` rises again only after partition *i* is out of reset,
-and ``desc_ready`` and ``desc_space`` only after every partition is, so no bin or descriptor
-is accepted into logic that is still in reset. A bin or descriptor offered in the first cycle
-after ``rst_n`` rises waits for its ready. A register access raised in that cycle is either
-answered by the register port as during the reset or carried out, and the order is free.
+and ``desc_ready`` and ``desc_space`` only after every partition is, so no bin or descriptor is
+accepted into logic that is still in reset. A bin or descriptor offered in the first cycle
+after ``rst_n`` rises waits for its ready. A register access raised within four ``reg_clk``
+cycles after ``rst_n`` rises is either answered by the register port as during the reset or
+carried out, and a later one is carried out.
 
 The partition samples its own ``rst_n`` at the rising edge of ``clk``, like its other inputs.
 ``bin_ready``, ``desc_ready``, ``point_valid`` and ``desc_free`` are low at every edge from the
@@ -394,11 +416,12 @@ sampled high again, that one included. A bin or descriptor beat transferred at t
 at which ``rst_n`` is sampled low is lost. A ``cfg_`` access presented at the first edge at
 which ``rst_n`` is sampled high is carried out with the timing of `Partition ports`_.
 
-``reg_rst_n`` alone resets the register port and STATUS. ``reg_ack`` and ``reg_rdata`` fall
-as soon as ``reg_rst_n`` falls. An access in progress is abandoned, and the host starts again
-with ``reg_req`` low. An abandoned write may or may not take effect. The core, the channel
-registers and the streams are not affected. A request raised in the first cycle after
-``reg_rst_n`` rises is answered once the port has left reset.
+``reg_rst_n`` alone resets the register port and STATUS. ``reg_ack`` and ``reg_rdata`` fall as
+soon as ``reg_rst_n`` falls. An access in progress is abandoned, and the host starts again with
+``reg_req`` low. An abandoned write may or may not take effect, and if it does, it takes effect
+before the next access is carried out. The core, the channel registers and the streams are not
+affected. A request raised in the first cycle after ``reg_rst_n`` rises is answered once the
+port has left reset.
 
 Scan
 ----

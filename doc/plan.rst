@@ -70,7 +70,9 @@ Module                Function
 ====================  ======================================================================
 
 ``TAPS`` is a parameter of ``prb_channel`` (3 by default, 3 to 5 accepted) and is passed to
-``prb_interpolate`` and ``prb_cfg``. Every partition output comes straight from a flop, and
+``prb_interpolate`` and ``prb_cfg``. At TAPS 4 and 5 a group whose first modem has offset 0
+leaves one cycle later, up to 18 cycles after its last bin at the partition's ports, so the
+block's 22 cycles hold at TAPS 3. Every partition output comes straight from a flop, and
 every input is captured in a flop before any logic, except ``point_ready``, which drives the
 load enable of the output buffer, and ``rst_n``, which the top registers. The partition's
 reset is synchronous, and no flop in the partition has an asynchronous reset, because the
@@ -247,7 +249,7 @@ realigns on the next header, whatever happened upstream. Beats of kind 00 or 11 
 partition from the router, so the partition takes them and does nothing with them, and it
 leaves the header's channel field, which the router has used, unchecked. A complete descriptor
 joins the queue in order. The check of the offsets against COUNT is made when the group starts,
-because COUNT is captured then.
+with the COUNT captured for the group (`Group start`_).
 
 A header waits in the skid buffer only when all three entries are in use and none is open to
 be reused. ``desc_ready`` is a flop and falls one cycle later, so the skid buffer also takes the
@@ -286,10 +288,21 @@ After a core reset the scheduler sends no descriptor until the symbols of every 
 before the reset have ended, or a new descriptor would start its group on the remaining symbols
 of a group whose descriptor the reset discarded.
 
-At the start the partition captures SPAN and SEED for the group and checks the descriptor. A
-rejected group takes no set, its R symbols are accepted and dropped, and it is counted. The
-input unit counts positions only in the symbols of a started group, accepted or rejected, and
-against the COUNT captured at its start, so framing is judged there alone.
+A group takes SPAN and SEED as they stood when its first bin was accepted. Each entry of the
+input unit's two-entry skid buffer carries the values (FIRST, COUNT - 1, the COUNT checks and
+SEED) that stood when its bin left the port register, and a bin taken straight from the port
+register takes the present values. The group's start, its descriptor checks, the position and
+pattern of its bins and the descriptor queue's capture of FIRST and COUNT all use the values
+carried with its first bin. A write presented on the ``cfg_`` bus in cycle *c* therefore
+applies to a first bin transferred at the bin port from cycle *c* + 1 on, however long the bin
+then waits for its set. At the block a first bin can also wait in the top's bin slices, where
+it carries no values, so the register port holds back a channel's SPAN and SEED writes until
+the bins accepted ahead of them have entered the partition (`Register port and its crossing`_).
+
+At the start the partition checks the descriptor with the captured values. A rejected group
+takes no set, its R symbols are accepted and dropped, and it is counted. The input unit counts
+positions only in the symbols of a started group, accepted or rejected, and against the COUNT
+captured for it, so framing is judged there alone.
 
 Estimate sets
 ~~~~~~~~~~~~~
@@ -305,13 +318,17 @@ ready       the group's last bin (of its R-th symbol) is taken
 reading     the interpolator issues the group's first read
 ==========  ==============================================================================
 
-The input unit holds the set for the next accepted group, which a core reset sets to A and
-each accepted start toggles, so accepted groups take set A and set B in turn. STATE shows a set
-as busy in every state but free. While no group is accumulating and the group at the head of
-the queue is accepted but its set is still busy, ``bin_ready`` is held low between groups, and a
-first bin that has already entered waits in the input unit's skid buffer, with at most one
-more bin behind it. The set is free again well before its group's last point leaves, because
-the comb points are read ahead of the output.
+The input unit holds the set for the next accepted group, which a core reset sets to A and each
+accepted start toggles, so accepted groups take set A and set B in turn. STATE shows a set as
+busy in every state but free. While no group is accumulating and the group at the head of the
+queue is accepted but its set is still busy, ``bin_ready`` is held low between groups, and a
+first bin that has already entered waits in the input unit's skid buffer, with at most one more
+bin behind it. A group of one bin starts and ends in one cycle, before the next descriptor
+reaches the head of the queue. After such a group ``bin_ready`` falls only when a second
+complete descriptor stands in the queue behind that group's, its group would be accepted (its
+descriptor checks and the COUNT checks against the present SPAN), and the set that it would
+take is busy. The set is free again well before its group's last point leaves, because the comb
+points are read ahead of the output.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -374,13 +391,29 @@ The partition reads the register in step 3, about six ``clk`` cycles after the r
 risen on ``reg_clk``, and a write takes effect at the end of that step. A read therefore returns
 the value that the register holds well inside the handshake.
 
+A write of a channel's SPAN or SEED is held on the core side until the bins of that channel
+that the block's bin port accepted before the write reached the core side have entered the
+partition, where they carry the register values (`Group start`_). The top counts each channel's
+bins in its bin slices between the bin port and the partition, and the held write goes out once
+that many bins have been transferred into the partition. ``reg_ack`` then rises as for any
+other write. The acknowledge can therefore wait for as long as the channel's earlier bins are
+held in the top, for example while the result stream is held and the next group waits for its
+set. No other access and no read is held, but the port takes one access at a time, so an access
+raised after such a write waits behind it.
+
 The core side of the handshake is reset only by ``reg_rst_n``, synchronized into ``clk``, so a
 core reset never clears read data in the middle of an access. After that reset the core side
 takes a request only once it has seen the synchronized request low. A ``reg_rst_n`` pulse
 shorter than a ``reg_clk`` cycle can leave the old request standing after the core side has
 left reset, and it would otherwise be carried out a second time. ``rst_n`` is synchronized into
 ``reg_clk``, and while the core is in reset the host side answers core-domain accesses itself,
-as the interface specification states (section Resets). The port therefore never hangs.
+as the interface specification states (section Resets). The synchronizer is cleared
+asynchronously by ``rst_n``, so a ``reg_clk`` flop without a clear registers its output once
+more. The port's decision in its idle state and STATUS.CORE_RESET take the core reset from that
+flop alone, so every flop of the decision sees one value and the port never hangs. The flop
+shows a fall of ``rst_n`` from the first or second ``reg_clk`` edge after it and a rise from
+the third or fourth. The decision is made at the first edge that sees ``reg_req``, which gives
+the two and four cycles of the interface specification (section Resets).
 
 Descriptor router and queue space
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,8 +479,8 @@ clears every tree flop too, so the partitions and the top's own logic enter rese
 ``rst_n`` falls, from power-up on, whatever state the tree's flops start in. Both leave reset at
 the same edge, five ``clk`` edges after ``rst_n`` rises, so the top's reset covers every cycle
 in which a partition is in reset, even for a short pulse. The tree's inputs are still low when
-``rst_n`` rises, so its release needs no recovery timing. The top's leaf takes the north-row
-branch flop alone, so that ``rst_n`` reaches no flop whose input is logic.
+``rst_n`` rises, so its release needs no recovery timing. The top's leaf takes the branch flop
+of the top's own logic alone, so that ``rst_n`` reaches no flop whose input is logic.
 
 ``bin_ready`` is masked by the west edge's synchronizer, and ``desc_ready`` and ``desc_space``
 by the north strip's, so all three fall as soon as ``rst_n`` falls, ahead of the tree.
@@ -459,8 +492,9 @@ behind it is in reset.
 Throughput and latency
 ----------------------
 
-These figures hold for a group whose predecessor's last point has left before the group's last
-bin, with ``res_ready`` or ``point_ready`` held high. They are derived from the RTL.
+These figures hold for a group without framing errors whose predecessor's last point has left
+before the group's last bin, with ``res_ready`` or ``point_ready`` held high. They are derived
+from the RTL.
 
 Throughput. The input unit and the accumulator take one bin per cycle with no stall, so a
 1,920-bin symbol is accepted in 1,920 cycles. The interpolator emits one point per cycle. A
@@ -965,28 +999,31 @@ supply at the partitions' pin middles" gives the analysis before and after.
 Scan
 ----
 
-Full scan uses the kit's SDFH cells. After the power grid the flow swaps every flop for the
-scan flop of the same drive and threshold voltage, and after global placement it stitches the
-chains. Flops are grouped by the clock port that they trace back to, each clock gets chains in
-proportion to its flops, and each chain is a vertical strip of the placement that climbs its
-west half and returns down its east half, so both ends lie near the port edge. A chain never
-ends on a synchronizer's first stage. The RTL declares the scan ports and ties the outputs to
-zero, and ``scan_en`` reaches only the clock gates' test enable in the RTL. The flops of the
-reset synchronizers, which have an asynchronous clear, are not scanned.
+Full scan uses the kit's SDFH cells. After the power grid the flow swaps every flop without an
+asynchronous clear for the scan flop of the same drive and threshold voltage, and after global
+placement it stitches the chains. Flops are grouped by the clock port that they trace back to,
+each clock gets chains in proportion to its flops, and each chain is a vertical strip of the
+placement that climbs its west half and returns down its east half, so both ends lie near the
+port edge. A chain never ends on a synchronizer's first stage. The RTL declares the scan ports
+and ties the outputs to zero, and ``scan_en`` reaches only the clock gates' test enable in the
+RTL. The flops of the reset synchronizers and of the core reset tree, which have an
+asynchronous clear, are not scanned.
 
 ==================  ======  ==========================================  ===============
 Level               Chains  Clock                                       Flops a chain
 ==================  ======  ==========================================  ===============
 ``prb_channel``     12      ``clk``                                     354 to 355
-``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    484 to 485, 85
+``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    482 to 483, 85
 ``prb_top`` ports   104     8 x 12 partition chains and the top's 8
 ==================  ======  ==========================================  ===============
 
-Every chain runs on one clock and holds at most 500 flops. A partition has 4,256 flops at
-TAPS = 3, so its twelve chains hold 354 or 355 each and leave room for ECO flops. The top needs
-eight chains because it registers every partition port on its own side too, with flops of each
-partition's own. Its 3,393 scanned flops on ``clk`` fill seven chains of 484 or 485, and its 85
-on ``reg_clk`` the eighth. Its other 10 flops belong to the reset synchronizers.
+Every chain runs on one clock and holds at most 500 flops. The chain lengths are those of
+release 1.4. A partition has 4,256 flops at TAPS = 3, so its twelve chains hold 354 or 355 each
+and leave room for ECO flops. The top needs eight chains because it registers every partition
+port on its own side too, with flops of each partition's own. Of its 3,488 flops, 3,380 on
+``clk`` fill seven chains of 482 or 483 and 85 on ``reg_clk`` the eighth. The other 23 are not
+scanned: the 10 flops of the reset synchronizers and the 13 of the core reset tree (the root,
+three branch flops, eight partition leaves and the top's own leaf).
 
 Size
 ----
@@ -1037,10 +1074,10 @@ operand selects in front of them therefore count with them. The multipliers and 
 15,363 of the partition's 26,484 synthesized logic cells, and the interpolator's multiply-add
 alone a third of the partition.
 
-Scan adds no cells. Every flop outside the reset synchronizers is swapped for the scan flop of
-the same drive, which raises the flops' area from 1,241.0 to 1,551.3 um\ :sup:`2` in a
-partition and from 1,018.0 to 1,271.5 um\ :sup:`2` at the top, and the chains run from flop to
-flop. The buffers of the scan ports count with the port buffers.
+Scan adds no cells. Every flop outside the reset synchronizers and the core reset tree is
+swapped for the scan flop of the same drive, which raises the flops' area from 1,241.0 to
+1,551.3 um\ :sup:`2` in a partition and from 1,018.0 to 1,271.5 um\ :sup:`2` at the top, and
+the chains run from flop to flop. The buffers of the scan ports count with the port buffers.
 
 In a partition the flow adds 11,057 cells and removes 2,174 synthesized ones, the buffers
 that synthesis had placed (2,173) and one of its two tie cells. The hold buffers are the
