@@ -1395,6 +1395,144 @@ class prb_channel_bench;
     if (!state[3] || state[2] || state[5:4] == 2'b00) fail($sformatf("STATE %08h while a group is held at the output", state));
     ready_mode = READY_HIGH;
     check_quiet("registers");
+
+    // SPAN and SEED written after the first bin of a group that waits for its estimate set
+    held_bin_three_groups();
+    for (int delay = 1; delay <= 6; delay++) held_bin_write(delay, 1'b0);
+    for (int delay = 1; delay <= 6; delay++) held_bin_write(delay, 1'b1);
+    check_counters("registers written after a held first bin");
+  endtask
+
+  // A group whose set is busy may have its first bin accepted at the bin port, and the bin then
+  // waits in the partition until the set is free. SPAN and SEED are captured when the first bin
+  // is accepted, and a write presented in cycle c takes effect from cycle c + 2, so a write
+  // presented one or more cycles after that transfer applies from the next group (interface
+  // specification, Partition ports and Channel registers).
+
+  // Waits for the transfer of the group's first bin with point_ready low, so that the sets stay
+  // busy, and presents a write of the register the given number of cycles after it.
+  task write_after_first_bin(int group, int delay, logic [7:0] addr, logic [31:0] data);
+    int id;
+    longint start;
+    longint accepted;
+    start = cycle;
+    while (!first_bin_cycle.exists(group) && cycle - start < 400) step();
+    if (!first_bin_cycle.exists(group)) begin
+      $display("note: the first bin of group %0d was not accepted while both sets were busy, so no bin is held", group);
+      ready_mode = READY_HIGH;
+      while (!first_bin_cycle.exists(group)) step();
+    end
+    accepted = first_bin_cycle[group];
+    while (cycle < accepted + delay - 1) step();
+    cfg_access(1'b1, addr, data, id);
+    while (!cfg_issue_cycle.exists(id)) step();
+    if (cfg_issue_cycle[id] + 2 > register_settle) register_settle = cfg_issue_cycle[id] + 2;
+    if (cfg_issue_cycle[id] != accepted + delay)
+      fail($sformatf("bench: register %02h written %0d cycles after the first bin of group %0d, not %0d", addr, cfg_issue_cycle[id] - accepted, group, delay));
+  endtask
+
+  // Three groups of one-bin symbols back to back, two symbols on one set and four on the other,
+  // then a group of one bin that needs the first set again, with SPAN rewritten in the cycle
+  // after its bin was accepted.
+  task held_bin_three_groups();
+    int groups[3];
+    int group;
+    int serial;
+    int spacings[3] = '{2, 3, 4};
+    int r_codes[3] = '{1, 2, 0};
+    prb_group g[3];
+    prb_group next;
+
+    ready_mode = READY_HIGH;
+    program_table(kernel_table(4));
+    program_span(1379, 1);
+    program_seed(12'h2A4);
+    for (int k = 0; k < 3; k++) begin
+      g[k] = new_group(1, spacings[k], r_codes[k]);
+      g[k].tag = 9 + k;
+      g[k].add_modem(pick(0, 7), 0, pick(2048, 4095));
+      fill_bins(g[k], 8192);
+      groups[k] = group_serial++;
+      serial = queue_descriptor(g[k]);
+    end
+    wait_descriptors_idle();
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 3; k++) begin
+      expect_group(g[k], groups[k]);
+      queue_symbols(g[k], burst_options(), k == 0 ? serial : 0, groups[k], 1'b0);
+    end
+    write_after_first_bin(groups[2], 1, REG_SPAN, span_word(604, 31));
+    span_first = 604;
+    span_count = 31;
+    step(40);
+    ready_mode = READY_HIGH;
+
+    // the new SPAN applies to the next group
+    next = prepare_group(2, 4, 0);
+    send_group(next, burst_options(), group);
+    check_quiet("SPAN written in the cycle after a held first bin");
+  endtask
+
+  // One set is held by a group of 40 points with point_ready low and the other by the next group,
+  // so the one-bin group behind them waits. Its bin is fixed, so that a SEED with the other low
+  // bit negates its point.
+  task held_bin_write(int delay, bit seed_write);
+    int holding[2];
+    int held;
+    int serial;
+    int group;
+    string what;
+    prb_group g[2];
+    prb_group single;
+    prb_group next;
+
+    what = $sformatf("%s written %0d cycles after a held first bin", seed_write ? "SEED" : "SPAN", delay);
+    ready_mode = READY_HIGH;
+    program_span(8 * pick(0, 255) + pick(0, 7), 40);
+    program_seed(12'h2A4);
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 2; k++) begin
+      g[k] = prepare_group(1, 1, 0);
+      holding[k] = group_serial++;
+      serial = queue_descriptor(g[k]);
+      expect_group(g[k], holding[k]);
+    end
+    for (int k = 0; k < 2; k++) queue_symbols(g[k], burst_options(), k == 0 ? serial : 0, holding[k], 1'b0);
+
+    // the held group's SPAN, written once the second group has started
+    while (!first_bin_cycle.exists(holding[1])) step();
+    cfg_write(REG_SPAN, span_word(1379, 1));
+    span_first = 1379;
+    span_count = 1;
+    single = new_group(1, 4, 0);
+    single.add_modem(pick(0, 7), 0, 4095);
+    single.bin_values.push_back({14'sd4000, -14'sd3000});
+    held = group_serial++;
+    serial = queue_descriptor(single);
+    expect_group(single, held);
+    queue_symbols(single, burst_options(), serial, held, 1'b0);
+
+    if (seed_write) begin
+      write_after_first_bin(held, delay, REG_SEED, 32'h0000_06B5);
+      seed_value = 12'h6B5;
+    end else begin
+      write_after_first_bin(held, delay, REG_SPAN, span_word(604, 31));
+      span_first = 604;
+      span_count = 31;
+    end
+    step(24);
+    ready_mode = READY_HIGH;
+
+    // the new value applies to the next group
+    if (seed_write) begin
+      next = new_group(1, 4, 0);
+      next.add_modem(pick(0, 7), 0, 4095);
+      next.bin_values.push_back({14'sd4000, -14'sd3000});
+    end else begin
+      next = prepare_group(3, 4, 0);
+    end
+    send_group(next, burst_options(), group);
+    check_quiet(what);
   endtask
 
   task test_stalls();
@@ -1727,6 +1865,46 @@ class prb_channel_bench;
     if (state[5:4] != 2'b11 || !state[3]) fail($sformatf("STATE %08h while both sets are busy behind a one-bin group", state));
     ready_mode = READY_HIGH;
     check_quiet("both sets busy behind a one-bin group");
+
+    // two groups on both sets and none behind them, so that no group waits for a set
+    ready_after_two_groups(1);
+    ready_after_two_groups(2);
+  endtask
+
+  // Two groups of one symbol of the given length, on set A and set B, with no descriptor behind
+  // them, and then bins without flags in every cycle. No group waits for a free estimate set, so
+  // bin_ready is high at every edge and every bin is accepted and dropped (interface
+  // specification, Bins and symbols).
+  task ready_after_two_groups(int length);
+    int groups[2];
+    int serial;
+    int low[$];
+    prb_group g[2];
+
+    ready_mode = READY_HIGH;
+    program_span(0, length);
+    for (int k = 0; k < 2; k++) begin
+      g[k] = new_group(1, 1, 0);
+      g[k].add_modem(pick(0, 7), 0, pick(0, 4095));
+      fill_bins(g[k], 8192);
+      groups[k] = group_serial++;
+      serial = queue_descriptor(g[k]);
+      expect_group(g[k], groups[k]);
+    end
+    for (int k = 0; k < 2; k++) queue_symbols(g[k], burst_options(), k == 0 ? serial : 0, groups[k], 1'b0);
+    for (int p = 0; p < 32; p++) bin_queue.push_back(bin_item(1'b0, 1'b0, random_bin(8192), -1));
+
+    // from the edge that takes the first group's first bin to the 24th edge after the second
+    // group's last bin
+    while (!first_bin_cycle.exists(groups[0])) step();
+    for (int e = 1; e <= 2 * length + 23; e++) begin
+      step();
+      if (!seen.bin_ready) low.push_back(e);
+    end
+    if (low.size() > 0)
+      fail($sformatf("bin_ready low at %0d of %0d edges after two groups of %0d-bin symbols with no group behind them, first at edge %0d after the first group's first bin",
+                     low.size(), 2 * length + 23, length, low[0]));
+    check_quiet($sformatf("bin_ready after two groups of %0d-bin symbols", length));
   endtask
 
   // main
