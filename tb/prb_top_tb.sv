@@ -228,6 +228,7 @@ module prb_top_tb;
   bit group_undefined[MAX_GROUPS];
   int group_points_total[MAX_GROUPS];
   int group_points_seen[MAX_GROUPS];
+  longint group_first_bin[MAX_GROUPS];
   longint group_last_bin[MAX_GROUPS];
   longint group_first_point[MAX_GROUPS];
   longint group_last_point[MAX_GROUPS];
@@ -349,6 +350,7 @@ module prb_top_tb;
       group_void[g] = 1'b0;
       group_desc_done[g] = 1'b0;
       group_points_seen[g] = 0;
+      group_first_bin[g] = 0;
       group_last_bin[g] = 0;
     end
     clear_channel_state();
@@ -499,6 +501,7 @@ module prb_top_tb;
     group_undefined[g] = accepted && plan.framing != 0;
     if (group_undefined[g]) errors_framing[ch]++;
     group_points_seen[g] = 0;
+    group_first_bin[g] = 0;
     group_last_bin[g] = 0;
     group_first_point[g] = 0;
     group_last_point[g] = 0;
@@ -678,6 +681,7 @@ module prb_top_tb;
       if (symbol_cycles > symbol_worst) symbol_worst = symbol_cycles;
     end
     if (item.group_start && group_accepted[g]) sets_held[ch]++;
+    if (item.group_start) group_first_bin[g] = cycle;
     if (first_bin_ns < 0.0) first_bin_ns = $realtime;
     if (item.group_end) begin
       group_last_bin[g] = cycle;
@@ -1449,6 +1453,62 @@ module prb_top_tb;
     host_hold = 0;
     reg_expect(ADDR_ID, ID_VALUE, "ID after back-to-back accesses");
     check_all_counters("registers");
+
+    // SPAN and SEED written after the first bin of a group that waits for its estimate set
+    held_bin_write(2, 1'b0);
+    held_bin_write(5, 1'b1);
+    check_all_counters("registers written after a held first bin");
+  endtask
+
+  // A group whose set is busy has its first bin accepted at the bin port, and the bin then waits
+  // in the block until the set is free. SPAN and SEED are captured when the first bin is
+  // accepted, so a write raised after that applies from the next group (interface
+  // specification, Channel registers). The number of cycles to reg_ack is not fixed, and the
+  // write's reg_ack may wait for the held bins to reach the partition, so res_ready is raised
+  // while the write is in flight. SPAN is written on a channel of column 2 and SEED on one of
+  // column 1, which have three and two bin slices at the top (plan, Spine pipelines).
+  task automatic held_bin_write(int ch, bit seed_write);
+    group_plan_t plan;
+    int groups[3];
+    int old_seed;
+    string what;
+
+    what = $sformatf("%s of channel %0d written after a held first bin", seed_write ? "SEED" : "SPAN", ch);
+    ready_percent = 0;
+    write_span(ch, rand_range(0, 2047), 200);
+    old_seed = 2 * rand_range(1, 2047);
+    write_seed(ch, old_seed);
+    write_shadow(ch, random_table(), PHASES);
+    write_apply(ch);
+
+    // one set held by four modems of 200 points, the other by one, and a third group behind them
+    // that starts 40 cycles after the second group's last bin
+    plan = plan_group(ch, 4, 4, 0);
+    groups[0] = submit(plan);
+    plan = plan_group(ch, 1, 1, 0);
+    groups[1] = submit(plan);
+    plan.start_cycle = NEVER;
+    groups[2] = submit(plan);
+    @(posedge clk);
+    while (group_last_bin[groups[1]] == 0) @(posedge clk);
+    group_start_cycle[groups[2]] = cycle + 40;
+    while (group_first_bin[groups[2]] == 0) @(posedge clk);
+    clocks(30);
+    if (group_last_bin[groups[2]] != 0) $display("note: %s: the group's bins were all accepted before the write", what);
+
+    fork
+      if (seed_write) write_seed(ch, old_seed + 1);
+      else write_span(ch, rand_range(0, 2047), 24);
+      begin
+        wait (reg_req);
+        reg_clocks(1);
+        ready_percent = 100;
+      end
+    join
+
+    // the new value applies to the next group
+    void'(submit(plan_group(ch, 2, 4, 0)));
+    wait_quiet(8000, what);
   endtask
 
   // core reset alone
