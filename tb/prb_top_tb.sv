@@ -1466,7 +1466,8 @@ module prb_top_tb;
   // specification, Channel registers). The number of cycles to reg_ack is not fixed, and the
   // write's reg_ack may wait for the held bins to reach the partition, so res_ready is raised
   // while the write is in flight. SPAN is written on a channel of column 2 and SEED on one of
-  // column 1, which have three and two bin slices at the top (plan, Spine pipelines).
+  // column 1, which have three and two bin slices at the top (Guastalla-PRB specification,
+  // Spine pipelines).
   task automatic held_bin_write(int ch, bit seed_write);
     group_plan_t plan;
     int groups[3];
