@@ -5,7 +5,7 @@
 CI_OUT := $(BUILD)/ci
 
 CI_STEPS := function-channel function-top schedule-proof derates checks-self-test reset-x \
-  ci-flow floorplan-check early-channel early-top
+  reset-spread ci-flow floorplan-check early-channel early-top
 
 .PHONY: ci $(CI_STEPS) layout-check reset-x-netlist scan-shift
 ci:
@@ -42,6 +42,10 @@ checks-self-test:
 reset-x:
 	python3 tests/reset_x/run.py --level prb_channel --work $(CI_OUT)/reset_x/prb_channel
 	python3 tests/reset_x/run.py --level prb_top --work $(CI_OUT)/reset_x/prb_top
+
+# the register port when the fall of rst_n reaches its decision flops on both sides of a reg_clk edge
+reset-spread:
+	python3 tests/reset_spread/run.py --work $(CI_OUT)/reset_spread
 
 floorplan-check: $(BUILD)/prb_channel/5_global_place.odb
 	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py prb_channel $<
