@@ -1133,20 +1133,24 @@ Run                 Covers
                     points must leave at the same cycles after the last bin both times
 ``descriptors``     stray and incomplete descriptors, and every rejected field combination
 ``registers``       reset values, unused bits, SPAN, SEED and coefficients rewritten
-                    during a group
+                    during a group, and SPAN and SEED written one to six cycles after a
+                    first bin that then waits for its set
 ``stalls``          ``point_ready`` held low and in long bursts with the next group behind
 ``reset``           core reset in mid-symbol and mid-interpolation, with an access and a
                     header in the first cycle after it
 ``edges``           spans that wrap past subcarrier 2047, spans of 1 and 1,920,
                     saturation, power settings of 0 and 4,095
-``framing``         framing errors, bins without a descriptor and between symbols
+``framing``         framing errors, bins without a descriptor and between symbols, and
+                    ``bin_ready`` high after two groups of one bin with none behind them
 ``latency``         spans of 1 to 9 bins from subcarrier 0, one group each with as many
                     modems as the span allows up to eight, each alone with the output
                     ready, last bin to first point against 17 cycles
 ``prb_top_tb``
 ``workload``        all eight channels at full rate, the three figures below
 ``stress``          groups back to back under back-pressure, data only
-``registers``       global and channel registers of every channel
+``registers``       global and channel registers of every channel, and SPAN and SEED
+                    written after a first bin that waits in the top for its set, with
+                    ``res_ready`` raised while the write waits
 ``core_reset``      ``rst_n`` at each phase of a register access, accesses during core reset
 ``reg_reset``       ``reg_rst_n`` at each phase of an access, traffic across it, an access
                     in its first cycle
@@ -1207,6 +1211,10 @@ tests/scan_shift/run.py            shifts a pattern through every chain of the n
                                    the chain list that the flow wrote, and the chain lengths
 tests/reset_x/run.py               a short four-state simulation in Icarus, in which no
                                    control output is unknown after reset
+tests/reset_spread/run.py          the register port in Icarus, with the flops of its idle
+                                   decision split between the two outcomes of a ``rst_n``
+                                   fall at one ``reg_clk`` edge; every later access must be
+                                   answered
 scripts/check_floorplan.py         utilization, aspect, keep-out, pin edges, macro columns and
                                    orientations, chains, SLVT share, supply and signal wire
                                    layers and clock trunk layers of a placed or routed level
