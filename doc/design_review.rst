@@ -239,8 +239,9 @@ are faults of the RTL of release 1.4.
        port holds a channel's SPAN and SEED writes until the bins accepted ahead of them
        have entered the partition (Group start and Register port and its crossing in the
        specification).
-     - Channel bench, registers run (a SPAN and a SEED write after a held first bin), and
-       block bench, registers run (the same with the result stream held).
+     - ``prb_channel_tb`` run ``registers`` (SPAN and SEED written one to six cycles after a
+       held first bin), and ``prb_top_tb`` run ``registers`` (the same at the block on two
+       channels, with ``res_ready`` raised while the write waits).
    * - D2
      - ``rst_n`` falls so that it reaches the register port's decision at the ``reg_clk``
        edge that first sees a core-domain request. The synchronized core reset fed about 80
@@ -252,8 +253,8 @@ are faults of the RTL of release 1.4.
      - A ``reg_clk`` flop without a clear registers the synchronizer's output, and the
        decision and STATUS.CORE_RESET take the core reset from it alone (Register port and
        its crossing in the specification).
-     - Block bench, core_reset run (the decision's flops given the old and the new reset
-       value at one ``reg_clk`` edge).
+     - tests/reset_spread/run.py, in CI (the decision's flops given the outcomes of the old
+       and the new reset value at one ``reg_clk`` edge, in ten splits).
    * - D3
      - Two groups of one bin (COUNT 1, M 1, S 1, R 1) on sets A and B in consecutive
        cycles, no third descriptor, then bins without flags every cycle. ``bin_ready`` was
@@ -262,4 +263,5 @@ are faults of the RTL of release 1.4.
      - After a group of one bin, ``bin_ready`` falls only when a second complete descriptor
        stands behind that group's, its group would be accepted and its set is busy
        (Estimate sets in the specification).
-     - Channel bench, stalls run (one-bin groups with no group behind them).
+     - ``prb_channel_tb`` run ``framing`` (two groups of one-bin and of two-bin symbols
+       with no group behind them).
