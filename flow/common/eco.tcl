@@ -237,6 +237,8 @@ if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
 # -5.8 ps. With 15 ps it left them at +31.2 and reached the same hold with 61
 # buffers instead of 79.
 repair_timing -hold -setup_margin 15 -hold_margin [expr { $round == 1 ? $::env(HOLD_MARGIN) : 0 }] -verbose
+# hold repair leaves the global routes as the source too
+est::set_parasitics_src placement
 # hold buffers load the nets that they split
 repair_design
 
