@@ -23,6 +23,11 @@ module prb_top_tb;
   localparam int DESC_MARGIN = 16;
   localparam int RESULT_ENTRY = 2;
 
+  // Bins accepted after a group's last bin while the next group waits for its set, on columns 0
+  // and 1 and on columns 2 and 3. The partition takes one and the top's bin slices hold the rest.
+  localparam int WAIT_BINS_NEAR = 5;
+  localparam int WAIT_BINS_FAR = 6;
+
   // these bound only how long the bench waits for a state to settle before it judges it
   // (clk cycles, reg_clk cycles for the timeout). The interface gives no figure for them.
   localparam int RESET_SETTLE = 64;
@@ -229,6 +234,7 @@ module prb_top_tb;
   int group_points_total[MAX_GROUPS];
   int group_points_seen[MAX_GROUPS];
   longint group_first_bin[MAX_GROUPS];
+  int group_bins[MAX_GROUPS];
   longint group_last_bin[MAX_GROUPS];
   longint group_first_point[MAX_GROUPS];
   longint group_last_point[MAX_GROUPS];
@@ -351,6 +357,7 @@ module prb_top_tb;
       group_desc_done[g] = 1'b0;
       group_points_seen[g] = 0;
       group_first_bin[g] = 0;
+      group_bins[g] = 0;
       group_last_bin[g] = 0;
     end
     clear_channel_state();
@@ -502,6 +509,7 @@ module prb_top_tb;
     if (group_undefined[g]) errors_framing[ch]++;
     group_points_seen[g] = 0;
     group_first_bin[g] = 0;
+    group_bins[g] = 0;
     group_last_bin[g] = 0;
     group_first_point[g] = 0;
     group_last_point[g] = 0;
@@ -682,6 +690,7 @@ module prb_top_tb;
     end
     if (item.group_start && group_accepted[g]) sets_held[ch]++;
     if (item.group_start) group_first_bin[g] = cycle;
+    group_bins[g]++;
     if (first_bin_ns < 0.0) first_bin_ns = $realtime;
     if (item.group_end) begin
       group_last_bin[g] = cycle;
@@ -691,6 +700,19 @@ module prb_top_tb;
         schedule_release(ch, cycle + RELEASE_SETTLE);
       end
     end
+  endfunction
+
+  function automatic int wait_bins_limit(int ch);
+    return ch % 4 < 2 ? WAIT_BINS_NEAR : WAIT_BINS_FAR;
+  endfunction
+
+  // bins of a group that waits for its set, each accepted after the previous group's last bin
+  function automatic void check_wait_bins(int ch, int g, string what);
+    $display("%s: %0d bins accepted on channel %0d while the next group waits for its set, at most %0d", what,
+             group_bins[g], ch, wait_bins_limit(ch));
+    if (group_bins[g] > wait_bins_limit(ch))
+      fail($sformatf("%s: channel %0d accepted %0d bins after the previous group's last bin while the next group waits for its set, over %0d",
+                     what, ch, group_bins[g], wait_bins_limit(ch)));
   endfunction
 
   function automatic void bin_drive(int ch);
@@ -1496,6 +1518,7 @@ module prb_top_tb;
     while (group_first_bin[groups[2]] == 0) @(posedge clk);
     clocks(30);
     if (group_last_bin[groups[2]] != 0) $display("note: %s: the group's bins were all accepted before the write", what);
+    check_wait_bins(ch, groups[2], what);
 
     fork
       if (seed_write) write_seed(ch, old_seed + 1);
@@ -2145,20 +2168,33 @@ module prb_top_tb;
 
     // a one-bin group that starts and ends in one cycle, the next group right behind it, both sets held
     ready_percent = 0;
-    write_span(3, 700, 100);
-    void'(submit(plan_group(3, 2, 2, 0)));
-    wait_bins_taken(3);
-    write_span(3, 1900, 1);
-    plan = plan_group(3, 1, 1, 0);
-    plan.start_cycle = cycle + 60;
-    void'(submit(plan));
-    void'(submit(plan_group(3, 1, 1, 2)));
-    clocks(160);
+    fork
+      one_bin_wait(3);
+      one_bin_wait(4);
+    join
     ready_percent = 60;
     wait_quiet(8000, "one-bin group");
     ready_percent = 100;
     check_all_counters("features");
     sweep_spans();
+  endtask
+
+  // The group behind the one-bin group has eight symbols of one bin, more than the block may
+  // accept while it waits. Channel 3 has a spine slice and channel 4 has none.
+  task automatic one_bin_wait(int ch);
+    group_plan_t plan;
+    int waiting;
+
+    write_span(ch, 700, 100);
+    void'(submit(plan_group(ch, 2, 2, 0)));
+    wait_bins_taken(ch);
+    write_span(ch, 1900, 1);
+    plan = plan_group(ch, 1, 1, 0);
+    plan.start_cycle = cycle + 60;
+    void'(submit(plan));
+    waiting = submit(plan_group(ch, 1, 1, 3));
+    clocks(160);
+    check_wait_bins(ch, waiting, "one-bin group");
   endtask
 
   // short spans and bank collisions, on every channel at once
