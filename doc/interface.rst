@@ -213,7 +213,9 @@ counted in GROUPS when it starts, and it gives no points.
 Accepted groups take estimate set A and set B in turn, set A first after a core reset. While
 no group is accumulating and the group at the head of the queue is accepted but its set is
 still busy, ``bin_ready`` is low. It falls at most one bin after the previous group's last bin,
-and rises once the set is free. Bins that wait so are then taken as usual, and the group
+and rises once the set is free. At the block's ports ``bin_ready[i]`` falls at most five bins
+after it for channels 0, 1, 4 and 5 and at most six for channels 2, 3, 6 and 7, because the
+top's bin slices hold four or five more bins of the channel. Bins that wait so are then taken as usual, and the group
 starts at the first of them with ``bin_first`` set. The bins of R symbols accumulate into the
 set. After the last bin of the R-th symbol the group is interpolated from the set, and the
 next group may start accumulating into the other set. A set is busy from its group's start

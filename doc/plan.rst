@@ -1166,7 +1166,9 @@ Run                 Covers
                     mod 8 of 2 to 4 in both sets. Each accepted group of the short spans
                     has its predecessor's points gone before its last bin and
                     ``res_ready`` high, and is held to 22 cycles from last bin to first
-                    point
+                    point. A group of one bin on channels 3 and 4 with the next group
+                    waiting for its set, where the bins accepted after it are held to six
+                    and five
 ``power_up``        both resets falling before the first ``clk`` edge, with every flop
                     that has no reset starting at one and then at random, and a group on
                     every channel after the release
