@@ -30,9 +30,16 @@ at that commit, with these verdicts:
 
 Every miss stands in `signoff/pending` with its figure. Release 1.3 (e0cde50) passed `signoff`
 at both levels as well; releases 1.0 (83bef53), 1.1 (5ad58b1) and 1.2 (eade57f) did not pass
-it at the top. Figures below are from the release 1.4 build unless a row says otherwise. Since
-then the repair stage sets placement estimates again after its setup repair (a22c217), which
-changes no database of that build.
+it at the top. Figures below are from the release 1.4 build unless a row says otherwise.
+
+**The RTL has changed since release 1.4.** Three faults of its RTL were mended at 04aa4ee
+([runs/rtl_faults.rst](runs/rtl_faults.rst)): a first bin that waited for its estimate set took
+SPAN and SEED written after it was accepted, `bin_ready` fell for a cycle after a group of one
+bin with no group behind it, and a fall of `rst_n` at a `reg_clk` edge could hang the register
+port. The layouts and sign-off figures of release 1.4 are of the RTL before these mends; the
+mended RTL has not yet been laid out and signed off. The repair stage also sets placement
+estimates again after its setup repair (a22c217) and its hold repair (2087500), which changes no
+database of the release 1.4 build.
 
 <img src="doc/images/prb_top.png" width="300" alt="prb_top after routing">
 
@@ -44,7 +51,7 @@ in the spine, the west strip, the east head and the central channel.*
 Sign-off and flat figures are from the release's `make signoff`
 ([runs/release_1_4.rst](runs/release_1_4.rst)). The excerpts of `make timing-reports` on the
 release 1.4 layouts are in [runs/timing_release_1_4.rst](runs/timing_release_1_4.rst). `make ci`
-passed on a clean clone of a9020a1 with an empty HOME (10 steps, 0 failed, 914 s).
+passed on a clean clone of c4e7714, with the mended RTL and its tests (11 steps, 0 failed).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -131,7 +138,8 @@ Open:
   count than the build folder's rebuilds the layouts it depends on.
 - The accumulator schedule proof has a wall-clock limit of 55 s a case, and it failed once
   with "time limit reached" while a top sign-off run loaded the machine.
-- The top's seven `clk` chains hold about 485 flops each, little room under 500.
+- The top's seven `clk` chains hold 482 or 483 flops each in release 1.4, little room under
+  500.
 
 ## Layout of the repository
 
