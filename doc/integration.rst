@@ -214,6 +214,15 @@ the top and the partitions leave reset            at the fifth ``clk`` edge afte
 ``reg_ack`` and ``reg_rdata`` fall as soon as ``reg_rst_n`` falls. An access in progress is
 abandoned, and the host starts again with ``reg_req`` low.
 
+Channel register writes
+-----------------------
+
+Firmware can write SPAN and SEED for the next group as soon as the current group's first bin
+has been accepted. The acknowledge of such a write waits until the bins of that channel that the
+block accepted before it have entered the partition. Those bins wait while the channel's next
+group waits for its estimate set, which lasts as long as the result stream holds the channel
+back, and every register access raised after the write waits behind it.
+
 Descriptor scheduling
 ---------------------
 
