@@ -19,7 +19,7 @@ prb_top,bench_latency_cycles,19
 prb_top,bench_symbol_cycles,1920
 prb_top,bench_traffic_from_ns,9507
 prb_top,bench_traffic_to_ns,60176
-prb_top,cell_area_um2,4064.79
+prb_top,cell_area_um2,4168.45
 prb_top,core_area_um2,232192
 prb_top,die_area_um2,234299
 prb_top,excepted_endpoints,816
@@ -31,4 +31,4 @@ prb_top,power_mw,491.369
 prb_top,setup_slack_ns,0.010696
 prb_top,synth_cells,15041
 prb_top,timed_endpoints,32824
-prb_top,wire_length_um,386819
+prb_top,wire_length_um,397866
