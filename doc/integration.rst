@@ -288,19 +288,19 @@ Scan
 ----
 
 The block has 104 scan chains of at most 500 flops each, every chain on one clock. Chain
-lengths are those of release 1.4:
+lengths are those of release 1.5:
 
 ===========================================  ===========  ===================================
 Ports                                        Clock        Chains and flops
 ===========================================  ===========  ===================================
-``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 354
-*i* = 0 to 7, *j* = 0, 6                                  flops
-``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 355
-*i* = 0 to 7, the other *j*                               flops
-``scan_in[96]`` to ``scan_in[102]``,         ``clk``      the top's own chains, 482 flops
-``scan_out[96]`` to ``scan_out[102]``                     (chain 96) or 483
+``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 361
+*i* = 0 to 7, *j* even                                    flops
+``scan_in[12i+j]``, ``scan_out[12i+j]``,     ``clk``      chain *j* of partition *i*, 362
+*i* = 0 to 7, *j* odd                                     flops
+``scan_in[96]`` to ``scan_in[102]``,         ``clk``      the top's own chains, 489 flops
+``scan_out[96]`` to ``scan_out[102]``                     or 490 (chain 102)
 ``scan_in[103]``, ``scan_out[103]``          ``reg_clk``  the top's chain of register-port
-                                                          flops, 85 flops
+                                                          flops, 86 flops
 ===========================================  ===========  ===================================
 
 ``scan_en`` is a static shift enable, high for shift and low for capture, and the chip must

@@ -1012,16 +1012,16 @@ asynchronous clear, are not scanned.
 ==================  ======  ==========================================  ===============
 Level               Chains  Clock                                       Flops a chain
 ==================  ======  ==========================================  ===============
-``prb_channel``     12      ``clk``                                     354 to 355
-``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    482 to 483, 85
+``prb_channel``     12      ``clk``                                     361 to 362
+``prb_top``, own    8       7 on ``clk``, 1 on ``reg_clk`` (bit 103)    489 to 490, 86
 ``prb_top`` ports   104     8 x 12 partition chains and the top's 8
 ==================  ======  ==========================================  ===============
 
 Every chain runs on one clock and holds at most 500 flops. The chain lengths are those of
-release 1.4. A partition has 4,256 flops at TAPS = 3, so its twelve chains hold 354 or 355 each
+release 1.5. A partition has 4,338 flops at TAPS = 3, so its twelve chains hold 361 or 362 each
 and leave room for ECO flops. The top needs eight chains because it registers every partition
-port on its own side too, with flops of each partition's own. Of its 3,488 flops, 3,380 on
-``clk`` fill seven chains of 482 or 483 and 85 on ``reg_clk`` the eighth. The other 23 are not
+port on its own side too, with flops of each partition's own. Of its 3,533 flops, 3,424 on
+``clk`` fill seven chains of 489 or 490 and 86 on ``reg_clk`` the eighth. The other 23 are not
 scanned: the 10 flops of the reset synchronizers and the 13 of the core reset tree (the root,
 three branch flops, eight partition leaves and the top's own leaf).
 

@@ -79,6 +79,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `partition_ndr_cap`_       uncommitted  part.  detailed route    -7.9      -13.8     +6.3       0         0    238 hold buffers
 `release_1_4`_             c38f164      both   sign-off run      +0.9      0.0       +5.8       0         0    both levels PASS
 `timing_release_1_4`_      c38f164      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
+`rtl_faults`_              2087500      part.  repair stage      +22.9     0.0       +5.1       --        0    1 hold buffer, rerouted
+`release_1_5`_             919722e      both   sign-off run      +13.8     0.0       +5.1       0         0    top FAIL on record only
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -129,3 +131,6 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _partition_ndr_cap: partition_ndr_cap.rst
 .. _release_1_4: release_1_4.rst
 .. _timing_release_1_4: timing_release_1_4.rst
+
+.. _rtl_faults: rtl_faults.rst
+.. _release_1_5: release_1_5.rst

@@ -55,6 +55,8 @@ module prb_regs_spread_copy (
     .reg_rst_core_n (reg_rst_core_n),
     .core_rst_n     (core_rst_n),
     .dropped        (16'd0),
+    .bin_accept     (8'd0),
+    .bin_enter      (8'd0),
     .cfg_sel        (cfg_sel),
     .cfg_wr         (cfg_wr),
     .cfg_addr       (cfg_addr),
