@@ -374,7 +374,7 @@ each is bounded to one ``clk`` period in the top's constraints.
 =====  =========================================================================
 Step   Core side of an access
 =====  =========================================================================
-0      held access sampled
+0      held access sampled, and a SPAN or SEED write held here for earlier bins
 1      first register stage of the ``cfg_`` bus
 2      second register stage, the access is presented at the partitions
 4      ``cfg_rdata`` returns from the addressed partition
@@ -395,7 +395,9 @@ A write of a channel's SPAN or SEED is held on the core side until the bins of t
 that the block's bin port accepted before the write reached the core side have entered the
 partition, where they carry the register values (`Group start`_). The top counts each channel's
 bins in its bin slices between the bin port and the partition, and the held write goes out once
-that many bins have been transferred into the partition. ``reg_ack`` then rises as for any
+that many bins have been transferred into the partition. The count is taken in step 0, at
+least four ``clk`` edges after the request's ``reg_clk`` edge, and lags the bin port by two
+edges, so it includes every bin accepted before ``reg_req`` rose. ``reg_ack`` then rises as for any
 other write. The acknowledge can therefore wait for as long as the channel's earlier bins are
 held in the top, for example while the result stream is held and the next group waits for its
 set. No other access and no read is held, but the port takes one access at a time, so an access
