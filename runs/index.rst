@@ -81,6 +81,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `timing_release_1_4`_      c38f164      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 `rtl_faults`_              2087500      part.  repair stage      +22.9     0.0       +5.1       --        0    1 hold buffer, rerouted
 `release_1_5`_             919722e      both   sign-off run      +13.8     0.0       +5.1       0         0    top FAIL on record only
+`timing_release_1_5`_      919722e      both   timing reports    +13.8     0.0       +6.9       --        --   0 data slews, 7 clock
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -134,3 +135,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 
 .. _rtl_faults: rtl_faults.rst
 .. _release_1_5: release_1_5.rst
+.. _timing_release_1_5: timing_release_1_5.rst

@@ -122,4 +122,7 @@ Cells, counted by scripts/cell_census.py on this build: the partition 31,778 syn
 42,463 routed (2,694 taps besides), the top 15,306 synthesized and 34,587 routed (16,818 taps),
 so the block holds 8 x 42,463 + 34,587 = 374,291 routed cells.
 
-Not run on this build: ``make timing-reports``.
+``make timing-reports`` ran afterwards from a clean clone at 54ad4b4 on the routed files of
+this build (``TIMING_FROM``, 1,508 s, eight threads, beside the top's sign-off run with
+``--release``), cut to runs/timing_release_1_5.rst. Its misses are the clock transitions above,
+2 pins over 45 ps in the partition and 5 at the top, and the flat check that counts them.

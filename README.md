@@ -42,9 +42,9 @@ in the spine, the west strip, the east head and the central channel.*
 ## Targets and results
 
 Sign-off and flat figures are from the release's `make signoff`
-([runs/release_1_5.rst](runs/release_1_5.rst)). `make timing-reports` was not run on the
-release 1.5 layouts; its excerpts for release 1.4 are in
-[runs/timing_release_1_4.rst](runs/timing_release_1_4.rst). `make ci` passed on a clean clone of
+([runs/release_1_5.rst](runs/release_1_5.rst)). The excerpts of `make timing-reports` on the
+release 1.5 layouts are in [runs/timing_release_1_5.rst](runs/timing_release_1_5.rst). `make ci`
+passed on a clean clone of
 ea734b0 with an empty HOME (11 steps, 0 failed, 1,113 s).
 
 | Target | Specification | Measured | Source |
@@ -147,7 +147,6 @@ Open:
   with "time limit reached" while a top sign-off run loaded the machine.
 - The top's seven `clk` chains hold 489 or 490 flops each in release 1.5, little room under
   500.
-- `make timing-reports` has not run on the release 1.5 layouts.
 
 ## Layout of the repository
 
