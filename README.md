@@ -24,7 +24,7 @@ with the same inputs, and gave these verdicts:
 | Level or check | Result |
 |---|---|
 | `signoff`, `prb_channel` | `SIGNOFF PASS` (29 checks), and `SIGNOFF PASS` with `--release` |
-| `signoff`, `prb_top` | `SIGNOFF FAIL` on the record alone (29 checks pass): its cell area and wire length moved by more than 2% from release 1.4's figures, which were then renewed from this build with `--record` (919722e) |
+| `signoff`, `prb_top` | in the make run `SIGNOFF FAIL` on the record alone (29 checks pass), as its cell area and wire length moved by more than 2% from release 1.4's figures; with those renewed from this build (919722e), `SIGNOFF PASS` with `--release` (30 checks) |
 | scan shift, four-state reset, bump sources | PASS at both levels |
 | flat timing | FAIL on clock transitions only: 47.5 ps in the partition and 46.0 ps on the top's own tree; setup and hold pass in all eight runs |
 | layout check | FAIL on trunk pieces off the trunk layers (113.2 um in the partition, 71.2 um at the top) |
@@ -79,19 +79,19 @@ aging derate script, with a case that shows it refuses a looser value; the flow 
 from synthesis through scan, clock tree, routing, a repair stage on the routed database, fill
 and GDS; the hand-off views of both levels from `make handoff` (GDS, LEF, Liberty at SS, TT and
 FF, aged Liberty at SS and FF, netlist, SPEF, SDC per mode); the sign-off of both levels by
-`signoff` in releases 1.3 and 1.4, and of the partition in release 1.5, also with `--release`;
+`signoff` in releases 1.3 and 1.4, and in release 1.5 with `--release`;
 setup and hold of the block timed flat in all eight runs.
 
 Open:
 
 - The design is not signed off while the project's flat timing and layout checks fail, on
-  the clock transitions and the trunk layers below, and while no `signoff` run of the release
-  1.5 top has passed its record check.
+  the clock transitions and the trunk layers below.
 - Top sign-off record. The mends added 45 flops and their logic to the top, and the top's cell
   area and wire length moved by 2.6% and 2.9% from release 1.4's record, so the make run's top
   sign-off failed that check alone. The two figures were renewed from this build
-  (`signoff run --record --only placement,routing`); a top `signoff run --release` against them
-  had not ended when these figures were written.
+  (`signoff run --record --only placement,routing`), and `signoff run --release` on the same
+  build then passed the top. No single make run has yet given `SIGNOFF PASS` at both levels on
+  the mended RTL.
 - Partition clock transition at SS: 47.5 ps at SS aged on a level-5 input
   (`clkbuf_5_31_0_clk_regs/A`) in release 1.5, 20.3 ps at TT where `signoff` reads clock pins.
   In release 1.4 the level-0 net `clknet_0_clk_regs` was routed 106 um round to one of its
