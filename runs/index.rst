@@ -80,7 +80,7 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `release_1_4`_             c38f164      both   sign-off run      +0.9      0.0       +5.8       0         0    both levels PASS
 `timing_release_1_4`_      c38f164      both   timing reports    +0.9      0.0       +5.9       --        --   0 data slews, flat pass
 `rtl_faults`_              2087500      part.  repair stage      +22.9     0.0       +5.1       --        0    1 hold buffer, rerouted
-`release_1_5`_             919722e      both   sign-off run      +13.8     0.0       +5.1       0         0    top FAIL on record only
+`release_1_5`_             919722e      both   sign-off run      +13.8     0.0       +5.1       0         0    top PASS after --record
 `timing_release_1_5`_      919722e      both   timing reports    +13.8     0.0       +6.9       --        --   0 data slews, 7 clock
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
