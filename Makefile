@@ -133,10 +133,9 @@ COMMON_TCL := flow/common/setup.tcl flow/common/checks.tcl
 # clock tree and routing settings
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # The partition's trunk guides are not widened (CLOCK_TRUNK_WIDEN). Widened,
-# its trunk below M5 fell from 84.0 to 28.5 um, but the new trunk wires cost
-# the rst_n path into u_result 1.3 ps of aged setup, which had 0.9 ps.
-CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" CLOCK_TRANSITION=40 LEAF_REACH=20 LEAF_MARGIN=5 CLOCK_TRUNK_GUIDES=1 HOLD_MARGIN=16 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
-TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 BRANCH_REGISTERS=1 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl CLOCK_TRUNK_GUIDES=1 CLOCK_TRUNK_WIDEN=1 PARTITION_CLOCK_LATENCY=235 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+# its trunk ran beside the supply straps and one clock pin reached 54.3 ps at SS.
+CHANNEL_ROUTE_ENV := CLOCK_LAYERS=M5-M6 CTS_ARGS="-distance_between_buffers 50" CLOCK_TRANSITION=40 LEAF_REACH=20 LEAF_MARGIN=5 LEAF_DRIVER_REACH=5 CLOCK_TRUNK_GUIDES=1 HOLD_MARGIN=16 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
+TOP_ROUTE_ENV := CLOCK_LAYERS=M6-M7 BRANCH_REGISTERS=1 LEAF_DRIVER_REACH=5 CLOCK_TRUNK_TCL=flow/prb_top/clock_trunk.tcl CLOCK_TRUNK_GUIDES=1 CLOCK_TRUNK_WIDEN=1 PARTITION_CLOCK_LATENCY=235 HOLD_MARGIN=10 LAYER_ADJUSTMENT=0.25 RCX_RULES=$(RCX_RULES)
 
 # GDS from the final DEF, with the cells' and macros' layouts merged in. The
 # technology file's LEF paths count from the DEF's folder, so it is written

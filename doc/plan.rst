@@ -701,15 +701,27 @@ at the middle of the sinks. Repeaters on the long clock wires after the tree was
 the slow pins too, but only some branches took them, and the spread of register arrivals rose
 from 53 ps to 119 ps at the clock stage.
 
+The tree builder can also leave a leaf buffer at its branch point, up to 19 um from its
+registers, and the leaf then covers that distance on M2 to M4. At both levels the clock stage
+moves every leaf buffer that lies more than 5 um outside the box of its registers to their
+median, together with the tree builder's dummy loads on its net, so that the distance is
+covered by the net above it, which runs on the trunk layers. In the partition no leaf buffer
+lies that far out, and at the top twelve do, eight of them in the west strip's branch.
+
 The global router keeps most trunk nets on the clock layers but leaves a few runs on M3 and M4.
 At global route the flow moves every such run of a trunk net up to M6 (east-west) or M5
 (north-south), with via guides at both ends, before detailed routing. At the top it then widens
 every guide of a trunk net on the trunk layers by one gcell on each side. A supply strap can
 cover every track of a gcell on its layer (the VDD and VSS pair on M6 in the partition, a VSS
 strap on M7 at the top), and a guide on such a gcell made the router take the layer below that
-runs the same way, for up to 10 um. The partition's guides are not widened, because its widened
-trunk cost the ``rst_n`` path into the result unit 1.3 ps of aged setup, more than the path
-had.
+runs the same way, for up to 10 um. The partition's guides are not widened. Its widened trunk
+ran beside the straps and slowed its clock edges, to 54.3 ps at SS on one pin.
+
+The repair stage's detailed route draws every net with a non-default rule again, even where its
+pins and cells are unchanged, and it does not keep such a net to its guides. These are the roots
+of the trees and of the gated branches, which the tree builder gives double spacing. For that
+route the stage therefore takes the rule off every such net whose wires stand, and puts it back
+afterwards.
 
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
 leaf wires of almost 400 um, and a register tree built from the port beside a separate trunk

@@ -82,6 +82,10 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `rtl_faults`_              2087500      part.  repair stage      +22.9     0.0       +5.1       --        0    1 hold buffer, rerouted
 `release_1_5`_             919722e      both   sign-off run      +13.8     0.0       +5.1       0         0    top PASS after --record
 `timing_release_1_5`_      919722e      both   timing reports    +13.8     0.0       +6.9       --        --   0 data slews, 7 clock
+`leaf_drivers_trunk`_      uncommitted  top    clock stage       +1.1      0.0       +9.3       --        --   clock pin 41.5 ps est.
+`leaf_drivers_trunk`_      uncommitted  part.  sign-off run      +20.5     0.0       +1.9       0         0    widened, clock 54.3 ps
+`leaf_drivers_trunk`_      uncommitted  top    repair stage      +13.8     0.0       +7.6       --        0    trunk 35.3 um off
+`leaf_drivers_trunk`_      uncommitted  part.  repair stage      +22.9     0.0       +5.1       --        0    trunk 79.9 um off
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -136,3 +140,4 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _rtl_faults: rtl_faults.rst
 .. _release_1_5: release_1_5.rst
 .. _timing_release_1_5: timing_release_1_5.rst
+.. _leaf_drivers_trunk: leaf_drivers_trunk.rst

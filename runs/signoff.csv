@@ -7,13 +7,13 @@ prb_channel,core_area_um2,20614.5
 prb_channel,die_area_um2,21177.2
 prb_channel,excepted_endpoints,0
 prb_channel,exceptions,1
-prb_channel,hold_slack_ns,0.005075
+prb_channel,hold_slack_ns,0.005064
 prb_channel,period_ns,0.976562
-prb_channel,power_mw,59.9726
-prb_channel,setup_slack_ns,0.022934
+prb_channel,power_mw,59.9722
+prb_channel,setup_slack_ns,0.022944
 prb_channel,synth_cells,31778
 prb_channel,timed_endpoints,37576
-prb_channel,wire_length_um,187914
+prb_channel,wire_length_um,187903
 prb_top,bench_group_cycles,15385
 prb_top,bench_latency_cycles,19
 prb_top,bench_symbol_cycles,1920

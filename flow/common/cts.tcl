@@ -55,6 +55,69 @@ if { [info exists ::env(CTS_ARGS)] } {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
   -sink_clustering_enable -repair_clock_nets {*}$options
 
+# leaf drivers away from their registers
+# The tree builder can put a leaf buffer at its branch point rather than among
+# its registers. At the top one such buffer sat 13 um below its 19 registers,
+# its leaf ran that distance on M3, and the registers' clock reached 46.0 ps at
+# SS once routed. A leaf buffer more than LEAF_DRIVER_REACH (um) outside the
+# box of its registers moves to their median, so that the distance is taken by
+# the net above it, which runs on the clock layers.
+if { [info exists ::env(LEAF_DRIVER_REACH)] } {
+  set reach [expr { round($::env(LEAF_DRIVER_REACH) * 1000) }]
+  set moved 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "CLK" && ([string match SDF* $master] || [string match DFF* $master]) } {
+        lassign [pin_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        continue
+      }
+      # the tree builder's dummy loads, buffers and inverters, drive nothing
+      set output [$inst findITerm Y]
+      if { $output == "NULL" || ([$output getNet] != "NULL" && [llength [[$output getNet] getITerms]] > 1) } {
+        set leaf 0
+        break
+      }
+      lappend dummies $inst
+    }
+    if { !$leaf || ![llength $xs] } {
+      continue
+    }
+    lassign [pin_center $driver] x y
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set outside [expr { max([lindex $xs 0] - $x, 0, $x - [lindex $xs end]) + max([lindex $ys 0] - $y, 0, $y - [lindex $ys end]) }]
+    if { $outside <= $reach } {
+      continue
+    }
+    set inst [$driver getInst]
+    set middle [expr { [llength $xs] / 2 }]
+    foreach cell [concat $inst $dummies] {
+      $cell setLocation [lindex $xs $middle] [lindex $ys $middle]
+    }
+    incr moved
+    utl::info FLW 35 "[$inst getName] moved to the median of its [llength $xs] registers, [expr { $outside / 1000.0 }] um outside their box"
+  }
+  utl::info FLW 36 "$moved leaf drivers moved to their registers"
+}
+
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach {iterm root} $sram_pins {
   set center [pin_center $iterm]

@@ -315,6 +315,20 @@ utl::info FLW 75 "[dict size $changed_cells] cells new, resized or moved ($added
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 check_supplies
 
+# The router draws every net with a non-default rule again, although its pins
+# and cells stand: at the top that moved the tile trees' root nets off their
+# guides and doubled the trunk below M6-M7. Nets whose wires stand drop their
+# rule for this route and take it back after.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" && [$net getWire] != "NULL" } {
+    lappend ruled_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 85 "[expr { [llength $ruled_nets] / 2 }] routed nets keep their wires without their non-default rule"
+
 # detailed route
 # The router can stop on pins that it finds no access to (DRT-1231), also on
 # nets that were not touched, and it can leave violations between new wires and
@@ -410,6 +424,9 @@ for { set attempt 1 } { 1 } { incr attempt } {
 set violations [detailed_route_num_drvs]
 if { ![design_is_routed] } {
   utl::error FLW 40 "nets are left unrouted"
+}
+foreach {net rule} $ruled_nets {
+  $net setNonDefaultRule $rule
 }
 check_antennas -report_file $report_dir/eco_antennas.rpt
 save_stage 9_eco

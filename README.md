@@ -29,6 +29,11 @@ with the same inputs, and gave these verdicts:
 | flat timing | FAIL on clock transitions only: 47.5 ps in the partition and 46.0 ps on the top's own tree; setup and hold pass in all eight runs |
 | layout check | FAIL on trunk pieces off the trunk layers (113.2 um in the partition, 71.2 um at the top) |
 
+The flow has changed since release 1.5: the clock stage moves leaf drivers that lie away from
+their registers, and the repair stage keeps the wires of nets with a non-default rule
+([runs/leaf_drivers_trunk.rst](runs/leaf_drivers_trunk.rst)). The layout of that flow is judged
+by a new `make signoff`, whose verdicts are not yet in this file.
+
 Every miss stands in `signoff/pending` with its figure. Releases 1.3 (e0cde50) and 1.4
 (c38f164) passed `signoff` at both levels, with the RTL before the mends; releases 1.0
 (83bef53), 1.1 (5ad58b1) and 1.2 (eade57f) did not pass it at the top. Figures below are from
@@ -104,17 +109,18 @@ Open:
   [runs/partition_clock_twins.rst](runs/partition_clock_twins.rst)). The twins showed that the
   upper levels need buffers at fixed tap points of the outline, as the top's trunk has.
 - The top's own clock transition at SS: 46.0 ps at SS aged on the bin port registers of
-  channel 0 in release 1.5, 41.8 ps at TT; 43.1 ps in release 1.4. Not worked on for release
-  1.5.
+  channel 0 in release 1.5, 41.8 ps at TT; 43.1 ps in release 1.4. Their leaf driver stood
+  13.6 um from its registers, which the clock stage now mends.
 - Trunk layers: pieces below the trunk layers at both levels (figures above). The long ones in
-  the partition lie under trunk guides whose gcells have every track on the trunk layer under a
-  supply strap, so the router takes the layer below. Guides widened by one gcell took the
-  partition to 28.5 um, but cost release 1.4's partition 0.4 ps of aged setup, so its guides
-  are not widened ([runs/trunk_guides.rst](runs/trunk_guides.rst)). At the top the widened
-  guides give about 50 um as routed, and each full detailed route of the repair stage redraws
-  the tile trees' level-0 nets in the spine off their guides: 71.2 um after its one round in
-  release 1.5, 171.6 um after two rounds in release 1.4. What is left besides are joins
-  between pins of one trunk net less than about 3 um apart.
+  the partition lay under trunk guides whose gcells have every track on the trunk layer under a
+  supply strap, so the router takes the layer below. Guides widened by one gcell, as at the top,
+  took the partition to 22.9 um, but its clock edges to 54.3 ps at SS, so its guides are not
+  widened ([runs/trunk_guides.rst](runs/trunk_guides.rst),
+  [runs/leaf_drivers_trunk.rst](runs/leaf_drivers_trunk.rst)). At both levels the repair
+  stage's detailed route redrew the nets with a non-default rule off their guides (the
+  partition from 79.9 to 113.2 um, the top from 35.3 to 71.2 um in release 1.5), which the
+  repair stage now avoids. What is left besides are joins between pins of one trunk net less
+  than about 3 um apart.
 - At global route the clock nets above the leaves carry about 1.45 times the capacitance that
   extraction gives them (0.119 fF per um extracted on M5 against the estimate's 0.172), because
   the estimate does not see their double spacing. Scaling them to the extracted figure took the
