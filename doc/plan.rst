@@ -701,12 +701,12 @@ at the middle of the sinks. Repeaters on the long clock wires after the tree was
 the slow pins too, but only some branches took them, and the spread of register arrivals rose
 from 53 ps to 119 ps at the clock stage.
 
-The tree builder can also leave a leaf buffer at its branch point, up to 19 um from its
+The tree builder can also leave a leaf buffer at its branch point, up to 20 um from its
 registers, and the leaf then covers that distance on M2 to M4. At both levels the clock stage
 moves every leaf buffer that lies more than 5 um outside the box of its registers to their
 median, together with the tree builder's dummy loads on its net, so that the distance is
 covered by the net above it, which runs on the trunk layers. In the partition no leaf buffer
-lies that far out, and at the top twelve do, eight of them in the west strip's branch.
+lies that far out, and at the top ten do, all in the west strip's branch.
 
 The global router keeps most trunk nets on the clock layers but leaves a few runs on M3 and M4.
 At global route the flow moves every such run of a trunk net up to M6 (east-west) or M5

@@ -86,6 +86,8 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `leaf_drivers_trunk`_      uncommitted  part.  sign-off run      +20.5     0.0       +1.9       0         0    widened, clock 54.3 ps
 `leaf_drivers_trunk`_      uncommitted  top    repair stage      +13.8     0.0       +7.6       --        0    trunk 35.3 um off
 `leaf_drivers_trunk`_      uncommitted  part.  repair stage      +22.9     0.0       +5.1       --        0    trunk 79.9 um off
+`release_1_6`_             ba298f0      both   sign-off run      +13.7     0.0       +5.1       0         0    both levels PASS
+`timing_release_1_6`_      ba298f0      both   timing reports    +12.9     0.0       +7.1       --        --   0 data slews, 2 clock
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -141,3 +143,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _release_1_5: release_1_5.rst
 .. _timing_release_1_5: timing_release_1_5.rst
 .. _leaf_drivers_trunk: leaf_drivers_trunk.rst
+.. _release_1_6: release_1_6.rst
+.. _timing_release_1_6: timing_release_1_6.rst
