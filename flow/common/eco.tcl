@@ -91,6 +91,20 @@ proc timing_summary { phase } {
     data_slew $data clock_slew $clock worst_slew $worst]
 }
 
+# clock input pins over a transition bound (ps), slowest first
+proc slow_clock_pins { bound } {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if { [sta::is_clock $pin] && [get_property $pin direction] == "input" } {
+      set slew [get_property $pin slew_max]
+      if { $slew > $bound } {
+        lappend pins [list $pin $slew]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 1 $pins]
+}
+
 proc write_summary { before after changes } {
   global report_dir
   set rows {
@@ -119,6 +133,9 @@ if { [info exists ::env(ECO_ROUND)] } {
   set round $::env(ECO_ROUND)
 }
 set from [expr { $round > 1 ? "9_eco_[expr { $round - 1 }]" : "9_route" }]
+if { ![info exists ::env(ECO_AFTER_CLOCK)] } {
+  set ::env(ECO_AFTER_CLOCK) 0
+}
 
 # timing of the routed design
 load_stage $from
@@ -165,6 +182,67 @@ foreach pin $no_access_before {
     dict set violation_nets [$net getName] 1
   }
 }
+set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 }]
+# clock pins over the limit
+# Every driver of the partition's upper tree is a BUFx24, and the routed wires
+# of two level-2 nets still took their far loads over the 45 ps clock limit at
+# SS: each such net runs 60 um from its driver to two level-5 buffers among
+# their registers. Moving those buffers toward the driver took their own leaf
+# inputs to 49 ps instead. For each clock pin over CLOCK_ECO_TRANSITION (ps,
+# extracted), the loads of its net that lie nearer that pin than the driver
+# get a repeater of their own, halfway between the driver and their median,
+# so that each of the two nets takes half the distance. Placement estimates of
+# the split nets left hold misses of 2.5 ps into an SRAM behind one of them, so
+# the round that inserts repeaters only routes them, and the next round repairs
+# timing from its extracted parasitics, with the first round's hold margin.
+set repeaters {}
+if { !$repair_off && $round == 1 && [info exists ::env(CLOCK_ECO_TRANSITION)] } {
+  set grouped {}
+  foreach item [slow_clock_pins $::env(CLOCK_ECO_TRANSITION)] {
+    lassign $item pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [dict exists $grouped [$iterm getId]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      utl::warn FLW 88 "[get_full_name $pin] at [format %.1f $slew] ps has no driver to split from"
+      continue
+    }
+    lassign [pin_center $driver] driver_x driver_y
+    lassign [pin_center $iterm] pin_x pin_y
+    set group {}
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+      if { [$load getIoType] != "INPUT" } {
+        continue
+      }
+      lassign [pin_center $load] x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) < abs($x - $driver_x) + abs($y - $driver_y) } {
+        lappend group $load
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set loads [llength [$net getITerms]]
+    if { [llength $group] == $loads - 1 } {
+      utl::warn FLW 88 "[get_full_name $pin] at [format %.1f $slew] ps: every load of [$net getName] lies nearer it than the driver"
+      continue
+    }
+    set middle [expr { [llength $xs] / 2 }]
+    set x [expr { ($driver_x + [lindex [lsort -integer $xs] $middle]) / 2 }]
+    set y [expr { ($driver_y + [lindex [lsort -integer $ys] $middle]) / 2 }]
+    foreach load $group {
+      dict set grouped [$load getId] 1
+    }
+    lappend repeaters [list $net $group $x $y]
+    utl::info FLW 86 "[get_full_name $pin] at [format %.1f $slew] ps: [llength $group] of [expr { $loads - 1 }] loads of [$net getName] to a repeater at [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]"
+  }
+  utl::info FLW 87 "[llength $repeaters] clock repeaters to insert"
+}
+
 set pending {}
 dict for {key value} $before {
   dict set pending $key --
@@ -176,9 +254,8 @@ write_summary $before $pending {}
 # make finds the stage up to date.
 # ECO_REPAIR=0 passes the routed database on as it is, for a level whose repair
 # round cannot yet be routed.
-set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 }]
-if { $repair_off || ([dict get $before data_slew] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0
-                      && [dict get $before violations] == 0) } {
+if { $repair_off || ([llength $repeaters] == 0 && [dict get $before data_slew] == 0
+                      && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before violations] == 0) } {
   write_summary $before $before [list repair [expr { $repair_off ? "off" : "none" }]]
   file copy -force $level_dir/$from.odb $level_dir/9_eco.odb.tmp
   file rename -force $level_dir/9_eco.odb.tmp $level_dir/9_eco.odb
@@ -217,40 +294,63 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
-# No margins here, because the misses are read from extracted parasitics. At the
-# flow's 20% the partition took 35 buffers in 30 nets where 2 buffers cleared
-# every data miss, and setup fell from +14.8 to -31.3 ps once routed.
-repair_design
-# ECO_SETUP=0 leaves setup alone. At the top, setup repair on the routed
-# database stopped with GRT-0703 on the net into a partition's scan input, a
-# path that the flow times with a margin that sign-off does not have.
-set setup_repair [expr { ![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) != 0 }]
-if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  # setup repair leaves the global routes as the source
-  est::set_parasitics_src placement
+set repeater_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set repeater_names {}
+foreach repeater $repeaters {
+  lassign $repeater net group x y
+  set name [[[net_driver $net] getInst] getName]
+  set buffer [odb::dbInst_create $block $repeater_master clkrep_$name]
+  set output [odb::dbNet_create $block clknet_rep_$name]
+  $output setSigType CLOCK
+  $output setNonDefaultRule [$net getNonDefaultRule]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $group {
+    $load connect $output
+  }
+  $buffer setLocation [expr { $x - [$repeater_master getWidth] / 2 }] [expr { $y - [$repeater_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  lappend repeater_names [$buffer getName]
 }
-# Hold repair comes last, because setup repair can take away hold slack.
-# A later round repairs only what misses: its margin was spent in the first.
-# Without a setup margin, hold repair at the top put a 48 ps buffer behind
-# res_ready's first gate and took the paths into the packer from +31.2 to
-# -5.8 ps. With 15 ps it left them at +31.2 and reached the same hold with 61
-# buffers instead of 79.
-repair_timing -hold -setup_margin 15 -hold_margin [expr { $round == 1 ? $::env(HOLD_MARGIN) : 0 }] -verbose
-# hold repair leaves the global routes as the source too
-est::set_parasitics_src placement
-# hold buffers load the nets that they split
-repair_design
-
-# setup after transition repair
-# Transition repair takes no account of setup. At the top it put a BUFx16f with
-# 47 loads on res_ready's fanout, which took the packer's paths from +28.3 to
-# +2.5 ps here and to -4.0 ps at sign-off. ECO_SETUP_SIZING (ps) wins such
-# paths back by resizing cells only, so no net is added.
-if { [info exists ::env(ECO_SETUP_SIZING)] } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_SIZING) -sequence "sizeup,vt_swap,swap" -repair_tns 100 -verbose
-  # setup repair leaves the global routes as the source
+global_connect
+if { ![llength $repeaters] } {
+  set hold_margin [expr { $round == 1 || $::env(ECO_AFTER_CLOCK) ? $::env(HOLD_MARGIN) : 0 }]
+  # No margins here, because the misses are read from extracted parasitics. At the
+  # flow's 20% the partition took 35 buffers in 30 nets where 2 buffers cleared
+  # every data miss, and setup fell from +14.8 to -31.3 ps once routed.
+  repair_design
+  # ECO_SETUP=0 leaves setup alone. At the top, setup repair on the routed
+  # database stopped with GRT-0703 on the net into a partition's scan input, a
+  # path that the flow times with a margin that sign-off does not have.
+  set setup_repair [expr { ![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) != 0 }]
+  if { $setup_repair && [sta::worst_slack_cmd max] < 0 } {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    # setup repair leaves the global routes as the source
+    est::set_parasitics_src placement
+  }
+  # Hold repair comes last, because setup repair can take away hold slack.
+  # A later round repairs only what misses: its margin was spent in the first,
+  # unless that one only inserted clock repeaters.
+  # Without a setup margin, hold repair at the top put a 48 ps buffer behind
+  # res_ready's first gate and took the paths into the packer from +31.2 to
+  # -5.8 ps. With 15 ps it left them at +31.2 and reached the same hold with 61
+  # buffers instead of 79.
+  repair_timing -hold -setup_margin 15 -hold_margin $hold_margin -verbose
+  # hold repair leaves the global routes as the source too
   est::set_parasitics_src placement
+  # hold buffers load the nets that they split
+  repair_design
+
+  # setup after transition repair
+  # Transition repair takes no account of setup. At the top it put a BUFx16f with
+  # 47 loads on res_ready's fanout, which took the packer's paths from +28.3 to
+  # +2.5 ps here and to -4.0 ps at sign-off. ECO_SETUP_SIZING (ps) wins such
+  # paths back by resizing cells only, so no net is added.
+  if { [info exists ::env(ECO_SETUP_SIZING)] } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_SIZING) -sequence "sizeup,vt_swap,swap" -repair_tns 100 -verbose
+    # setup repair leaves the global routes as the source
+    est::set_parasitics_src placement
+  }
 }
 
 # legalization
@@ -437,7 +537,16 @@ set after [timing_summary after]
 dict set after violations $violations
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_dir/eco_paths.rpt
-write_summary $before $after [list \
+set clock_changes {}
+if { [info exists ::env(CLOCK_ECO_TRANSITION)] } {
+  set slow_after [slow_clock_pins $::env(CLOCK_ECO_TRANSITION)]
+  foreach item $slow_after {
+    utl::warn FLW 90 "[get_full_name [lindex $item 0]] at [format %.1f [lindex $item 1]] ps after repair"
+  }
+  set clock_changes [list "clock repeaters" $repeater_names \
+    "clock pins over $::env(CLOCK_ECO_TRANSITION) ps after" [llength $slow_after]]
+}
+write_summary $before $after [list {*}$clock_changes \
   "cells new, resized or moved" [dict size $changed_cells] "cells added" $added \
   "nets added" $new_nets "wires redrawn" $rerouted "router attempts" $attempt]
 
@@ -447,16 +556,20 @@ write_summary $before $after [list \
 # round, where its estimate had it under the limit. Such pins are repaired
 # again in a new session from this round's routed database, now with its own
 # extracted parasitics, up to three rounds.
-if { [dict get $after data_slew] > 0 && $violations == 0 && $round < 3 } {
+if { ([dict get $after data_slew] > 0 || [llength $repeaters]) && $violations == 0 && $round < 3 } {
   set next [expr { $round + 1 }]
-  utl::warn FLW 83 "[dict get $after data_slew] data pins over the transition limit after round $round (worst [dict get $after worst_slew]); round $next starts from this round's routed database"
+  if { [llength $repeaters] } {
+    utl::info FLW 91 "round $round inserted [llength $repeaters] clock repeaters; round $next repairs timing from this round's routed database"
+  } else {
+    utl::warn FLW 83 "[dict get $after data_slew] data pins over the transition limit after round $round (worst [dict get $after worst_slew]); round $next starts from this round's routed database"
+  }
   file copy -force $level_dir/9_eco.odb $level_dir/9_eco_$round.odb
   foreach name {eco eco_before_electrical eco_after_electrical eco_paths} {
     file copy -force $report_dir/$name.rpt $report_dir/${name}_round$round.rpt
   }
   set log $level_dir/logs/eco_round$next.log
   if { [catch {
-    exec env ECO_NO_ACCESS= ECO_ROUND=$next [info nameofexecutable] -no_init -no_splash -exit \
+    exec env ECO_NO_ACCESS= ECO_ROUND=$next ECO_AFTER_CLOCK=[llength $repeaters] [info nameofexecutable] -no_init -no_splash -exit \
       -threads $::env(THREADS) [info script] > $log 2>@1
   } message] } {
     utl::error FLW 84 "round $next of the repair stage failed, see $log: $message"
