@@ -723,6 +723,17 @@ of the trees and of the gated branches, which the tree builder gives double spac
 route the stage therefore takes the rule off every such net whose wires stand, and puts it back
 afterwards.
 
+Once the partition is routed, a level-2 net can still carry its edge over the clock limit to
+its farthest loads, with every driver above them a BUFx24 and the wire setting the edge. The
+repair stage reads every clock pin at SS from the extracted wires. For each pin over 44 ps,
+the loads of its net that lie nearer that pin than the driver are moved to a BUFx24 repeater
+halfway between the driver and their median, so that each net covers half the distance. The
+round that inserts repeaters only routes them, and the next round repairs timing from its own
+extraction, since the clocks behind a repeater arrive later and the placement estimates of the
+split nets hid hold misses into an SRAM. In the partition this gives two repeaters, one for two
+of the eight level-5 buffers of ``clknet_2_3_0_clk_regs`` and one for four of the eight of
+``clknet_2_0_0_clk_regs``.
+
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
 leaf wires of almost 400 um, and a register tree built from the port beside a separate trunk
 clocked the top's registers from 397 to 547 ps while the partitions' flops saw about 480 to
