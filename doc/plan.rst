@@ -730,7 +730,8 @@ the loads of its net that lie nearer that pin than the driver are moved to a BUF
 halfway between the driver and their median, so that each net covers half the distance. The
 round that inserts repeaters only routes them, and the next round repairs timing from its own
 extraction, since the clocks behind a repeater arrive later and the placement estimates of the
-split nets hid hold misses into an SRAM. In the partition this gives two repeaters, one for two
+split nets do not show the hold misses that follow (into an SRAM's address pins in the
+partition). In the partition this gives two repeaters, one for two
 of the eight level-5 buffers of ``clknet_2_3_0_clk_regs`` and one for four of the eight of
 ``clknet_2_0_0_clk_regs``.
 

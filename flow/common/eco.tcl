@@ -184,17 +184,16 @@ foreach pin $no_access_before {
 }
 set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0 }]
 # clock pins over the limit
-# Every driver of the partition's upper tree is a BUFx24, and the routed wire of
-# a level-2 net still took its two far loads to 47.5 and 45.6 ps at SS, 49 and
-# 61 um from the driver. Moving those level-5 buffers toward the driver took
-# their own leaf inputs to 49 ps instead. For each clock pin over
-# CLOCK_ECO_TRANSITION (ps, extracted), the loads of its net that lie nearer
-# that pin than the driver get a repeater of their own, halfway between the
-# driver and their median, so that each of the two nets covers half the
-# distance. The placement estimates of the split nets hid hold misses of 2.5 ps
-# into an SRAM behind a repeater, so the round that inserts repeaters only
-# routes them, and the next round repairs timing from its own extraction, with
-# the first round's hold margin.
+# A level-2 net of the partition's tree, with a BUFx24 driver, reaches level-5
+# buffers 50 to 60 um away, and its routed wire takes their inputs over the
+# 45 ps clock limit at SS. For each clock pin over CLOCK_ECO_TRANSITION (ps,
+# extracted), the loads of its net that lie nearer that pin than the driver get
+# a repeater of their own, halfway between the driver and their median, so that
+# each of the two nets covers half the distance. The clocks behind a repeater
+# arrive later, and the placement estimates of the split nets do not show the
+# hold misses that follow, so the round that inserts repeaters only routes them
+# and the next round repairs timing from its own extraction, with the first
+# round's hold margin.
 set repeaters {}
 if { !$repair_off && $round == 1 && [info exists ::env(CLOCK_ECO_TRANSITION)] } {
   set grouped {}
