@@ -88,6 +88,10 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `leaf_drivers_trunk`_      uncommitted  part.  repair stage      +22.9     0.0       +5.1       --        0    trunk 79.9 um off
 `release_1_6`_             ba298f0      both   sign-off run      +13.7     0.0       +5.1       0         0    both levels PASS
 `timing_release_1_6`_      ba298f0      both   timing reports    +12.9     0.0       +7.1       --        --   0 data slews, 2 clock
+`clock_repeaters`_         06f60d4      part.  repair stage      +18.9     0.0       +4.0       --        0    2 repeaters, clock 43.3
+`clock_repeaters`_         uncommitted  part.  repair stage      +18.9     0.0       +4.0       --        0    1 repeater, skew 56.2 ps
+`release_1_7`_             06f60d4      both   sign-off run      +15.8     0.0       +4.0       0         0    both levels PASS
+`timing_release_1_7`_      06f60d4      both   timing reports    +5.5      0.0       +4.0       --        --   0 data slews, 0 clock
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -145,3 +149,6 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _leaf_drivers_trunk: leaf_drivers_trunk.rst
 .. _release_1_6: release_1_6.rst
 .. _timing_release_1_6: timing_release_1_6.rst
+.. _clock_repeaters: partition_clock_repeaters.rst
+.. _release_1_7: release_1_7.rst
+.. _timing_release_1_7: timing_release_1_7.rst

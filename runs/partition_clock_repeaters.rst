@@ -74,5 +74,39 @@ The worst clock pins after round 2, SS, ``func_aged``, extracted::
     42.0  clkbuf_2_1_0_clk_regs/A
     41.0  clkbuf_sram_u_store_u_sram_a1_u_ram/Y
 
-The repeaters are kept (06f60d4). The pins left at 42 to 43.3 ps are the level-2 inputs on
-the level-0 net and the dummy load ``clkload29``, which were not changed.
+The repeaters were kept at 06f60d4, and release 1.7 (runs/release_1_7.rst) reproduced these
+figures. The pins left at 42 to 43.3 ps are the level-2 inputs on the level-0 net and the
+dummy load ``clkload29``, which were not changed.
+
+Threshold
+---------
+
+Release 1.7 then failed the flat timing check on the skew inside each partition, 62.3 ps
+against the plan's 60 ps share (``func_aged`` at SS). The latest register, ``bin_data_q[11]``,
+hangs behind the second repeater, the one that the 44 ps threshold put on
+``clknet_2_0_0_clk_regs`` for ``clkbuf_5_0_0_clk_regs/A`` at 44.2 ps, a pin that met the limit.
+The earliest, ``u_store.ram_wdata[450]``, hangs on one of the six loads that
+``clknet_2_3_0_clk_regs`` kept, whose edge arrives sooner once the two far loads have left the
+net.
+
+The repair stage was run again on the same routed partition with the threshold at 45 ps, at
+four threads, and ``scripts/flat_timing.tcl`` timed the result alone (netlist and SPEF of the
+repair stage's database):
+
+=================================  ==================  ==================
+Partition alone, ``func_aged`` SS  threshold 44 ps     threshold 45 ps
+                                   (release 1.7)       (trial)
+=================================  ==================  ==================
+clock repeaters                    2                   1
+hold buffers in round 2            7                   8
+skew inside the partition          62.3 ps             56.2 ps
+insertion inside the partition     266.3 ps            260.2 ps
+worst clock pin                    43.3 ps             44.2 ps
+                                   (``clkbuf_2_0_0``)  (``clkbuf_5_0_0``)
+setup, SS aged                     +18.9 ps            +18.9 ps
+hold, FF aged                      +4.0 ps             +4.0 ps
+flat timing check, partition       FAIL (skew)         PASS
+=================================  ==================  ==================
+
+The threshold is now 45 ps (the Makefile). It has not run through ``make signoff``, and the
+figures above come from a four-thread route of the repair stage, where the flow runs at eight.
