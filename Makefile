@@ -177,9 +177,9 @@ $(eval $(call timing_report,prb_channel,6_place))
 $(eval $(call stage,prb_channel,7_cts,6_place,flow/common/cts.tcl,flow/common/nets.tcl flow/common/clock_figures.tcl,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call stage,prb_channel,8_global_route,7_cts,flow/common/global_route.tcl,flow/common/clock_figures.tcl flow/common/trunk.tcl flow/common/nets.tcl,$(CHANNEL_ROUTE_ENV) SETUP_MARGIN=20))
 $(eval $(call stage,prb_channel,9_route,8_global_route,flow/common/route.tcl,,$(CHANNEL_ROUTE_ENV)))
-# The repair stage gives clock pins over the 45 ps limit at SS a repeater. At
-# 44 ps it also split a net whose pins met the limit, and the registers behind
-# that repeater took the skew inside the partition over its 60 ps share.
+# The repair stage gives a clock repeater only where a pin misses the 45 ps
+# limit at SS, since each repeater widens the skew inside the partition (see
+# flow/common/eco.tcl).
 $(eval $(call stage,prb_channel,9_eco,9_route,flow/common/eco.tcl,flow/common/extract.tcl flow/common/eco_reports.tcl flow/common/nets.tcl,$(CHANNEL_ROUTE_ENV) HOLD_MARGIN=4 CLOCK_ECO_TRANSITION=45))
 $(eval $(call stage,prb_channel,10_final,9_eco,flow/common/final.tcl,,$(CHANNEL_ROUTE_ENV)))
 $(eval $(call gds,prb_channel))

@@ -189,11 +189,14 @@ set repair_off [expr { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 
 # 45 ps clock limit at SS. For each clock pin over CLOCK_ECO_TRANSITION (ps,
 # extracted), the loads of its net that lie nearer that pin than the driver get
 # a repeater of their own, halfway between the driver and their median, so that
-# each of the two nets covers half the distance. The clocks behind a repeater
-# arrive later, and the placement estimates of the split nets do not show the
-# hold misses that follow, so the round that inserts repeaters only routes them
-# and the next round repairs timing from its own extraction, with the first
-# round's hold margin.
+# each of the two nets covers half the distance. CLOCK_ECO_TRANSITION is the
+# limit itself, not a margin under it: a repeater delays the clocks behind it
+# and advances those of the loads left on the net, so each one moves the skew
+# inside the level at both ends, and it goes only where a pin misses the limit.
+# The clocks behind a repeater arrive later, and the placement estimates of the
+# split nets do not show the hold misses that follow, so the round that inserts
+# repeaters only routes them and the next round repairs timing from its own
+# extraction, with the first round's hold margin.
 set repeaters {}
 if { !$repair_off && $round == 1 && [info exists ::env(CLOCK_ECO_TRANSITION)] } {
   set grouped {}
