@@ -30,14 +30,15 @@ tree had no reset of its own, and a short span missed the partition's latency (d
 cases C3 and C4). A later change to the RTL is made as an ECO: a patch that the build applies to
 a copy, with a sign-off configuration of its own.
 
-Release 1.7 is commit 06f60d4, built by ``make signoff`` from an empty build folder. Both
-levels pass ``signoff``. The design is not yet signed off, because the project's flat timing
-check fails on the skew inside a partition and its layout check on pieces of clock trunk below
-the trunk layers; the verdicts and the misses left open stand in the README and in the run
-record Release 1.7. Releases 1.3 (commit e0cde50), 1.4 (commit c38f164) and 1.6 (commit
+Release 1.8 is commit e185a5b, built by ``make signoff`` from an empty build folder. Both levels
+pass ``signoff``, and the project's flat timing check passes. The design is not yet signed off,
+because the project's layout check fails on pieces of clock trunk below the trunk layers; the
+verdicts and the misses left open stand in the README and in the run record Release 1.8. Release
+1.7 (commit 06f60d4) passed ``signoff`` at both levels and failed the flat timing check on the
+skew inside a partition. Releases 1.3 (commit e0cde50), 1.4 (commit c38f164) and 1.6 (commit
 ba298f0) passed ``signoff`` at both levels too. Release 1.5 (commit 919722e) failed the record
-check at the top and passed once the record was renewed, and releases 1.0 (commit 83bef53),
-1.1 (commit 5ad58b1) and 1.2 (commit eade57f) did not pass it at the top.
+check at the top and passed once the record was renewed, and releases 1.0 (commit 83bef53), 1.1
+(commit 5ad58b1) and 1.2 (commit eade57f) did not pass it at the top.
 
 Partition prb_channel
 ---------------------
@@ -726,16 +727,16 @@ afterwards.
 
 Once the partition is routed, a level-2 net can still carry its edge over the clock limit to
 its farthest loads, with every driver above them a BUFx24 and the wire setting the edge. The
-repair stage reads every clock pin at SS from the extracted wires. For each pin over 45 ps,
-the loads of its net that lie nearer that pin than the driver are moved to a BUFx24 repeater
-halfway between the driver and their median, so that each net covers half the distance. The
-round that inserts repeaters only routes them, and the next round repairs timing from its own
-extraction, since the clocks behind a repeater arrive later and the placement estimates of the
-split nets do not show the hold misses that follow (into an SRAM's address pins in the
-partition). In the partition this gives one repeater, for two of the eight level-5
-buffers of ``clknet_2_3_0_clk_regs``. A repeater delays the registers behind it, so a pin that
-meets the limit keeps its net whole: a threshold of 44 ps also split ``clknet_2_0_0_clk_regs``
-and took the skew inside the partition from 56.2 to 62.3 ps, over its 60 ps share.
+repair stage reads every clock pin at SS from the extracted wires. For each pin over the 45 ps
+limit, the loads of its net that lie nearer that pin than the driver are moved to a BUFx24
+repeater halfway between the driver and their median, so that each net covers half the
+distance. The threshold is the limit itself and not a margin under it. A repeater delays the
+registers behind it and advances those on the loads that its net keeps, so it moves the skew
+inside the partition at both ends, against a share of 60 ps; a net whose pins all meet the limit
+therefore stays whole. The round that inserts repeaters only routes them, and the next round
+repairs timing from its own extraction, since the clocks behind a repeater arrive later and the
+placement estimates of the split nets do not show the hold misses that follow (into an SRAM's
+address pins in the partition).
 
 At the top the tree builder would put the eight partition ``clk`` pins on a macro tree with
 leaf wires of almost 400 um, and a register tree built from the port beside a separate trunk

@@ -92,6 +92,9 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 `clock_repeaters`_         uncommitted  part.  repair stage      +18.9     0.0       +4.0       --        0    1 repeater, skew 56.2 ps
 `release_1_7`_             06f60d4      both   sign-off run      +15.8     0.0       +4.0       0         0    both levels PASS
 `timing_release_1_7`_      06f60d4      both   timing reports    +5.5      0.0       +4.0       --        --   0 data slews, 0 clock
+`clock_repeaters`_         e185a5b      part.  repair stage      +18.9     0.0       +4.0       --        0    eight threads, as trial
+`release_1_8`_             e185a5b      both   sign-off run      +18.4     0.0       +4.0       0         0    both levels PASS
+`timing_release_1_8`_      e185a5b      both   timing reports    +18.4     0.0       +4.0       --        --   0 data slews, 0 clock
 =========================  ===========  =====  ================  ========  ========  =========  ========  ===  ========================
 
 .. _trial_placement: trial_placement.rst
@@ -152,3 +155,5 @@ Run                        RTL          Level  Stage reached     WNS (ps)  TNS (
 .. _clock_repeaters: partition_clock_repeaters.rst
 .. _release_1_7: release_1_7.rst
 .. _timing_release_1_7: timing_release_1_7.rst
+.. _release_1_8: release_1_8.rst
+.. _timing_release_1_8: timing_release_1_8.rst

@@ -108,5 +108,9 @@ hold, FF aged                      +4.0 ps             +4.0 ps
 flat timing check, partition       FAIL (skew)         PASS
 =================================  ==================  ==================
 
-The threshold is now 45 ps (the Makefile). It has not run through ``make signoff``, and the
-figures above come from a four-thread route of the repair stage, where the flow runs at eight.
+The repair stage was then run a third time on the same routed partition at eight threads, the
+flow's count, with the threshold at 45 ps. Its reports (one repeater, 8 hold buffers, setup
++18.9 ps, hold +4.0 ps, 0 clock pins over 45 ps) and the partition's flat figures above came out
+the same to the tenth of a ps as in the four-thread trial. The partition's layout check on its
+database read 75.8 um of trunk off M5-M6 in 78 pieces, as in release 1.7. The threshold is the
+limit, 45 ps, at e185a5b, and release 1.8 (runs/release_1_8.rst) is its ``make signoff`` run.
