@@ -41,7 +41,7 @@ in the spine, the west strip, the east head and the central channel.*
 Sign-off and flat figures are from the release's `make signoff`
 ([runs/release_1_8.rst](runs/release_1_8.rst)). The excerpts of `make timing-reports` on the
 release 1.8 layouts are in [runs/timing_release_1_8.rst](runs/timing_release_1_8.rst). `make ci`
-passed through `.ci/run` on a clean clone of b4bf481 with an empty HOME (11 steps, 0 failed, 843 s).
+passed through `.ci/run` on a clean clone of 2342796 with an empty HOME (11 steps, 0 failed, 757 s).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
