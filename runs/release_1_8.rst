@@ -125,8 +125,14 @@ functions: 24 nets in both releases. One net makes up most of the growth:
 ``clkbranch11_start_net``, the east-west M6 run of the east head's branch at y 207.4 um, now
 leaves M6 for 28 pieces of 0.1 to 0.9 um on M5 and M4 every 4 um from x 461.6 to 509.6 um
 (12.8 um in all; 0 in release 1.7). The rest are joins of 1 to 3.6 um on M3 to M5 near pins, as
-in release 1.7 (44.6 um in 28 pieces against 36.4 um in 32). The cause of the run of pieces on
-``clkbranch11_start_net`` was not looked into.
+in release 1.7 (44.6 um in 28 pieces against 36.4 um in 32).
+
+``clkbranch11_start_net`` is a two-pin net of 56 um from ``clkbranch11_start`` to
+``clkbranch11_wire_1``, whose receiver lies 0.27 um further north than in release 1.7. Its wire,
+decoded from the routed database, runs on the M6 track at y 207.376 um, under the VDD strap on
+M6 at y 207.870 to 208.158 um, and every 4 um it leaves that track for 0.4 to 0.9 um on M5 and
+0.1 to 0.5 um on M4, or for a hop on M7, and comes back. What the router avoids on the M6 track
+at those points was not found.
 
 Cells, counted by scripts/cell_census.py on this build: the partition 31,778 synthesized and
 42,471 routed (2,694 taps besides), the top 15,306 synthesized and 34,384 routed (16,818 taps),

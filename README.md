@@ -89,13 +89,14 @@ Open:
   repeaters.
 - Trunk layers: pieces below the trunk layers at both levels (figures above), grown at the top
   from 36.4 um in release 1.7 to 57.4 um. The long ones in the partition lie under trunk guides
-  whose gcells have every track on the trunk layer under a supply strap, so the router takes
-  the layer below. Guides widened by one gcell, as at the top, took the partition to 22.9 um,
-  but one of its clock pins to 54.3 ps at SS, so its guides are not widened ([runs/trunk_guides.rst](runs/trunk_guides.rst),
-  [runs/leaf_drivers_trunk.rst](runs/leaf_drivers_trunk.rst)). At the top, 12.8 um of the 57.4 um
-  lie in 28 pieces of 0.1 to 0.9 um on M5 and M4, every 4 um along the M6 run of
-  `clkbranch11_start_net`, whose cause was not looked into; the rest are joins of 1 to 3.6 um
-  near pins, as in release 1.7 ([runs/release_1_8.rst](runs/release_1_8.rst)).
+  whose gcells have every track on the trunk layer under a supply strap, so the router takes the
+  layer below. Guides widened by one gcell, as at the top, took the partition to 22.9 um, but
+  one of its clock pins to 54.3 ps at SS, so its guides are not widened
+  ([runs/trunk_guides.rst](runs/trunk_guides.rst),
+  [runs/leaf_drivers_trunk.rst](runs/leaf_drivers_trunk.rst)). At the top, 12.8 um of the 57.4
+  um lie in 28 pieces of 0.1 to 0.9 um on M5 and M4, every 4 um along the M6 run of
+  `clkbranch11_start_net` beside an M6 supply strap, for a cause not found; the rest are joins
+  of 1 to 3.6 um near pins, as in release 1.7 ([runs/release_1_8.rst](runs/release_1_8.rst)).
 - At global route the clock nets above the leaves carry about 1.45 times the capacitance that
   extraction gives them (0.119 fF per um extracted on M5 against the estimate's 0.172), because
   the estimate does not see their double spacing. Scaling them to the extracted figure took the
